@@ -172,7 +172,10 @@ close_valid     1      Set when an open bank is closed, cleared by ACT
 histogram       8 x 8  Idle-gap counts, bins 0 to 7
 =============== ====== =====================================================
 
-Ages move exactly once for each roll-over, in the cycle in which it happens.
+A roll-over happens at the end of the cycle in which the counter bits are all
+ones. Each age moves once for each roll-over, and a roll-over at the end of the
+cycle that clears an age counts, so that age becomes 1. Every age is 0 after the
+core reset.
 
 3.2 Rank state
 --------------
@@ -187,7 +190,7 @@ errors          8      Protocol errors, saturating at 255
 refreshes       16     REFab and REFsb commands, wrapping
 rfms            16     RFMab and RFMsb commands, wrapping
 epoch[BA]       6 x 4  Refresh epochs, wrapping
-act_history     4      Times of the last four accepted ACTs, for tFAW
+act_history     4 x 16 Times of the last four accepted ACTs, for tFAW
 =============== ====== =====================================================
 
 3.3 Command effects
@@ -321,8 +324,9 @@ Register write [15:0] the register's value after the write
 
 A query without contention is answered within 5 half_clk cycles: eng_rsp_valid
 rises at most 5 rising half_clk edges after the edge that accepted the
-request. A bank or MR query contends with ACT reads and MRW accesses of the
-same macro, and then waits for a free access.
+request. A bank query contends with ACT reads of the same macro and then
+waits for a free read. An MR query goes ahead of queued MRWs, but waits for an
+MRW access already under way.
 
 4.4 Queries against traffic
 ---------------------------
@@ -380,7 +384,8 @@ subchannels is free.
 half_clk is core_clk divided by 2 inside the block. half_clk_phase is high
 during the core cycle that ends on a rising half_clk edge, so the engine,
 sampling it on core_clk, sees 1 at exactly the core edges that are also half_clk
-edges. It is timed against core_clk.
+edges. It is timed against core_clk. It is 0 while rst_n is low and until half_clk
+starts after the core reset.
 
 7. Shared resources
 ===================

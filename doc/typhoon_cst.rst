@@ -1,0 +1,872 @@
+.. ==========================================================================
+.. typhoon_cst.rst
+.. Design plan with floorplan, clocking and budgets
+.. ==========================================================================
+
+=======================
+Typhoon-CST design plan
+=======================
+
+Typhoon-CST snoops the DDR5 command bus of one RDIMM and keeps the state of
+every bank and logical rank behind it. The buffer's CA PHY delivers each of
+the two subchannels (A and B) as a 64-bit word of four CA slots per core
+cycle. The block decodes all slots without stalling, tracks 512 banks and 16
+logical ranks, offers the near-memory engine a stream of predicted idle
+windows and answers the engine's state queries. What is seen at the ports and
+in the registers is given in Typhoon-CST ports and register map, which is
+binding. This plan gives how the block is built, floorplanned and clocked.
+
+1. Design
+=========
+
+The block is one flat level, ``typhoon_cst``, in ASAP7 with core_clk at
+850 MHz (1.176 ns). It holds about 50,000 instances and 18 SRAM macros. There
+are no hardened partitions, because a flat block of this size lays out in
+minutes and a hierarchy would add abstracts, split budgets and a flat-timing
+step. The one sign-off level is therefore ``typhoon_cst``.
+
+The sizing parameter is ``LOGICAL_RANKS``, the logical ranks per subchannel.
+It is 8 as planned and may be set from 4 to 8. It changes the rank-state flops
+and the decode tables, never the macros or the throughput. A logical rank is
+the pair {chip select, chip ID}, so 8 ranks are 2 chip selects times 4 chip
+IDs.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+Each subchannel has a copy of each unit up to the bank tracker. The
+units are listed below in data-flow order.
+
+===================== =================== ============ ==========================================
+Unit                  Module              Clock        Function
+===================== =================== ============ ==========================================
+CA capture            ``ca_capture`` x2   ca_clk_a/b,  Registers the word and valid at the pins
+                                          core_clk     and writes a four-entry phase-compensation
+                                                       FIFO, read on core_clk
+Decoder               ``ca_decoder`` x2   core_clk     Finds command starts, pairs two-slot
+                                                       commands across slots and cycles, emits up
+                                                       to four commands a cycle in bus order
+Rank state            ``rank_state``      core_clk     Flops for 16 logical ranks (tFAW history,
+                                                       REF and RFM counts, four epochs, errors,
+                                                       known flag) and the timebase
+Bank tracker          ``bank_tracker`` x2 core_clk     Per-bank flops, bank-table and histogram
+                                                       macros, read-modify-write pipeline
+Mode-register image   ``mr_image`` x2     core_clk     MRW queue and read-modify-write into the
+                                                       256x64 macro, MR queries
+Idle-window predictor ``idle_predictor``  core_clk     Event queues, histogram reads, predicted
+                                                       length, prediction hand-over
+Engine interface      ``engine_port``     half_clk     Request, response and prediction channels,
+                                                       configuration and status registers
+Clocks and resets     ``clock_reset``     all          Divide-by-2, scan clock muxes, reset
+                                                       synchronizers, half_first and
+                                                       half_clk_phase
+===================== =================== ============ ==========================================
+
+The technology cells that the RTL names sit behind wrappers. The wrappers are
+listed below.
+
+=================== =================================================================
+Wrapper             Contents and behaviour
+=================== =================================================================
+``sram_2p_64x64``   fakeregfile_64x64 with a clock gate on each of its two clocks,
+                    enabled by the access (test enable on scan_en). Read data is valid
+                    in the cycle after read_enable and holds until the next read. A read
+                    and a write of one address in one cycle return the old data
+``sram_1p_256x64``  fakeram_256x64 with its clock gated by enable
+``clock_gate``      ASAP7 ICG cell (clk, enable, test_enable, gated_clk)
+``clock_mux``       Selects scan_clk at a clock root when scan_mode is 1
+``sync_2ff``        Two flops with asynchronous reset
+``reset_sync``      Asynchronous assertion, release after two flops, held inactive
+                    while scan_mode is 1
+=================== =================================================================
+
+The project writes behavioural models for both macro masters, because
+the kit's model of fakeregfile_64x64 has the wrong ports. The models match the
+pin names and directions of the kit's LEF and Liberty. Lockup latches are added
+at scan stitching and are not in the RTL.
+
+2.2 Core pipeline
+-----------------
+
+The core pipeline of one subchannel runs from the FIFO read in C0 to the macro
+write in C6. Its stages are given below.
+
+===== ======================================================================
+Stage Work
+===== ======================================================================
+C0    FIFO read of word and valid
+C1    Slot decode: chip selects and opcode per slot, carry of a first half
+      from slot 3
+C2    Command assembly: kind, logical rank, BG, BA, row or MR fields. The
+      command registers are loaded at the end of C2
+C3    Commands on ``commands[3:0]``. Rank-state update, open bits and ages,
+      macro read requests for ACT, column-time, MRW and event enqueue. The
+      command's time is the timebase in this cycle
+C4    Macro read data registered. Events registered
+C5    Modify: epoch correction, RAA, histogram bin, forwarding from entries
+      in flight
+C6    Macro write
+===== ======================================================================
+
+The rank-state update in C3 is the one loop that cannot be pipelined. ACTs to a
+rank can come every second cycle, and the tFAW check, the refused-ACT rule and
+the epochs need the state left by the previous cycle. All commands of a cycle
+(up to four per subchannel) are therefore applied in that cycle, each seeing
+the ones before it, and decode must finish in C2. The ranks of A and B are
+disjoint, so the two chains of four run side by side. At SS the loop has
+1,176 - 63 - 30 - 35 = 1,048 ps for its logic (clock-to-Q with late derate,
+setup, uncertainty), about 1,000 ps after the 5% derate on the path.
+
+2.3 Unit conventions
+--------------------
+
+The units meet at the signals below. Each is a register unless the rule says
+otherwise.
+
+============================ ======================= ===============================================
+Signal                       From, to                Rule
+============================ ======================= ===============================================
+``commands[3:0]``            decoder to rank state,  Entry 0 is the earliest in bus order, unused
+                             tracker, MR image       entries are CMD_NONE. Each entry stands for one
+                                                     core cycle, and consumers apply the entries at
+                                                     its end, in entry order
+``timebase[31:0]``           rank state to all       TIME, 0 in the first cycle after core reset
+``epochs_a``, ``_b``         rank state to tracker   6 bits per [BA][rank], value after all
+                                                     commands of earlier cycles
+``bank_errors_a``, ``_b``    tracker to rank state   3 bits per rank (ACT to an open bank, column
+                                                     command to a closed bank, REF or RFM with an
+                                                     open bank), one cycle after the command cycle
+``open_banks_a``, ``_b``     tracker to rank state   256 open bits, index {rank, BG, BA}, for the
+                                                     rank query's open count
+``known[15:0]``              rank state to tracker   Index {subchannel, lrank}
+                             and predictor
+``events[3:0]``              tracker to predictor    In bus order, one cycle after the command
+                                                     cycle, with the command's time
+``hist_request``,            predictor and tracker   A request is taken in the cycle that
+``hist_response``                                    hist_request_ready is 1. Responses come a fixed
+                                                     number of cycles later, in order
+``query_valid``, ``_data``   engine port to units    half_clk register, high for one half_clk cycle
+                                                     for each forwarded query
+``answer_valid``, ``_data``  units to engine port    Core register under the core-to-half rule
+                                                     (section 5.3), high for one half_clk cycle
+``pred_valid``, ``_data``    predictor to engine     Core-to-half rule. The predictor advances on
+                             port                    pred_take and half_first
+``clear``                    engine port to units    Pulse of one half_clk cycle. Counters clear on
+                                                     clear and half_first, and the clear wins
+``cfg_*``, ``pred_enable``   engine port to units    Static half_clk registers, read directly
+Status counters              units to engine port    16-bit saturating core registers (SLOTS is 32
+                                                     bits and wraps), read directly
+``sweep_done``               top to units            1 once every macro has been swept
+============================ ======================= ===============================================
+
+The decoder decodes a word only while in_sync and word_valid are 1, and clears
+its slot-3 carry while in_sync is 0. It counts four slots for each decoded
+word. It marks an ACT as refused when an ACT to the same rank took effect in
+the same or the previous cycle, and keeps that history during the sweep too.
+rank_state counts a refused ACT as an error, and the other units ignore it.
+Commands whose lrank is LOGICAL_RANKS or more, MRR, reserved codes and the
+ignored one-slot commands produce no entry. WRP is carried as CMD_WR. Until
+sweep_done is 1, commands change nothing in rank_state, bank_tracker and
+mr_image.
+
+engine_port forwards only bank, rank and MR queries with lrank below
+LOGICAL_RANKS. It answers register accesses and error responses itself. A bank
+query is answered by the tracker of its subchannel, a rank query by
+rank_state and an MR query by the MR image of its subchannel.
+
+A rank's known flag is cleared during core reset and while its subchannel is
+out of sync, and is set by an accepted PREab or REFab after sweep_done. After a
+reset or a loss of sync the open bits may not follow the DRAMs, and a PREab or
+REFab is the first command after which all banks of the rank are known to be
+closed.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+All 18 macros are kit macros behind the wrappers. Their use is given below.
+
+============== ===================== ============ ================================ ===========================
+Group          Master                Count        Contents                         Address
+============== ===================== ============ ================================ ===========================
+Bank table     fakeregfile_64x64     4 per        Row, act_time, col_time, RAA     Macro rank[1:0], word
+               (1R1W, 8.36 x 28 um)  subchannel   count, epoch snapshot            {rank[2], BG[2:0], BA[1:0]}
+Idle histogram fakeregfile_64x64     4 per        Eight 8-bit idle-gap bins        Same as the bank table
+                                     subchannel
+MR image       fakeram_256x64        1 per        One byte per logical rank for    Word is the MR address,
+               (1RW, 16.72 x 42 um)  subchannel   each of 256 mode registers       byte is the lrank
+============== ===================== ============ ================================ ===========================
+
+Each two-port macro holds the 64 banks of two logical ranks (rank and
+rank + 4). At 8 ranks the 16 two-port macros hold the 512 banks and the two
+MR macros hold 256 registers of 8 ranks, with no word to spare. Both masters
+have a typical view only, so paths that start or end at a macro pin carry the
+10% derate, and all macro figures in this plan are estimates.
+
+3.2 Word layouts
+----------------
+
+The word layouts are given below.
+
+=========== =========== ================================================
+Macro       Bits        Field
+=========== =========== ================================================
+Bank table  [63:46]     row
+Bank table  [45:30]     act_time (TIME[15:0] at the ACT)
+Bank table  [29:14]     col_time (TIME[15:0] at the last column command)
+Bank table  [13:6]      raa
+Bank table  [5:0]       epoch_snap
+Histogram   [8b+7:8b]   bin b, for b from 0 to 7
+MR image    [8r+7:8r]   mode register of logical rank r
+=========== =========== ================================================
+
+The bank-table write mask is driven per field, so one driver serves all mask
+bits of a field. The histogram and MR words are always written whole.
+
+3.3 Per-bank flops
+------------------
+
+The state that changes on commands other than ACT lives in flops, so that a
+precharge, which can come four times in a cycle, needs no macro access.
+Each bank has open (1 bit), act_age (2), epoch_age (2), close_time (8),
+close_age (2) and close_valid (1), 16 bits in all, which is 8,192 flops for
+512 banks.
+
+Idle gaps are measured from the precharge, not from the previous ACT, because
+the bank is idle only while it is closed. The close time is kept at 16-cycle
+resolution (TIME[11:4]) with a 2-bit age, so it costs 11 flops a bank with
+close_valid, where a full 16-bit time would cost 19.
+
+3.4 Access rules
+----------------
+
+Each two-port macro gives one read and one write a cycle, and each MR macro one
+access a cycle. The users of each port are given below, highest priority
+first.
+
+============== ========================================== ==========================================
+Macro          Read port                                  Write port
+============== ========================================== ==========================================
+Bank table     ACT (a held ACT first), then bank query    ACT in C6, then the column-time queue
+Histogram      ACT, then predictor request                ACT in C6
+MR image       Query, then the MRW queue's read and write (single port, the same as the reads)
+============== ========================================== ==========================================
+
+Only ACTs read the bank table and histogram in the command path. A precharge
+changes only flops. REF and RFM change the epoch counters in ``rank_state``
+(the all-bank forms every BA's, the same-bank forms one BA's), and PREab clears
+the rank's open bits. The bank entry is corrected at its next ACT. After a
+core reset the sweep holds all write ports until it ends.
+
+An ACT or a query whose bank has an entry in flight between C4 and C6 takes
+that entry's new value by forwarding. A read and a write of one word in
+one cycle return the old data, so forwarding also covers the C6 write that
+meets a read. The read-modify-write is therefore exact even for two ACTs to one
+bank closer than tRC, which are protocol errors but are still applied.
+
+3.5 One holding register per macro
+----------------------------------
+
+An ACT to a rank is refused when an ACT to that rank took effect in the same
+or the previous cycle, so accepted ACTs to one rank are at least two cycles
+apart. A two-port macro serves two ranks and so sees at most two accepted ACTs
+in any two consecutive cycles. If two come in one cycle, none comes in the
+cycle before or after. The read port serves one ACT a cycle, so the second ACT
+of a pair waits one cycle in the macro's holding register and the register is
+empty again before the next ACT can arrive. By induction the backlog stays at
+one or less, and one holding register per macro is enough. The held ACT also
+writes one cycle later, so the write port sees at most one ACT a cycle.
+
+3.6 Column times
+----------------
+
+The column time is the one field that is kept best effort. A column command
+writes only col_time (through the mask) and needs a write slot on its macro
+that no ACT takes. Column commands come at most once in two cycles per
+subchannel (BL16). The time waits in a four-entry queue per subchannel, is
+forwarded to a later ACT's read of the same bank, and is dropped and counted
+in COL_DROP when the queue is full. Histogram and prediction use only data
+written by ACTs, and ACT writes are not dropped.
+
+3.7 Queues
+----------
+
+The queues and their sizes are given below.
+
+================= ======= ============== ================== ==========================================
+Queue             Entries Per            When full          Size reason
+================= ======= ============== ================== ==========================================
+CA FIFO           4       subchannel     Overflow flagged,  Covers the lag that the two-flop pointer
+                                         out of sync        synchronizers put between writer and
+                                                            reader at any phase, with no full check
+Column time       4       subchannel     New time dropped,  Eight cycles of column commands at the
+                                         COL_DROP           bus maximum while a macro's write port is
+                                                            busy with ACTs
+MRW               8       subchannel     New MRW dropped,   Absorbs MRW bursts (up to two a cycle)
+                                         MRW_DROP           while the macro retires one MRW in two
+                                                            cycles. MRWs to one MR address merge
+Prediction events 8       subchannel     Oldest dropped,    Two cycles of the largest burst (four
+                                         PRED_DROP          closes a cycle). The oldest goes first
+                                                            because its window has begun to pass
+================= ======= ============== ================== ==========================================
+
+The CA FIFO is a phase-compensation FIFO. ca_clk and core_clk are
+frequency-locked through the DRAM clock with unknown phase, so the writer
+writes every ca_clk cycle and the reader starts at a fixed occupancy after
+release. A write pointer that the reader sees too close or too far flags
+overflow or underflow, marks the subchannel out of sync and counts the event in
+FIFO_ERR.
+
+An MRW is a read and then a write, because the MR macro has no write mask. A
+last-written-word register forwards to later MRWs and to queries. The
+predictor's queue filters on the known flag and pred_enable at push, takes up
+to four pushes a cycle, and hands one prediction at a time to engine_port.
+
+3.8 Sweep
+---------
+
+A core reset sweeps all 64 words of each two-port macro and all 256 words of
+each MR macro to zero, one word a cycle per macro, so the sweep takes 256 core
+cycles. ``sweep_done`` rises when all trackers and MR images report their
+macros swept.
+
+4. Timebase and wrap rules
+==========================
+
+4.1 Timebase
+------------
+
+TIME is a free-running 32-bit core-cycle counter in ``rank_state``. Stored
+times are its low bits, and TIME[15:0] wraps after 65,536 cycles (77.1 us).
+Each stored time has a 2-bit age that is cleared when the time is stored and
+counts up to 3 as a chosen bit of TIME (or of the epoch) rolls over.
+
+4.2 Age rule
+------------
+
+Let a stored value span R units and its age tick every P units. If the age is
+k, the true distance D since the value was stored lies between (k - 1) P + 1
+and (k + 1) P - 1. Two conditions follow.
+
+* Age 2 or less gives D at most 3P - 1. The difference of the stored bits is
+  exact when 3P - 1 < R.
+* Age 3 gives D at least 2P + 1. The saturated value is right when all D of
+  2P + 1 or more give the same answer.
+
+The bound holds when the age counts the roll-overs that come after the stored
+value and no others. A roll-over at the end of the storing cycle counts,
+because TIME moves past the stored time there. For epoch_age, a passage of a
+multiple of 16 by a REF or RFM later in bus order in the ACT's cycle counts,
+and one before the ACT is already in the snapshot and does not. An age one too
+high would let epoch_age saturate after 17 epoch steps and zero an RAA count
+too early.
+
+4.3 The three bank ages
+-----------------------
+
+The three ages and the reason each is exact are given below.
+
+=========== ===================== ========== ============ ============================ ==============================
+Age         Stored value          R          P            Age 2 or less                Age 3
+=========== ===================== ========== ============ ============================ ==============================
+act_age     act_time, TIME[15:0]  65,536     16,384       D <= 49,151 cycles, so       D >= 32,769 cycles. Returned
+                                  cycles     (TIME[13:0]) TIME - act_time is exact     with the bank query, so the
+                                                                                       engine can tell
+close_age   close_time,           4,096      1,024        D <= 3,071 cycles, so d is   D >= 2,049 cycles, so d >= 128
+            TIME[11:4]            cycles     (TIME[9:0])  at most 192 and exact        and the bin is 7 either way
+epoch_age   epoch_snap, 6 bits    64 epochs  16 epochs    At most 47 epochs, so the    At least 33 epochs, and
+                                                          difference mod 64 is exact   33 x 8 = 264 > 255, so the
+                                                                                       corrected RAA is 0
+=========== ===================== ========== ============ ============================ ==============================
+
+For close_age, 1,024 is the only power of two that meets both conditions
+(3P - 1 < 4,096 needs P <= 1,365, and 2P + 1 >= 2,048 needs P >= 1,024). The
+epoch rule is exact for RAA_DEC of 8 and above. An epoch moves by at most four
+in a cycle (four REF or RFM commands), which is less than 16, so it passes at
+most one multiple of 16 a cycle and each passage ticks once.
+
+The rank-state tFAW window uses the same rule. Its history entries must meet
+both conditions for a threshold of 255 cycles (the largest TFAW). Entries of
+10-bit times with an age ticking every 256 cycles do (767 < 1,024 and
+513 > 255).
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. Insertion and skew are targets of the
+specification (section 7).
+
+================== ================================ ========== ========= ===================================
+Clock              Source                           Period     Insertion Use
+================== ================================ ========== ========= ===================================
+core_clk           Port, west edge, buffer PLL      1.176 ns   350 ps    Decode, rank state, trackers, MR
+                                                                         images, predictor, all macros
+half_clk           Divide-by-2 of core_clk          2.352 ns   420 ps    ``engine_port`` only
+ca_clk_a, ca_clk_b Ports, south edge, forwarded by  1.176 ns   350 ps    CA capture and the FIFO write side
+                   each subchannel's PHY
+scan_clk           Port, west edge                  10 ns                Scan shift only
+================== ================================ ========== ========= ===================================
+
+5.2 half_clk
+------------
+
+The divider register is clocked from an early tap near the core_clk root, and
+the generated clock is defined on a buffer after it. half_clk is synchronous
+to core_clk and timed against it in both directions. Its tree is balanced to
+the core_clk flops within the 80 ps skew target, and 420 ps is only its
+ceiling. The divider is reset synchronously by the core reset, so that it is
+known in four-state simulation, and half_clk stops while the core is in reset.
+
+5.3 Transfers between core_clk and half_clk
+-------------------------------------------
+
+The core edges alternate between rising and falling half_clk edges. Two core
+registers in ``clock_reset`` mark the phase, as shown below.
+
+=========== ================ ============================ ================================
+Core edge   half_clk         half_first in the next cycle half_clk_phase in the next cycle
+=========== ================ ============================ ================================
+E0          rises            1                            0
+E1          falls            0                            1
+E2          rises            1                            0
+=========== ================ ============================ ================================
+
+The transfers follow two rules.
+
+* Half to core. A half_clk register launched at E0 is seen by core logic for
+  two core cycles. A core consumer acts on it only in a cycle with half_first
+  at 1, so it takes the value at E1 and acts on a pulse once.
+* Core to half. A core producer changes what ``engine_port`` reads only
+  through registers enabled by half_first. They load at E1, so each value is
+  stable for a whole half_clk cycle and is sampled once, at E2.
+
+Both directions are ordinary one-core-cycle paths and need no exception. The
+timer also checks each at the same edge for hold (launch and capture at E0),
+where the enabled register cannot change. That check is met with delay at the
+cost given in section 8.4 rather than waived.
+
+5.4 half_clk_phase
+------------------
+
+``half_clk_phase`` is a core_clk register, high in the core cycle that ends on
+a rising half_clk edge, and is timed against core_clk. The engine samples it on
+core_clk and sees 1 at the core edges that are also rising half_clk edges. A
+phase output on half_clk could not be sampled reliably on core_clk, because it
+would change at the very edges at which it is sampled.
+
+5.5 CA clocks
+-------------
+
+ca_clk_a and ca_clk_b are asynchronous to core_clk and to each other. They
+clock the capture registers, the FIFO entries and write pointer, and the CA
+side of the FIFO reset. The FIFO pointers cross in Gray code through
+``sync_2ff``. The capture registers sit on a short branch near the pins
+(section 8.2).
+
+5.6 Resets
+----------
+
+There are three reset inputs. Each is asserted asynchronously and released
+through a ``reset_sync`` in each domain that it resets, as given below. The
+behaviour seen at the ports is in Typhoon-CST ports and register map,
+section 8.
+
+============= ======================================= ============================================
+Reset         Synchronized into                       Alone, it
+============= ======================================= ============================================
+rst_n         core_clk (core_rst_n), half_clk         Resets all core and half_clk logic and both
+              (half_rst_n), both FIFO resets          FIFOs, stops half_clk, starts the sweep
+ca_a_rst_n    ca_clk_a and core_clk, through FIFO A's Resets FIFO A on both sides and clears A's
+              own reset                               decoder carry and known flags. Bank, rank
+                                                      and MR state are kept
+ca_b_rst_n    ca_clk_b and core_clk, through FIFO B's The same for B
+              own reset
+============= ======================================= ============================================
+
+Each FIFO has one reset, asserted by rst_n or by its CA reset and synchronized
+into both of its clocks. Both pointers stay at 0 until both sides have seen the
+release, so that no word is replayed and no word older than the reset is
+decoded. half_rst_n is released two half_clk edges after the divider starts.
+ASAP7 scan flops have no asynchronous reset, so core logic uses synchronous
+resets on core_rst_n, and only the synchronizer flops themselves have
+asynchronous ones.
+
+5.7 Sweep and handshake outputs
+-------------------------------
+
+After a core reset the sweep runs for 256 core cycles (section 3.8).
+eng_req_ready stays low until sweep_done has crossed to half_clk. Commands that
+complete during the sweep are counted in SLOTS and change no state.
+
+half_clk stops during the core reset, so no half_clk register can clear itself
+on a clock edge. ``engine_port`` therefore gates eng_req_ready, eng_rsp_valid
+and eng_pred_valid with half_rst_n, the output of the half_clk reset
+synchronizer. The three outputs fall at once when rst_n falls, and no port
+offers or accepts a transfer while the logic behind it is in reset.
+
+5.8 Modes and scan
+------------------
+
+The modes are ``func`` and ``scan_shift``. In func, scan_mode and scan_en are
+0. In scan_shift both are 1 by case analysis, and all flops are clocked by
+scan_clk through the ``clock_mux`` at each domain root (core, half, ca_a and
+ca_b). There are 16 chains, balanced within 10% and stitched by location after
+global placement. A chain crosses between clock trees only through a lockup
+latch, and no chain ends on a synchronizer's first stage. The lockup latches
+and the clock gates are the block's only latches. Clock gates take their test enable from
+scan_en, so the macro clocks run during shift and the macros are written with
+whatever the chains hold. A core reset afterwards sweeps them.
+
+6. Floorplan
+============
+
+6.1 Arrangement
+---------------
+
+The outline is a rectangle of width to height 1.5:1 at 52% starting
+utilization, sized in section 8.10. Data flows from the south edge to the
+north edge, with subchannel A in the west half and B in the east half.
+
+* CA capture and the FIFO sit against the south edge under their pins, with
+  the decoder just north of them.
+* Each subchannel's eight two-port macros form a 2 x 4 array in the outer
+  north part of its half. Pairs face each other (MY beside R0), so two macros
+  share one pin channel of about 7 um.
+* The MR macro sits against the outer edge, south of the array.
+* Rank state and the tracker pipelines fill the inner part of each half. The
+  predictor, the half_clk logic and the engine port registers sit in the north
+  centre, between the two arrays.
+* The core_clk, reset and scan pins are on the west edge, with the scan ports
+  near where the chains start and end.
+
+6.2 Pins
+--------
+
+The pin groups are given below. Ports run in the order given from west to
+east on the north and south edges (on M5), and from south to north on the west
+edge (on M4). The final coordinates are in Typhoon-CST floorplan.
+
+====== ============================== ===================================================== =====
+Edge   Place                          Ports, in order                                       Count
+====== ============================== ===================================================== =====
+South  West half, between the MR      ca_a_rst_n, ca_a_valid, ca_a_word[0:31], ca_clk_a,    67
+       macro and the centre           ca_a_word[32:63]
+South  East half, between the centre  ca_b_rst_n, ca_b_valid, ca_b_word[0:31], ca_clk_b,    67
+       and the MR macro               ca_b_word[32:63]
+North  Centre, between the arrays     half_clk_phase, eng_req_valid, eng_req_ready,         167
+                                      eng_req_data[0:31], eng_rsp_valid, eng_rsp_ready,
+                                      eng_rsp_data[0:63], eng_pred_valid, eng_pred_ready,
+                                      eng_pred_data[0:63]
+West   Between the MR macro and the   scan_in[0:15], scan_mode, scan_en, scan_clk,          37
+       array of subchannel A          core_clk, rst_n, scan_out[0:15]
+====== ============================== ===================================================== =====
+
+Each CA clock pin sits near the middle of its 67 pins to keep the capture
+branch short. The pin density is low on all edges (at most 167 pins on an edge
+of well over 150 um).
+
+6.3 Routing layers
+------------------
+
+Signals route on M1 to M7. The macros block M1 to M4. The top level reserves
+every third M7 track over the block for the buffer's DQ and CA routes, so the
+block routes M7 only on the other two (ASAP7 M7 runs north to south at a
+64 nm pitch, so one track in every 192 nm is reserved). The reserved tracks
+are routing blockages in the block's layout and stay open in its abstract,
+where the block's own M7 wiring is obstructed. M5 and M6 therefore carry most
+of the traffic over and between the macros, and the channels between macro
+pairs must be sized for it.
+
+6.4 Power grid
+--------------
+
+The grid is M1 and M2 rails with M5 and M6 straps, which also cross the macros'
+M4 supply pins. The supply pins are M7 straps at a fixed pitch, each at most
+two tracks wide (96 nm) and placed on the block's own tracks, so that the top
+can land on them from M8 without touching a reserved track. Sign-off feeds the
+grid at those landing points, not over all straps. The wrappers gate each
+macro clock by its access to keep the macros' clock power small.
+
+7. Targets
+==========
+
+The targets of the specification are given below, unchanged. None is relaxed
+anywhere in this plan.
+
+========================= ==================================================== ========================
+Target                    Value                                                Judged by
+========================= ==================================================== ========================
+Frequency                 core_clk and ca_clk 850 MHz, half_clk 425 MHz,       Sign-off timing
+                          scan_clk 100 MHz
+Setup                     SS (0.63 V, 100 C) with OCV, both modes              Sign-off timing
+Hold                      SS, TT and FF, both modes                            Sign-off timing
+Uncertainty               Setup 35 ps, hold 8 ps                               Sign-off timing
+Skew                      80 ps within each domain and between core_clk and    Project script
+                          half_clk sinks
+Insertion delay           core_clk and ca_clk 350 ps, half_clk 420 ps          Project script
+CA inputs                 Valid 620 ps after the ca_clk edge at the pin,       Sign-off timing
+                          held 120 ps
+Engine inputs             Input delay 940 ps, 60 ps minimum, on half_clk       Sign-off timing
+Engine outputs            Output delay 1,060 ps, receiver hold 40 ps, on       Sign-off timing
+                          half_clk
+Hold buffers              Under 10% of standard-cell area                      Project script
+Vt mix                    SLVT at most 25% of cells, LVT free                  Project script
+Outline                   Rectangle 1.5:1, starting utilization 52%            Project script
+Routing                   Signals on M1 to M7, every third M7 track reserved   Sign-off and project
+                                                                               script
+Static IR drop            2% per rail, with 1.5 mW per two-port macro and      Sign-off IR drop
+                          1.0 mW per single-port macro
+Throughput                Four CA slots per subchannel every core cycle,       Sign-off bench
+                          never stalling
+Query latency             At most 5 half_clk cycles without contention         Sign-off bench
+Scan                      16 chains balanced within 10%, lockup latches the    Project script
+                          only latches besides clock gates
+Size                      About 50,000 instances and 18 macros (estimates)     Sign-off cell count
+========================= ==================================================== ========================
+
+8. Derived sizes and margins
+============================
+
+No synthesis, layout or sign-off run has been made for this revision of the
+plan. All figures in this section are arithmetic on the targets and on cell
+figures read from the ASAP7 libraries, and all are estimates. The sign-off runs
+give the real figures, and the run records will name them.
+
+8.1 Cell figures
+----------------
+
+The cell figures used below are given here. Macro figures come from a typical
+view only.
+
+=============================== ============= ============= =================================
+Item                            SS            FF            Note
+=============================== ============= ============= =================================
+LVT flop clock-to-Q             50 to 60 ps   about 30 ps   FF read at light load
+LVT flop setup                  20 to 30 ps
+LVT flop hold                   as FF         10 to 20 ps   20 ps used at both
+Buffer                          15 to 25 ps   6 to 10 ps    8 ps used at FF, ratio about 0.4
+Macro clock-to-output           218 ps        218 ps        Typical view at all corners
+Macro setup and hold            50 ps         50 ps         Typical view at all corners
+Derate                          5%            5%            10% on the macros
+=============================== ============= ============= =================================
+
+8.2 CA input window
+-------------------
+
+The CA inputs are timed against ca_clk at the pin, so the capture branch's
+insertion L counts against the 120 ps hold. The data is valid at the pin from
+620 ps after one edge to 120 ps after the next, a window of
+1,176 + 120 - 620 = 676 ps. The capture registers sit on a branch of about
+L = 150 ps at SS, about 60 ps at FF. With d the pin-to-register delay, the
+budget is given below.
+
+======== ====== ==================================================== ===========================
+Check    Corner Arithmetic                                           Result
+======== ====== ==================================================== ===========================
+Setup    SS     1,176 + 0.95 x 150 - 620 - 30 - 35                   d up to 633 ps (derated)
+Hold     SS     1.05 x 150 + 20 + 8 - 120                            d at least 66 ps (derated),
+                                                                     69 ps before derate
+Hold     FF     1.05 x 60 + 20 + 8 - 120                             -29 ps, met by any path
+======== ====== ==================================================== ===========================
+
+Hold at SS binds, because the insertion grows faster than the 120 ps that the
+pin gives. Each CA input therefore gets about 70 ps of delay at SS (the port
+buffer and two or three buffers). That leaves about 560 ps of setup slack at
+SS, and the same chain (about 28 ps at FF) leaves about 55 ps of hold slack at
+FF. With the branch at the 350 ps ceiling instead, each input would need about
+290 ps at SS, 12 or more buffers, which is why the capture branch is kept short.
+
+8.3 Engine ports
+----------------
+
+The engine ports are timed against half_clk (2,352 ps) from the mean clock
+arrival at the port registers, so insertion does not count. The port registers
+are placed within 30 ps of that mean, and the budget below allows for it.
+
+========= ====== ========================================================== ===========================
+Port      Corner Arithmetic                                                 Left inside
+========= ====== ========================================================== ===========================
+Input     SS     2,352 - 940 - 30 (setup) - 35 - 30 (offset)                1,317 ps, pin to register
+Input     FF     60 + d - 20 (hold) - 8 - 30 (offset)                       d >= -2 ps, met. The port
+                                                                            buffer alone leaves +10 ps
+Output    SS     2,352 - 1,060 - 35 - 30 (offset) - 63 (clock-to-Q)         1,164 ps, register to pin
+Output    FF     40 + 8 (arrival needed) against 0.95 x (30 + 8) - 30       12 to 42 ps short with one
+                                                                            buffer
+========= ====== ========================================================== ===========================
+
+Each output must reach the pin no earlier than 48 ps after the mean edge. A
+register 30 ps early with one buffer gets there after about 6 ps, and one on
+the mean after about 36 ps. Each of the 131 engine outputs is therefore
+registered, driven through the port buffer and given 12 to 42 ps of extra
+delay at FF (two to five buffers). That costs 30 to 105 ps at SS, well inside
+the 1,164 ps. The three gated handshake outputs also pass an AND gate, which
+helps hold.
+
+half_clk_phase does not fall under the engine budgets. It is a core_clk output
+under the default port rule (output delay up to 40% of 1,176 ps, 470 ps),
+which leaves 1,176 - 470 - 35 - 63 = 608 ps for its path at SS.
+
+8.4 Core and half_clk paths
+---------------------------
+
+The paths between core_clk and half_clk registers get one core cycle for
+setup. Their hold is costed at the full 80 ps of skew between core_clk and
+half_clk sinks, as given below.
+
+====== ====== ============================================= ==========================================
+Check  Corner Arithmetic                                    Result
+====== ====== ============================================= ==========================================
+Setup  SS     1,176 - 63 - 30 - 35 - 80                     968 ps for logic and hold delay
+Hold   FF     80 + 20 + 8 - 0.95 x 30                       About 80 ps to add (84 ps before derate),
+                                                            about ten buffers a bit
+Hold   FF     The same at 40 ps of skew                     About 40 ps to add, about five buffers
+====== ====== ============================================= ==========================================
+
+About 700 bits cross. From core to half_clk these are five answers of 65 bits,
+the prediction (65), the status counters (224) and three status bits. From
+half_clk to core they are the query (33), the configuration (49), clear and
+pred_take. Whatever skew the tree reaches below 80 ps at FF lowers the added
+delay by the same amount. Ten FF buffers are about 200 ps at SS, inside the
+968 ps.
+
+8.5 Macro pins
+--------------
+
+A macro input needs 50 ps of hold at every corner, because its view is typical
+only. With the 10% derate and 8 ps of uncertainty the data must arrive
+50 x 1.1 + 8 = 63 ps after the macro's clock edge.
+
+The macro clock pins are clocked at most 20 ps ahead of their flops at SS.
+A lead made with buffers grows toward SS and shrinks toward FF (to about 8 ps),
+and it must stay inside the 80 ps skew target to both the core flops and the
+half_clk sinks. Where the half_clk sinks arrive after the core flops, a lead
+of 20 ps leaves them 60 ps. The clock gate in each macro's clock path is part
+of the branch whose arrival is set this way.
+
+========================== ====== ======================================== ===============================
+Path                       Corner Arithmetic                               Result
+========================== ====== ======================================== ===============================
+Flop to macro, hold        FF     63 - 8 (lead) - 0.95 x 30                About 27 ps to add (28 before
+                                                                           derate), three or four buffers
+Flop to macro, hold        SS     63 - 20 - 0.95 x 55                      Met
+Flop to macro, setup       SS     1,176 - 20 - 63 - 55 - 35                1,003 ps for logic and delay
+Macro to flop, setup       SS     1,176 + 20 - 240 - 30 - 35               891 ps for wire and logic
+========================== ====== ======================================== ===============================
+
+About 1,440 macro input nets need this delay, counting one driver per mask
+field (83 nets on a bank-table macro, 78 on a histogram macro, 74 on an MR
+macro).
+
+8.6 Hold-buffer area
+--------------------
+
+The hold-buffer estimate is given below, costed at BUFx2 (0.073 um^2).
+
+==================== ================== ============= ================ ==============
+Cause                Nets               Buffers a net Buffers          Area (um^2)
+==================== ================== ============= ================ ==============
+Macro inputs         1,440              3 to 4        4,320 to 5,760   315 to 420
+Core and half_clk    700                5 to 10       3,500 to 7,000   256 to 511
+CA inputs            130                2 to 3        260 to 390       19 to 28
+Engine outputs       131                2 to 5        262 to 655       19 to 48
+Shift paths          about 17,000 flops 0.1 to 0.25   1,700 to 4,250   124 to 310
+Total                                                 10,042 to 18,055 733 to 1,318
+==================== ================== ============= ================ ==============
+
+The standard-cell area before hold buffering is estimated at about 8,800 um^2
+(about 17,000 scan flops, 8,192 of them the per-bank state, at 0.365 um^2, and
+about 33,000 other cells at an average of 0.08 um^2). Hold buffers then come
+to about 8% to 13% of standard-cell area against the limit of 10%, so the
+estimate straddles the limit. It stays under 10% only if the skew between
+core_clk and half_clk sinks comes out near 40 ps at FF and few shift paths
+need a buffer. The crossings and the shift paths therefore decide this
+target. The breakdown by cause from
+the routed database replaces this estimate.
+
+8.7 Vt
+------
+
+Flops, clock buffers, hold buffers and logic are LVT. SLVT is used only where
+a path misses setup at SS, chiefly in the rank-state loop and the decoder, and
+on at most 25% of cells. Hold buffers stay LVT, because a faster buffer gives
+less delay for its area.
+
+8.8 Query latency
+-----------------
+
+A query without contention must raise eng_rsp_valid at most 5 rising half_clk
+edges after the edge that accepted it. With H0 the accepting edge (core edge
+E0), the edges of a bank query are counted below.
+
+========== ========== =============================================================
+half_clk   Core edge  Event
+========== ========== =============================================================
+H0         E0         Request accepted. query_valid and query_data are loaded
+           E1         The tracker takes the query (end of the half_first cycle)
+H1         E2         Macro read in a read slot that no ACT takes
+           E3         Read data registered
+H2         E4         RAA correction and forwarding from entries in flight done
+           E5         Answer register loaded (end of the half_first cycle)
+H3         E6         engine_port registers the answer. eng_rsp_valid rises
+========== ========== =============================================================
+
+A bank query and an MR query (read, then forwarding from the last-written
+word) take 3 half_clk cycles, a rank query 2, and a register access 1. The two
+spare half_clk cycles absorb an extra stage in ``engine_port`` or a few core
+cycles of waiting for a read slot. The testbench's workload run measures the
+latency, and has not been made yet.
+
+8.9 Prediction stream
+---------------------
+
+The engine stream carries at most one prediction per half_clk cycle, which is
+0.5 per core cycle. After a take at H0, pred_take is seen in the half_first
+cycle, the predictor advances at E1 and the next prediction is sampled at H1,
+so the stream can run at that full rate. Closed-page traffic at full data rate
+gives one column command, and so one close, every two core cycles on each
+subchannel, 1.0 per core cycle for the block. That is twice what the stream
+carries, so a programmable minimum length (PRED_MIN), one rank-level
+prediction for each PREab and REFab, and the queue that drops the oldest event
+keep the stream to the longest windows.
+
+8.10 Outline
+------------
+
+The macro area is 16 x 8.36 x 28 + 2 x 16.72 x 42 = 3,745 + 1,404 =
+5,150 um^2. Utilization counts the macros with the cells. With A the
+standard-cell area after scan insertion, the outline is given by the formulas
+below.
+
+::
+
+    core area = (A + 5,150 um^2) / 0.52
+    width     = sqrt(1.5 x core area)
+    height    = width / 1.5
+
+The synthesized area fixes A, and with it the outline, which is not known yet.
+As an example only, the estimate of section 8.6 (about 8,800 um^2 before
+hold buffering) would give about 200 x 134 um. The outer column holds the
+two-port array (two rows of 28 um) above the MR macro (42 um), 98 um of macro
+before channels and the capture rows, so the arrangement of section 6.1 needs
+a height of about 110 um, which A of about 4,300 um^2 or more gives. The
+utilization and the ratio are not changed to fit the arrangement.
+
+8.11 IR drop
+------------
+
+Static IR drop must stay under 2% per rail, 14 mV at the 0.7 V typical
+supply. This is the block's own share, measured from its M7 landing points to
+every cell. The drop of the top's grid down to those points adds to it and is
+budgeted at the top level. The load is the workload's power, which includes
+the macros' clock energy from Liberty, plus the specification's 1.5 mW for
+each of the 16 two-port macros and 1.0 mW for each of the 2 single-port
+macros (26 mW, 37 mA per rail at 0.7 V). The workload's own power comes from
+the workload simulation, which has not been run yet.
