@@ -1,0 +1,73 @@
+# ==============================================================================
+# config.mk
+# Layout settings of typhoon_cst
+# ==============================================================================
+
+export DESIGN_NAME      = typhoon_cst
+export DESIGN_NICKNAME  = typhoon_cst
+export PLATFORM         = asap7
+
+TYPHOON_FLOW           := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+TYPHOON_ROOT           := $(realpath $(TYPHOON_FLOW)/..)
+export TYPHOON_FLOW
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(TYPHOON_ROOT)/build/synth/typhoon_cst.v
+export SDC_FILE            ?= $(TYPHOON_ROOT)/constraints/typhoon_cst.sdc
+
+MACRO_LEF_DIR    = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIBS       = $(MACRO_LIB_DIR)/fakeregfile_64x64.lib \
+                   $(MACRO_LIB_DIR)/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS  = $(MACRO_LEF_DIR)/fakeregfile_64x64.lef \
+                          $(MACRO_LEF_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION   = 52
+export FLOORPLAN_ASPECT        = 1.5
+export FLOORPLAN_MARGIN        = 0.54
+export MACRO_CHANNEL           = 7.2
+export MACRO_ROWS_HALO_X       = 3.6
+export MACRO_ROWS_HALO_Y       = 1.08
+export CHANNEL_MOUTH_DEPTH     = 6.48
+export M7_RESERVED_PHASE       = 0
+
+export PRE_FLOORPLAN_TCL       = $(TYPHOON_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL      = $(TYPHOON_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL     = $(TYPHOON_FLOW)/macros.tcl
+export PDN_TCL                 = $(TYPHOON_FLOW)/pdn.tcl
+export POST_PDN_TCL            = $(TYPHOON_FLOW)/post_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.62
+export POST_GLOBAL_PLACE_TCL   = $(TYPHOON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS             = 16
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
