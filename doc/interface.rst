@@ -222,6 +222,11 @@ MRW            Mode-register bytes written (section 3.7)
 others         None
 ============== =================================================================
 
+A column command finds its bank open only when the bank was open at the start
+of the cycle and no earlier command of the cycle closed it. A column command in
+the same cycle as the ACT to its bank (which breaks tRCD) therefore counts as an
+error.
+
 Closing a bank sets close_time = TIME[11:4], close_age = 0 and
 close_valid = 1. Every closing by PREpb or by auto-precharge raises a bank
 prediction event, and every PREab and REFab raises a rank prediction event

@@ -76,6 +76,9 @@ module bank_tracker
 
   localparam logic [63:0] COLUMN_MASK = 64'h0000_0000_3FFF_C000;
 
+  localparam int RANKS = LOGICAL_RANKS;
+  localparam int BANKS = LOGICAL_RANKS * 32;
+
   // --------------------------------------------------------------------------
   // Macro sweep after core reset
   // --------------------------------------------------------------------------
@@ -139,13 +142,17 @@ module bank_tracker
   // C3: open bits through the entries of the cycle
   // --------------------------------------------------------------------------
 
-  logic [255:0]      bank_open;
-  logic [4:0][255:0] open_at;
-  logic [3:0][255:0] bank_act;
-  logic [3:0][255:0] bank_close;
+  logic [BANKS-1:0]      bank_open;
+  logic [255:0]          open_wide;
+  logic [4:0][255:0]     open_at;
+  logic [3:0][BANKS-1:0] bank_act;
+  logic [3:0][BANKS-1:0] bank_close;
+
+  assign open_wide = 256'(bank_open);
 
   always_comb begin
-    for (int b = 0; b < 256; b++) begin
+    open_at = '0;
+    for (int b = 0; b < BANKS; b++) begin
       logic state;
       state         = bank_open[b];
       open_at[0][b] = state;
@@ -153,7 +160,7 @@ module bank_tracker
         logic rank_match;
         logic bank_match;
         logic targeted;
-        rank_match = rank_hot[k][b / 32] & (b / 32 < LOGICAL_RANKS);
+        rank_match = rank_hot[k][b / 32];
         bank_match = rank_match & bg_hot[k][(b / 4) % 8] & ba_hot[k][b % 4];
         targeted   = (entry_closes_rank[k] & rank_match)
                    | (entry_closes_ba[k] & rank_match & ba_hot[k][b % 4])
@@ -186,7 +193,7 @@ module bank_tracker
                                 | (entry_closes_ba[j] & same_rank & same_ba)
                                 | (entry_closes_bank[j] & same_rank & same_bg & same_ba);
       end
-      entry_open_start[k] = bank_open[entry_bank[k]];
+      entry_open_start[k] = open_wide[entry_bank[k]];
       entry_open[k]       = entry_open_start[k] & ~entry_closed_earlier[k];
     end
   end
@@ -227,20 +234,31 @@ module bank_tracker
     end
   end
 
+  logic [RANKS-1:0][2:0] rank_errors;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      bank_errors <= '0;
+      rank_errors <= '0;
       event_valid <= '0;
     end else begin
-      for (int r = 0; r < 8; r++) begin
+      for (int r = 0; r < RANKS; r++) begin
         logic [2:0] count;
         count = '0;
         for (int k = 0; k < 4; k++) begin
           count = count + {2'b00, entry_error[k] & rank_hot[k][r]};
         end
-        bank_errors[r] <= count;
+        rank_errors[r] <= count;
       end
       event_valid <= entry_bank_event | entry_rank_event;
+    end
+  end
+
+  // ranks beyond LOGICAL_RANKS read as zero
+  for (genvar r = 0; r < 8; r++) begin : g_bank_errors
+    if (r < RANKS) begin : g_tracked
+      assign bank_errors[r] = rank_errors[r];
+    end else begin : g_untracked
+      assign bank_errors[r] = '0;
     end
   end
 
@@ -305,21 +323,30 @@ module bank_tracker
     return bits & ~{bits[2:0], 1'b0} & ~{bits[1:0], 2'b0} & ~{bits[0], 3'b0};
   endfunction
 
-  logic [255:0]      close_valid;
-  logic [255:0][7:0] close_time;
-  logic [255:0][1:0] close_age;
-  logic [255:0][1:0] act_age;
-  logic [255:0][1:0] epoch_age;
+  logic [BANKS-1:0]      close_valid;
+  logic [BANKS-1:0][7:0] close_time;
+  logic [BANKS-1:0][1:0] close_age;
+  logic [BANKS-1:0][1:0] act_age;
+  logic [BANKS-1:0][1:0] epoch_age;
+  logic [255:0][1:0]     act_age_wide;
+  logic [255:0][1:0]     epoch_age_wide;
+
+  assign act_age_wide   = 512'(act_age);
+  assign epoch_age_wide = 512'(epoch_age);
 
   // At most one activate per rank takes effect in a cycle, so the bank flops
   // are read once per rank, by a 32-way choice, ahead of the lane choice.
   logic [7:0][12:0] rank_bank_state;
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      logic [3:0] select;
-      logic [4:0] slot;
-      logic [7:0] bank;
+    rank_bank_state = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      logic [3:0]       select;
+      logic [4:0]       slot;
+      logic [31:0]      valid_bits;
+      logic [31:0][7:0] time_bits;
+      logic [31:0][1:0] age_bits;
+      logic [31:0][1:0] epoch_bits;
       select = '0;
       for (int k = 0; k < 4; k++) begin
         select[k] = entry_act[k] & rank_hot[k][r];
@@ -329,8 +356,11 @@ module bank_tracker
       for (int k = 0; k < 4; k++) begin
         slot = slot | ({5{select[k]}} & entry_bank[k][4:0]);
       end
-      bank = {3'(r), slot};
-      rank_bank_state[r] = {close_valid[bank], close_time[bank], close_age[bank], epoch_age[bank]};
+      valid_bits         = close_valid[r * 32 +: 32];
+      time_bits          = close_time[r * 32 +: 32];
+      age_bits           = close_age[r * 32 +: 32];
+      epoch_bits         = epoch_age[r * 32 +: 32];
+      rank_bank_state[r] = {valid_bits[slot], time_bits[slot], age_bits[slot], epoch_bits[slot]};
     end
   end
 
@@ -407,7 +437,7 @@ module bank_tracker
       act_age     <= '0;
       epoch_age   <= '0;
     end else begin
-      for (int b = 0; b < LOGICAL_RANKS * 32; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         logic       activated;
         logic       closed;
         logic       valid_after;
@@ -443,7 +473,7 @@ module bank_tracker
     end
   end
 
-  assign open_banks = bank_open;
+  assign open_banks = open_wide;
 
   // --------------------------------------------------------------------------
   // Queries and histogram requests
@@ -666,10 +696,10 @@ module bank_tracker
         read_access[m].kind           = ACCESS_QUERY;
         read_access[m].bank           = query_bank;
         read_access[m].epoch          = epochs[query_bank[1:0]][query_bank[7:5]];
-        read_access[m].epoch_age      = epoch_age[query_bank];
+        read_access[m].epoch_age      = epoch_age_wide[query_bank];
         read_access[m].known          = known[query_bank[7:5]];
-        read_access[m].open           = bank_open[query_bank];
-        read_access[m].act_age        = act_age[query_bank];
+        read_access[m].open           = open_wide[query_bank];
+        read_access[m].act_age        = act_age_wide[query_bank];
         read_access[m].column_forward = query_column_forward;
         read_access[m].column_time    = query_column_time;
       end else if (hist_issue_on[m]) begin

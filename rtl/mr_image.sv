@@ -26,11 +26,13 @@ module mr_image
 
   localparam int QUEUE_DEPTH = 8;
 
+  // Every byte of one chip select takes the same value, so an entry keeps
+  // one value per chip select and expands it only at the macro and the answer.
   typedef struct packed {
-    logic        valid;
-    logic [7:0]  address;
-    logic [7:0]  mask;
-    logic [63:0] bytes;
+    logic            valid;
+    logic [7:0]      address;
+    logic [1:0]      present;
+    logic [1:0][7:0] value;
   } mrw_entry_t;
 
   typedef enum logic [1:0] {
@@ -50,13 +52,26 @@ module mr_image
     return result;
   endfunction
 
-  // later bytes replace earlier ones where the update's mask is set
-  function automatic mrw_entry_t merge_entry(mrw_entry_t base, logic [7:0] mask, logic [63:0] bytes);
+  // later values replace earlier ones of the same chip select
+  function automatic mrw_entry_t merge_entry(mrw_entry_t base, logic [1:0] present, logic [1:0][7:0] value);
     mrw_entry_t result;
-    result       = base;
-    result.mask  = base.mask | mask;
-    result.bytes = overlay_word(base.bytes, mask, bytes);
+    result         = base;
+    result.present = base.present | present;
+    for (int c = 0; c < 2; c++) begin
+      if (present[c]) begin
+        result.value[c] = value[c];
+      end
+    end
     return result;
+  endfunction
+
+  // byte mask and bytes of the chip-select values
+  function automatic logic [7:0] entry_mask(logic [1:0] present);
+    return (rank_mask(1'b0) & {8{present[0]}}) | (rank_mask(1'b1) & {8{present[1]}});
+  endfunction
+
+  function automatic logic [63:0] entry_bytes(logic [1:0][7:0] value);
+    return {4{value[1], value[0]}};
   endfunction
 
 
@@ -85,13 +100,13 @@ module mr_image
         if (lane_next[0].valid) begin
           lane_next[1].valid   = 1'b1;
           lane_next[1].address = commands[i].mr_address;
-          lane_next[1].mask    = rank_mask(commands[i].cs);
-          lane_next[1].bytes   = {8{commands[i].mr_value}};
+          lane_next[1].present = 2'b01 << commands[i].cs;
+          lane_next[1].value   = {2{commands[i].mr_value}};
         end else begin
           lane_next[0].valid   = 1'b1;
           lane_next[0].address = commands[i].mr_address;
-          lane_next[0].mask    = rank_mask(commands[i].cs);
-          lane_next[0].bytes   = {8{commands[i].mr_value}};
+          lane_next[0].present = 2'b01 << commands[i].cs;
+          lane_next[0].value   = {2{commands[i].mr_value}};
         end
       end
     end
@@ -198,7 +213,7 @@ module mr_image
   assign pop         = port_free & (engine == ENGINE_IDLE) & (count != 4'd0);
   assign pop_forward = last_valid & (queue[head].address == last_address);
   assign write_now   = port_free & (engine == ENGINE_WRITE);
-  assign merged_word = overlay_word(base, active.mask, active.bytes);
+  assign merged_word = overlay_word(base, entry_mask(active.present), entry_bytes(active.value));
 
   always_comb begin
     mrw_entry_t lane;
@@ -234,16 +249,16 @@ module mr_image
         lane.valid = 1'b0;
       end
       if ((l == 0) && lanes[1].valid && (lanes[0].address == lanes[1].address)) begin
-        lane = merge_entry(lanes[0], lanes[1].mask, lanes[1].bytes);
+        lane = merge_entry(lanes[0], lanes[1].present, lanes[1].value);
       end
       if (lane.valid) begin
         if (active_next.valid && (active_next.address == lane.address) && (pop || (engine == ENGINE_READ))) begin
-          active_next = merge_entry(active_next, lane.mask, lane.bytes);
+          active_next = merge_entry(active_next, lane.present, lane.value);
           matched     = 1'b1;
         end
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
           if (!matched && queue_next[e].valid && (queue_next[e].address == lane.address)) begin
-            queue_next[e] = merge_entry(queue_next[e], lane.mask, lane.bytes);
+            queue_next[e] = merge_entry(queue_next[e], lane.present, lane.value);
             matched       = 1'b1;
           end
         end
@@ -342,11 +357,11 @@ module mr_image
   // Query answer
   // --------------------------------------------------------------------------
 
-  logic [7:0]  overlay_mask;
-  logic [63:0] overlay_bytes;
-  logic [7:0]  pending_mask;
-  logic [63:0] pending_bytes;
-  logic [63:0] result;
+  logic [1:0]      overlay_present;
+  logic [1:0][7:0] overlay_value;
+  logic [1:0]      pending_present;
+  logic [1:0][7:0] pending_value;
+  logic [63:0]     result;
   logic        result_ready;
 
   // MRWs not yet written, taken at the edge of the query read
@@ -354,27 +369,27 @@ module mr_image
     mrw_entry_t pending;
     pending = '0;
     if (active.valid && (active.address == query_address)) begin
-      pending = merge_entry(pending, active.mask, active.bytes);
+      pending = merge_entry(pending, active.present, active.value);
     end
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (queue[e].valid && (queue[e].address == query_address)) begin
-        pending = merge_entry(pending, queue[e].mask, queue[e].bytes);
+        pending = merge_entry(pending, queue[e].present, queue[e].value);
       end
     end
-    pending_mask  = pending.mask;
-    pending_bytes = pending.bytes;
+    pending_present = pending.present;
+    pending_value   = pending.value;
   end
 
   always_ff @(posedge core_clk) begin
     if (query_read) begin
-      overlay_mask  <= pending_mask;
-      overlay_bytes <= pending_bytes;
+      overlay_present <= pending_present;
+      overlay_value   <= pending_value;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (query_stage[2]) begin
-      result <= overlay_word(macro_read_data, overlay_mask, overlay_bytes);
+      result <= overlay_word(macro_read_data, entry_mask(overlay_present), entry_bytes(overlay_value));
     end
   end
 

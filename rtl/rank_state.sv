@@ -32,6 +32,8 @@ module rank_state
   output logic [63:0]          answer_data
 );
 
+  localparam int RANKS = LOGICAL_RANKS;
+
   // --------------------------------------------------------------------------
   // Subchannels side by side
   // --------------------------------------------------------------------------
@@ -102,16 +104,16 @@ module rank_state
   // Per-rank sums of the cycle
   // --------------------------------------------------------------------------
 
-  logic [1:0][7:0]           act_accepted;
-  logic [1:0][7:0][2:0]      refused_count;
-  logic [1:0][7:0][2:0]      refresh_count;
-  logic [1:0][7:0][2:0]      rfm_count;
-  logic [1:0][7:0][3:0][2:0] epoch_step;
-  logic [1:0][7:0]           known_set;
+  logic [1:0][RANKS-1:0]           act_accepted;
+  logic [1:0][RANKS-1:0][2:0]      refused_count;
+  logic [1:0][RANKS-1:0][2:0]      refresh_count;
+  logic [1:0][RANKS-1:0][2:0]      rfm_count;
+  logic [1:0][RANKS-1:0][3:0][2:0] epoch_step;
+  logic [1:0][RANKS-1:0]           known_set;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      for (int r = 0; r < 8; r++) begin
+      for (int r = 0; r < RANKS; r++) begin
         act_accepted[s][r]  = 1'b0;
         refused_count[s][r] = '0;
         refresh_count[s][r] = '0;
@@ -122,7 +124,7 @@ module rank_state
         end
         for (int k = 0; k < 4; k++) begin
           logic hit;
-          hit = (r < LOGICAL_RANKS) && (commands[s][k].rank == 3'(r));
+          hit = (commands[s][k].rank == 3'(r));
           act_accepted[s][r]  = act_accepted[s][r] | (hit & entry_act[s][k]);
           refused_count[s][r] = refused_count[s][r] + {2'b00, hit & entry_refused[s][k]};
           refresh_count[s][r] = refresh_count[s][r] + {2'b00, hit & entry_refresh[s][k]};
@@ -146,7 +148,7 @@ module rank_state
   // breaks the window must add only one error, so the same open test is made
   // here from the registered open bits and the earlier entries of the cycle.
   logic [1:0][3:0] closed_earlier;
-  logic [1:0][7:0] act_to_open;
+  logic [1:0][RANKS-1:0] act_to_open;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -171,12 +173,12 @@ module rank_state
   // at most one activate per rank is accepted in a cycle
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      for (int r = 0; r < 8; r++) begin
+      for (int r = 0; r < RANKS; r++) begin
         logic [3:0] select;
         logic [4:0] slot;
         logic       closed;
         for (int k = 0; k < 4; k++) begin
-          select[k] = entry_act[s][k] & (commands[s][k].rank == 3'(r)) & (r < LOGICAL_RANKS);
+          select[k] = entry_act[s][k] & (commands[s][k].rank == 3'(r));
         end
         select = select & ~{select[2:0], 1'b0} & ~{select[1:0], 2'b0} & ~{select[0], 3'b0};
         slot   = '0;
@@ -196,13 +198,13 @@ module rank_state
 
   // Times are kept as TIME[9:0] with a 2-bit age that moves every 256 cycles.
   // An age of 3 means at least 513 cycles, beyond any window.
-  logic [1:0][7:0][3:0][9:0] history_time;
-  logic [1:0][7:0][3:0][1:0] history_age;
-  logic [1:0][7:0]           window_error;
+  logic [1:0][RANKS-1:0][3:0][9:0] history_time;
+  logic [1:0][RANKS-1:0][3:0][1:0] history_age;
+  logic [1:0][RANKS-1:0]           window_error;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      for (int r = 0; r < 8; r++) begin
+      for (int r = 0; r < RANKS; r++) begin
         logic [9:0] elapsed;
         elapsed = timebase[9:0] - history_time[s][r][3];
         window_error[s][r] = act_accepted[s][r] & (history_age[s][r][3] != 2'd3)
@@ -217,7 +219,7 @@ module rank_state
       history_age  <= '1;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < RANKS; r++) begin
           if (act_accepted[s][r]) begin
             history_time[s][r][0] <= timebase[9:0];
             history_age[s][r][0]  <= {1'b0, window_tick};
@@ -244,15 +246,15 @@ module rank_state
   // --------------------------------------------------------------------------
 
   // Own errors wait one cycle to line up with the bank tracker's counts.
-  logic [1:0][7:0][2:0] own_errors;
-  logic [1:0][7:0][7:0] errors;
+  logic [1:0][RANKS-1:0][2:0] own_errors;
+  logic [1:0][RANKS-1:0][7:0] errors;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       own_errors <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < RANKS; r++) begin
           own_errors[s][r] <= refused_count[s][r]
                             + {2'b00, window_error[s][r] & ~act_to_open[s][r]};
         end
@@ -265,7 +267,7 @@ module rank_state
       errors <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < RANKS; r++) begin
           logic [8:0] total;
           total = {1'b0, errors[s][r]} + {6'd0, own_errors[s][r]} + {6'd0, bank_errors[s][r]};
           errors[s][r] <= total[8] ? 8'hFF : total[7:0];
@@ -278,10 +280,10 @@ module rank_state
   // Refresh counts, epochs and known flags
   // --------------------------------------------------------------------------
 
-  logic [1:0][7:0][15:0]     refreshes;
-  logic [1:0][7:0][15:0]     rfms;
-  logic [1:0][7:0][3:0][5:0] epoch;
-  logic [1:0][7:0]           rank_known;
+  logic [1:0][RANKS-1:0][15:0]     refreshes;
+  logic [1:0][RANKS-1:0][15:0]     rfms;
+  logic [1:0][RANKS-1:0][3:0][5:0] epoch;
+  logic [1:0][RANKS-1:0]           rank_known;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -291,7 +293,7 @@ module rank_state
       rank_known <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < RANKS; r++) begin
           refreshes[s][r]  <= refreshes[s][r] + {13'd0, refresh_count[s][r]};
           rfms[s][r]       <= rfms[s][r] + {13'd0, rfm_count[s][r]};
           rank_known[s][r] <= in_sync[s] & (rank_known[s][r] | known_set[s][r]);
@@ -303,16 +305,39 @@ module rank_state
     end
   end
 
-  always_comb begin
-    for (int ba = 0; ba < 4; ba++) begin
-      for (int r = 0; r < 8; r++) begin
-        epochs_a[ba][r] = epoch[0][r][ba];
-        epochs_b[ba][r] = epoch[1][r][ba];
+  // ranks beyond LOGICAL_RANKS read as zero
+  logic [1:0][7:0]       known_wide;
+  logic [1:0][7:0][7:0]  errors_wide;
+  logic [1:0][7:0][15:0] refreshes_wide;
+  logic [1:0][7:0][15:0] rfms_wide;
+
+  for (genvar r = 0; r < 8; r++) begin : g_rank_view
+    if (r < RANKS) begin : g_tracked
+      for (genvar ba = 0; ba < 4; ba++) begin : g_ba
+        assign epochs_a[ba][r] = epoch[0][r][ba];
+        assign epochs_b[ba][r] = epoch[1][r][ba];
+      end
+      for (genvar s = 0; s < 2; s++) begin : g_subchannel
+        assign known_wide[s][r]     = rank_known[s][r];
+        assign errors_wide[s][r]    = errors[s][r];
+        assign refreshes_wide[s][r] = refreshes[s][r];
+        assign rfms_wide[s][r]      = rfms[s][r];
+      end
+    end else begin : g_untracked
+      for (genvar ba = 0; ba < 4; ba++) begin : g_ba
+        assign epochs_a[ba][r] = '0;
+        assign epochs_b[ba][r] = '0;
+      end
+      for (genvar s = 0; s < 2; s++) begin : g_subchannel
+        assign known_wide[s][r]     = 1'b0;
+        assign errors_wide[s][r]    = '0;
+        assign refreshes_wide[s][r] = '0;
+        assign rfms_wide[s][r]      = '0;
       end
     end
   end
 
-  assign known = {rank_known[1], rank_known[0]};
+  assign known = {known_wide[1], known_wide[0]};
 
   // --------------------------------------------------------------------------
   // Rank query
@@ -349,16 +374,16 @@ module rank_state
     if (query_take) begin
       query_subchannel <= query_data[28];
       query_rank       <= query_data[27:25];
-      snap_known       <= rank_known[query_data[28]][query_data[27:25]];
-      snap_refreshes   <= refreshes[query_data[28]][query_data[27:25]];
-      snap_rfms        <= rfms[query_data[28]][query_data[27:25]];
+      snap_known       <= known_wide[query_data[28]][query_data[27:25]];
+      snap_refreshes   <= refreshes_wide[query_data[28]][query_data[27:25]];
+      snap_rfms        <= rfms_wide[query_data[28]][query_data[27:25]];
       snap_open        <= open_banks[query_data[28]][{query_data[27:25], 5'd0} +: 32];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (capture_first) begin
-      snap_errors     <= errors[query_subchannel][query_rank];
+      snap_errors     <= errors_wide[query_subchannel][query_rank];
       snap_open_count <= count_ones(snap_open);
     end
   end
@@ -388,6 +413,6 @@ module rank_state
   // rank state holds no register counters, so the clear pulse has no use here
   logic unused_inputs;
 
-  assign unused_inputs = ^{clear, query_data[24:0]};
+  assign unused_inputs = ^{clear, query_data[24:0], bank_errors_a, bank_errors_b};
 
 endmodule
