@@ -138,8 +138,9 @@ Times count core_clk cycles. A 32-bit counter (TIME) starts at 0 when the
 core reset ends. A command's time is the counter's value a fixed number of
 cycles after the word holding its last slot is captured, so the difference of
 two commands' times equals the number of words between their last slots. The
-fixed offset is the same for both subchannels and every command, and is found
-by reading back a time. Stored 16-bit times are TIME[15:0].
+offset is fixed between restarts of a subchannel's FIFO, but can differ by a
+few cycles between subchannels, clock phases and restarts. It is found by
+reading back a time. Stored 16-bit times are TIME[15:0].
 
 3. Tracked state
 ================
@@ -206,7 +207,8 @@ ACT, refused   When an ACT to the same rank took effect in the same or the
                previous core cycle, errors + 1 and nothing else
 ACT            errors + 1 when the bank is open, or when it is the fifth ACT to
                the rank within TFAW cycles (times of this and the fourth
-               latest accepted ACT differ by less than TFAW). Then open = 1,
+               latest accepted ACT differ by less than TFAW). An ACT that
+               breaks both rules counts once. Then open = 1,
                row, act_time, act_age = 0, raa and epoch_snap (section 3.4),
                histogram update (section 3.6), close_valid = 0
 RD, WR, WRP    When the bank is closed: errors + 1, nothing else. Otherwise
@@ -251,7 +253,8 @@ The known flag of a rank is cleared by rst_n, by the reset of its subchannel
 and when its subchannel leaves synchronization. It is set by the first PREab or
 REFab to the rank that takes effect after the sweep (section 8), since all
 banks of the rank are then closed. Bank queries return it, and predictions are
-made only for known ranks.
+made only for known ranks. The PREab or REFab that makes a rank known raises
+its own rank prediction event.
 
 3.6 Idle-gap histogram
 ----------------------
@@ -362,6 +365,8 @@ later than the bank's next ACT takes effect, or at that ACT. With n the total
 of the eight counts, the predicted bin is the highest bin b for which sixteen
 times the sum of the counts below b is at most n, and the length is b's edge.
 No prediction is sent when n is 0, or when the length is 0 or below PRED_MIN.
+CTRL.pred_enable, PRED_MIN and RANK_PRED_LEN are read as events and
+predictions pass, so they must be changed only while no event is queued.
 
 5.3 Prediction word
 -------------------
@@ -440,8 +445,9 @@ first PREab or REFab after the sweep.
 --------------------
 
 ca_a_rst_n (or ca_b_rst_n) resets that subchannel's capture FIFO on both of
-its sides. Words that arrive while it is low are lost, and a two-slot command
-that was waiting for its second half is dropped. The subchannel's ranks become
+its sides. Words that arrive while it is low are lost, and so can up to six
+words captured just before it falls and the first word after it rises. A
+two-slot command that was waiting for its second half is dropped. The subchannel's ranks become
 unknown. Its bank, rank and MR state is kept, and its commands take effect
 again from the first whole word after the FIFO restarts. The other subchannel
 and the engine ports are not affected.
@@ -459,7 +465,8 @@ subchannel or of the block.
 ============
 
 Registers are 16 bits wide. Counters saturate at their top value, and a write
-of 1 to CTRL.clear clears them all in the cycle of the write. The register map
+of 1 to CTRL.clear clears the counters at 0x08 to 0x13 in the cycle of the
+write. TIME and the rank counts are not cleared. The register map
 is given below.
 
 ======= ============== ==== ======= =========================================

@@ -24,7 +24,8 @@ module clock_reset (
   // Clock roots
   // --------------------------------------------------------------------------
 
-  logic divider;
+  logic half_enable;
+  logic half_clk_gated;
   logic half_clk_divided;
 
   clock_mux u_core_mux (
@@ -48,10 +49,20 @@ module clock_reset (
     .clk_out  (ca_clk_b)
   );
 
+  // Every second core_clk pulse passes the gate. A gated clock rises in the
+  // same simulation step as core_clk, which a register-driven divider does
+  // not, so zero-delay simulation matches the silicon.
+  clock_gate u_half_gate (
+    .clk         (core_clk),
+    .enable      (half_enable),
+    .test_enable (1'b0),
+    .gated_clk   (half_clk_gated)
+  );
+
   // the half_clk generated clock is defined on this buffer's output
   BUFx4_ASAP7_75t_R u_half_buffer (
     .Y (half_clk_divided),
-    .A (divider)
+    .A (half_clk_gated)
   );
 
   clock_mux u_half_mux (
@@ -76,27 +87,14 @@ module clock_reset (
   // Divider and phase
   // --------------------------------------------------------------------------
 
-  logic divider_run;
-  logic divider_next;
   logic phase;
 
-  // The divider starts one cycle after the core reset is released, so that
-  // half_clk_phase can be registered correctly for the first half_clk edge.
-  assign divider_next = core_rst_n & divider_run & ~divider;
-
+  // The gate passes the core_clk edge that ends a cycle with half_enable high.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      divider_run <= 1'b0;
+      half_enable <= 1'b0;
     end else begin
-      divider_run <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      divider <= 1'b0;
-    end else begin
-      divider <= divider_next;
+      half_enable <= ~half_enable;
     end
   end
 
@@ -105,7 +103,7 @@ module clock_reset (
     if (!core_rst_n) begin
       half_first <= 1'b0;
     end else begin
-      half_first <= divider_next;
+      half_first <= half_enable;
     end
   end
 
@@ -114,7 +112,7 @@ module clock_reset (
     if (!core_rst_n) begin
       phase <= 1'b0;
     end else begin
-      phase <= ~divider_next;
+      phase <= ~half_enable;
     end
   end
 

@@ -1,0 +1,317 @@
+.. ==========================================================================
+.. verification.rst
+.. Testbench, reference model and test plan
+.. ==========================================================================
+
+=====================================
+Typhoon-CST verification plan
+=====================================
+
+The block is verified at its ports by one self-checking testbench,
+``typhoon_cst_tb``, against a transaction-level reference model. Both were
+written from the port and register specification alone, without the RTL of
+the units. The testbench drives legal DDR5 command traffic on both CA
+subchannels, plays the near-memory engine on the request, response and
+prediction channels, and compares every answer with the model.
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The testbench consists of four files, listed below.
+
+=========================== ==================================================
+File                        Contents
+=========================== ==================================================
+tb/typhoon_cst_tb.sv        Top module: the design as ``dut``, the port
+                            bundle and the bench class with every run
+tb/typhoon_cst_if.sv        Port bundle shared by the design and the bench
+tb/typhoon_ref_pkg.sv       Reference model, slot decoder, command encoder and
+                            the legal traffic generator
+doc/verification.rst        This plan
+=========================== ==================================================
+
+The bench is a class reached through a virtual interface, because the
+simulator otherwise expands every task call in place and the bench no longer
+compiles in reasonable time. Nothing inside the design is referenced.
+
+1.2 Clocks and CA drive
+-----------------------
+
+core_clk runs at the period given by ``+period_ns``. ca_clk_a and ca_clk_b run
+at the same period, each started at its own phase (``+phase_a``, ``+phase_b``,
+in fractions of a period). With ``+wander_ns`` set, each CA clock moves its
+phase by 2 ps a cycle back and forth within that bound, which is slow phase
+wander at an unchanged average frequency. The drift run adds a fixed period
+error instead.
+
+A CA word is launched 0.37 ns after the rising CA edge and captured on the
+next one, inside the 0.12 ns to 0.62 ns window of the specification. Idle
+words carry deselects with random CA bits. Unused fields of every command
+(and the chip selects of second halves) are random as well, so that the
+decoder is seen to ignore them.
+
+1.3 Engine side
+---------------
+
+half_clk is not a port. The engine transactor samples half_clk_phase and the
+engine outputs 50 ps ahead of every core_clk edge, so that the values seen do
+not depend on the order in which the simulator runs the edge. It treats the
+edges where the phase reads 1 as half_clk edges, takes its transfers there and
+changes its own inputs 0.37 ns after them. At every other core edge it records
+the outputs, and the next half_clk edge must see the same values. A wrong phase output therefore shows
+as outputs that change between half_clk edges, and as failed transfers. Once
+the phase has been seen high after a reset it must alternate on every core
+edge.
+
+The transactor also checks that eng_req_ready stays low from the acceptance of
+a request until its response is taken, that a valid response or prediction
+holds its data until taken, that no response comes without a request, and
+that eng_req_ready, eng_rsp_valid and eng_pred_valid are low at every core
+edge while rst_n is low. A request without a response for 4,000 core cycles
+fails.
+
+1.4 Reference model
+-------------------
+
+The model decodes the CA words itself (slots, chip selects, the slot-3 carry,
+words with valid low) and keeps the bank, rank, mode-register, histogram,
+epoch and prediction state of section 3 of the port specification. Command
+times are word indices plus an offset per subchannel, which the bench learns
+after every restart of a subchannel from the act_time of a known ACT. The
+bench learns TIME against its own core cycle count from TIME_LO and TIME_HI
+reads, to within the latency of a read.
+
+The model runs a fixed 64 cycles behind TIME. A bank, rank or MR query is
+accepted when its response equals the model's answer after the commands of
+some one cycle in a window from 8 cycles before the acceptance to 3 cycles
+after the response. The window is wider than the one of the specification by
+the uncertainty of TIME in the bench and by the pipeline between a command's
+time stamp and its update. Queries that race with commands therefore pass
+with either state, and a mixed or invented state fails. The column time of a
+bank may be an older one once COL_DROP of its subchannel is non-zero.
+
+A prediction must match a pending event of its subchannel by rank, bank and
+closing time, with a length taken from the histogram before or after the
+bank's next ACT. Events that it skips count as dropped or filtered. At the
+end of a quiet period PRED_DROP must lie between the skipped events whose
+length was certain and all skipped events.
+
+Where a command may or may not have been taken (the words around a
+subchannel reset), it is held as a probe. The bench reads the bank back and
+tells the model whether the ACT took effect, and at which time. A probe that
+is taken must carry the time of its own word. A replay after the restart
+shows as a later time or as an extra protocol error.
+
+2. Runs
+=======
+
+2.1 Run list
+------------
+
+Each run below is one entry of the bench plusargs. The sign-off command adds
+``+period_ns`` to each.
+
+==================================================================== ==================
+Plusargs                                                             Findings
+==================================================================== ==================
+``+test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15``         R1, R3, R10
+``+test=phases +phase_a=0.9 +phase_b=0.0 +wander_ns=0.3 +seed=2``    R1, R3
+``+test=latency``                                                    R3, R7
+``+test=reset_core +seed=3``                                         R6, R11, second
+                                                                     review case 3
+``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, second review
+                                                                     case 4
+``+test=drift``                                                      R1
+``+test=starts +seed=5``                                             R2
+``+test=predict +seed=6``                                            R3, second review
+                                                                     case 1
+``+test=wrap``                                                       R4
+``+test=refresh``                                                    R5, second review
+                                                                     case 5
+``+test=mrw +seed=7``                                                R7
+==================================================================== ==================
+
+Every run checks the phase output through the engine transactor (second
+review, case 2).
+
+Every run starts with the same bring-up: all three resets low, CA resets
+released, rst_n released, the sweep awaited, every register read for its
+reset value, TIME learned, one ACT per subchannel read back for the offset,
+and a PREab to every rank with predictions off, so that all ranks are known.
+Every run ends with all queued model checks done, and prints BENCH PASS only
+when no check failed.
+
+2.2 Contents
+------------
+
+workload
+  Both subchannels carry random legal traffic for 24,000 core cycles (about
+  28 us), with a CA word on every cycle, and bank, rank, MR and register
+  queries in between. SLOTS is read with the bus stopped before and after the
+  traffic and must have grown by four for every word sent.
+  ``FIGURE slots_per_cycle`` is the lower of the two subchannels' slots per
+  word. The run then queries all 512 banks, all 16 ranks and the written MR
+  words and closes the prediction bookkeeping. It is the activity run for
+  power.
+
+phases
+  The same traffic for 6,000 cycles with ca_clk_a at 0.9 and ca_clk_b at 0.0
+  of a period and 0.3 ns of wander, while eng_rsp_ready and eng_pred_ready
+  stall at random. No word may be lost and FIFO_ERR must stay unchanged.
+
+latency
+  Uncontended bank, rank, MR and register queries on a quiet bus, every
+  register address, writes to read-write, read-only and unused addresses,
+  the three invalid opcodes, and a clear of the counters, after which TIME and
+  the state stand. Queries are then issued during PREab bursts to four ranks
+  with 32 open banks each and during PREpb bursts with histogram reads.
+  ``FIGURE query_latency`` is the longest of these answers in half_clk cycles,
+  from the accepting edge to the edge that launched eng_rsp_valid, and must
+  not exceed 5.
+
+reset_core
+  rst_n is pulled low in mid-traffic at a random point of a cycle, once with a
+  response and a prediction waiting (eng_rsp_ready and eng_pred_ready held
+  low) and once with eng_req_ready high. A STATUS read waits from the reset on
+  and must be accepted at the first opportunity with the sweep done. An ACT in
+  the first CA word after the release, which falls in the sweep, must change
+  nothing. Ranks must be unknown until their PREab, and the registers must be
+  back at their reset values.
+
+reset_ca
+  ca_a_rst_n and then ca_b_rst_n alone in mid-traffic. ACTs in each of the six
+  words before the reset and one in the first word after the release are
+  probes, each read back on its own bank. An ACT sent during the reset must be
+  lost. The other subchannel and the engine
+  channels are used during the reset. Afterwards the ranks of the subchannel
+  must be unknown until their PREab, and its bank state must be kept.
+
+drift
+  A period error of 12 ps a cycle on one CA clock until STATUS shows the
+  subchannel out of sync. FIFO_ERR of that subchannel must be non-zero and the
+  other one's zero. With the drift removed, the subchannel must stay out of
+  sync, SLOTS must stand still, commands must have no effect and its ranks
+  must be unknown, until a subchannel reset brings it back. Done for A
+  (writer slow) and for B (writer fast).
+
+starts
+  Seven patterns of three and four command starts in one word, each at all
+  four slot alignments, so that two-slot commands cross the word boundary.
+  Injected errors follow: both chip selects low, reserved encodings with a
+  chip select low in their second half, MRR and other one-slot commands, an
+  ACT refused in the next and in the same word, a fifth ACT inside TFAW, an
+  ACT to an open bank, column commands to closed banks, REF and RFM with open
+  banks, and a two-slot command whose second half arrives with valid low. The
+  run ends with dense legal traffic of mostly one-slot commands.
+
+predict
+  Rank predictions against RANK_PRED_LEN and PRED_MIN, pred_enable off, bank
+  predictions from known gaps, and a stalled stream of 24 and 14 events, of
+  which at least 8 and at most 12 per subchannel must arrive, in order, with
+  PRED_DROP counting the rest. A bank that stays open for 100 or 2,000 cycles
+  and reopens 20 cycles after each precharge must never predict more than 32
+  cycles, and a second one that reopens after 48 cycles must predict, and no
+  more than 32. Traffic with a stalling engine follows.
+
+wrap
+  One script of 65,900 words on A: a bank reopened 65,836 words after its
+  close (more than 2^16) and one after 65,236 (just under), a rank whose next
+  ACT comes 65,537 words after its last, and a fifth ACT 65,540 words after the
+  fourth-latest, none of which may be refused or counted. Queries along the
+  way follow the ages. B runs 132,000 REFsb and RFMsb to one rank, so that
+  both counts wrap. TIME must pass 2^16.
+
+refresh
+  RAA built up on every bank of a rank, to 40 on one and to saturation on
+  another, then REFsb to each BA in turn, RFMsb, RFMab and REFab, with the rank
+  read back after each. An idle bank with RAA 100 and RAA_DEC 2 is then taken
+  through 70 refreshes of its BA, with reads at 15, 16, 31, 32, 47, 48, 63, 64
+  and 65. Protocol errors are driven to saturation on another rank.
+
+mrw
+  MRW bursts to one MR address from both chip selects, to several addresses,
+  and twice to one address in one word, with MR queries in between; MRW_DROP
+  and COL_DROP must stay 0. A bank query in each of the cycles after an ACT
+  (also with a second ACT to the other rank of the same macro in that word)
+  must return the old or the new state, never the new open bit with the old
+  row. An overflow of 32 MRWs in 16 words must leave every word at its old or
+  new value, with MRW_DROP equal to the number left old.
+
+3. Build
+========
+
+The testbench is built and run from the project root as below. The kit cell
+models are read from the flow's platform directory at build time.
+
+.. code-block:: sh
+
+   C=$FLOW_HOME/platforms/asap7/verilog/stdcell
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 8 \
+     --top-module typhoon_cst_tb \
+     rtl/typhoon_pkg.sv $(ls rtl/*.sv | grep -v typhoon_pkg) macros/*.sv \
+     -v $C/asap7sc7p5t_AO_RVT_TT_201020.v -v $C/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+     -v $C/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $C/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+     -v $C/asap7sc7p5t_OA_RVT_TT_201020.v \
+     tb/typhoon_ref_pkg.sv tb/typhoon_cst_if.sv tb/typhoon_cst_tb.sv \
+     --Mdir build/tb/obj -o sim
+   build/tb/obj/sim +test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15 +period_ns=1.176
+
+Each run stops with BENCH FAIL at its watchdog (90 us of simulated time for
+workload, 160 us for wrap, 60 us for the others), and at once when a request
+has waited 4,000 core cycles for its response, since the engine channel can
+then take no further request. The eleven runs simulate about 260 us together.
+
+4. Readings of the specification
+================================
+
+Where the port specification leaves a choice, the testbench takes the reading
+below and accepts every outcome that it allows.
+
+======================================= ======================================
+Point                                   Reading in the testbench
+======================================= ======================================
+Order of the two subchannels, and of    Free. Predictions are matched per
+their predictions                       subchannel only
+Prediction of the PREab or REFab that   Optional: the prediction may or may
+makes a rank known                      not be sent
+Histogram read for a bank event         Before or after the bank's next ACT
+ACT that is both to an open bank and    One protocol error. The runs avoid
+a fifth ACT inside TFAW                 this case
+Effect of CTRL.clear                    The counters at 0x08 to 0x13. TIME
+                                        and the rank counts stay
+Words between the release of a          May be lost. A command in the first
+subchannel reset and the FIFO restart   word after the release counts once or
+                                        not at all
+Words captured just before a            May be lost, never replayed
+subchannel reset
+Ages                                    An age is the number of multiples of
+                                        2^14 (act_age) or 2^10 (close_age)
+                                        that TIME has passed since the stamp,
+                                        at most 3
+Offset from word index to TIME          Learned again after every restart of
+                                        a subchannel and reported when it
+                                        moves
+FIFO_ERR after a slip                   Non-zero. The count of further
+                                        slips while out of sync is not checked
+Moment at which PRED_MIN, RANK_PRED_LEN Open. The runs change these registers
+and pred_enable apply to an event       only with no command or event in
+                                        flight
+======================================= ======================================
+
+5. Limits
+=========
+
+The points below are not checked by the runs.
+
+- Scan. scan_mode, scan_en and scan_in are held at 0.
+- LOGICAL_RANKS below 8, because the sign-off bench may not override
+  parameters. The error response for an lrank at or above LOGICAL_RANKS is
+  therefore not reached.
+- The count of a register write that meets a count in the same cycle.
+- The exact service rate of the MRW queue, of the column-time queue and of
+  the prediction output, which the specification leaves free. Only the
+  bounds and the bookkeeping stated there are checked.
+- A two-slot command whose second half is cut by a subchannel reset.
