@@ -1,0 +1,78 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout and equivalence tools
+# ============================================================================
+
+GATESYN := gatesyn
+LAYPNR  := $(shell command -v laypnr)
+
+THREADS ?= 8
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow-corner Liberty of a threshold flavour
+slow_libs = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib*)))
+
+MACRO_NAMES := fakeregfile_64x64 fakeram_256x64
+MACRO_LIBS  := $(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LVT alone until the first timing results ask for SLVT
+SYNTH_VT ?= LVT
+
+SYNTH_SETTINGS = $(GATESYN) $(SYNTH_VT) $(MACRO_NAMES) $(SYNTH_PARAMETERS)
+
+# $(1) output folder, $(2) sources, $(3) SDC
+synthesize = SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(1) \
+  SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(MACRO_NAMES)" \
+  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(THREADS) \
+  $(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+FLOW_WORK    := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+
+# The synthesized netlist stands in for the flow's own synthesis.
+FLOW_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+
+FLOW_SETTINGS = $(FLOW_HOME) $(LAYPNR)
+
+# Without these, every call of the flow would redo synthesis and all after it.
+FLOW_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+CHECK_LIBS = $(foreach flavour,LVT RVT SLVT,$(call slow_libs,$(flavour))) $(MACRO_LIBS)
+
+# Placement checks: $(1) database, $(2) output stem. The run fails on an
+# unmatched constraint, an unconstrained endpoint, an illegal placement or an
+# unconnected supply, and writes the DEF and netlist of the database.
+place_check = PLACE_ODB=$(1) PLACE_OUT=$(2) PLACE_SDC=$(abspath $(FUNC_SDC)) \
+  PLACE_LIBS="$(CHECK_LIBS)" PLACE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(LAYPNR) -threads $(THREADS) --run-record $(2).run.json --no-guess -exit tools/place_check.tcl > $(2).log 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQCHECK_LIBS = $(call slow_libs,LVT) $(call slow_libs,RVT) $(call slow_libs,SLVT) $(MACRO_LIBS)
+
+EQUIVALENCE_INPUTS   = tools/eqcheck.sh
+EQUIVALENCE_SETTINGS = $(EQCHECK_LIBS)
+
+# $(1) netlist, $(2) folder, $(3) stages of synthesis, $(4) sources
+equivalence = EQCHECK_TOP=$(TOP) EQCHECK_THREADS=$(THREADS) \
+  tools/eqcheck.sh $(1) $(2) $(3) $(EQCHECK_LIBS) -- $(4) > $(2).log 2>&1
+
+# ----------------------------------------------------------------------------
+# Simulator runs of the project checks
+# ----------------------------------------------------------------------------
+
+include tools/poppy.mk
