@@ -1,0 +1,83 @@
+# ============================================================================
+# typhoon_cst.toml
+# Sign-off configuration of typhoon_cst
+# ============================================================================
+
+include = "signoff/typhoon_cst.limits.toml"
+design = "design.json"
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/typhoon_cst.v"
+def   = "build/flow/results/asap7/typhoon_cst/base/6_final.def"
+gds   = "build/flow/results/asap7/typhoon_cst/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chain wiring and lockup latches are added in layout after the floorplan and global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ca_a_rst_n", "ca_b_rst_n"]
+modes  = ["func"]
+reason = "block and subchannel resets, asserted asynchronously and released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ca_capture_a.write_gray", "u_ca_capture_b.write_gray"]
+reason = "Gray write pointers of the CA FIFOs, taken into core_clk by sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ca_capture_a.u_read_reset.second_stage", "u_ca_capture_b.u_read_reset.second_stage"]
+reason = "release of each FIFO reader, taken into its CA clock by sync_2ff before the writer starts"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ca_capture_a.entries", "u_ca_capture_b.entries"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written two or more CA cycles earlier"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Supply landing points on the M7 straps join power.sources once the grid is drawn.
+[power]
+mode = "func"
