@@ -216,8 +216,11 @@ RD, WR, WRP    When the bank is closed: errors + 1, nothing else. Otherwise
 PREpb          An open bank closes
 PREsb          Every open bank with that BA closes
 PREab          Every open bank of the rank closes
-REFab, RFMab   errors + 1 when any bank of the rank is open. Every epoch of
-               the rank + 1. refreshes or rfms + 1
+REFab          errors + 1 when any bank of the rank is open. Every open bank
+               of the rank closes as with PREab. Every epoch of the rank + 1.
+               refreshes + 1
+RFMab          errors + 1 when any bank of the rank is open. Every epoch of
+               the rank + 1. rfms + 1
 REFsb, RFMsb   errors + 1 when any bank with that BA is open. epoch[BA] + 1.
                refreshes or rfms + 1
 MRW            Mode-register bytes written (section 3.7)
@@ -232,7 +235,11 @@ error.
 Closing a bank sets close_time = TIME[11:4], close_age = 0 and
 close_valid = 1. Every closing by PREpb or by auto-precharge raises a bank
 prediction event, and every PREab and REFab raises a rank prediction event
-(section 5). PREsb raises none.
+(section 5). PREsb raises none, and REFab raises no bank event for the banks it
+closes.
+
+The tracker assumes tRCD and tRAS of at least four core cycles. With shorter
+spacing the bank's col_time and its next prediction are undefined.
 
 3.4 RAA count
 -------------
@@ -254,7 +261,10 @@ and when its subchannel leaves synchronization. It is set by the first PREab or
 REFab to the rank that takes effect after the sweep (section 8), since all
 banks of the rank are then closed. Bank queries return it, and predictions are
 made only for known ranks. The PREab or REFab that makes a rank known raises
-its own rank prediction event.
+its own rank prediction event. Known covers the open bits and rows. While a
+rank is unknown its error count can include legal commands (a RD to a bank
+that was opened before a reset, say), and after a reset its RAA counts start
+at zero and can lie below the DRAMs' own counts until they reach zero.
 
 3.6 Idle-gap histogram
 ----------------------
@@ -276,7 +286,9 @@ The edge is the bin's lower bound in cycles. When the chosen bin already holds
 3.7 Mode-register image
 -----------------------
 
-Each subchannel keeps 256 words of 8 bytes. Byte r of word a is mode register a
+Each subchannel keeps 256 words of 8 bytes. The image is zero after the core
+reset and follows only the MRWs that it sees, so a word is exact once an MRW
+to it has been taken with none lost since. Byte r of word a is mode register a
 of logical rank r. An MRW on chip select c writes its value into every byte r
 with r[0] = c and r < LOGICAL_RANKS. Bytes of ranks at or above LOGICAL_RANKS
 stay 0.
@@ -342,7 +354,8 @@ MRW access already under way.
 A query returns the state of its bank, rank or MR word as it stood after the
 commands of some one core cycle between the acceptance of the request and the
 response. With commands to that bank, rank or word in that window, either the
-older or the newer state can be returned, never a mix of the two.
+older or the newer state can be returned, never a mix of the two. Column times
+and MRWs still queued count as taken effect.
 
 5. Predictions
 ==============

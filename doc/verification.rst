@@ -68,13 +68,26 @@ edge.
 
 The transactor also checks that eng_req_ready stays low from the acceptance of
 a request until its response is taken, that a valid response or prediction
-holds its data until taken, that no response comes without a request, and
-that eng_req_ready, eng_rsp_valid and eng_pred_valid are low at every core
-edge while rst_n is low. A request without a response for 4,000 core cycles
-fails.
+holds its data until taken, and that no response comes without a request.
+eng_req_ready, eng_rsp_valid, eng_pred_valid and half_clk_phase must be low
+at every core edge at which the design's own copy of rst_n was low when the
+outputs were sampled. The copy is used rather than the bench's rst_n, because
+rst_n can fall between the copy and the sample. A request without a response
+for 4,000 core cycles fails.
 
 1.4 Reference model
 -------------------
+
+The number of tracked ranks is not read from the design. At the start of
+every run, after TIME is learned, the bench sends a rank query to lrank 7
+down to 0 of both subchannels. LOGICAL_RANKS is taken as the lowest lrank of
+4 to 7 whose answer on subchannel A is the error response, or 8 when there is
+none. Every rank below it must then read 0 on both subchannels and every rank
+at or above it must read all ones. The count is printed (``LOGICAL_RANKS 4
+found by rank queries``) and set in the model and in both traffic generators.
+The model ignores commands to untracked ranks except MRW, writes MR bytes
+only for ranks below the count, and expects the error response for bank and
+rank queries above it.
 
 The model decodes the CA words itself (slots, chip selects, the slot-3 carry,
 words with valid low) and keeps the bank, rank, mode-register, histogram,
@@ -112,37 +125,49 @@ shows as a later time or as an extra protocol error.
 ------------
 
 Each run below is one entry of the bench plusargs. The sign-off command adds
-``+period_ns`` to each.
+``+period_ns`` to each. The last column gives the design-review findings (R1
+to R11) and the second-review cases (1 to 5, section 2.3) that each run
+checks.
 
 ==================================================================== ==================
-Plusargs                                                             Findings
+Plusargs                                                             Findings and cases
 ==================================================================== ==================
 ``+test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15``         R1, R3, R10
 ``+test=phases +phase_a=0.9 +phase_b=0.0 +wander_ns=0.3 +seed=2``    R1, R3
 ``+test=latency``                                                    R3, R7
-``+test=reset_core +seed=3``                                         R6, R11, second
-                                                                     review case 3
-``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, second review
-                                                                     case 4
+``+test=reset_core +seed=3``                                         R6, R11, cases 2,
+                                                                     3 and 4
+``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4
 ``+test=drift``                                                      R1
 ``+test=starts +seed=5``                                             R2
-``+test=predict +seed=6``                                            R3, second review
-                                                                     case 1
+``+test=predict +seed=6``                                            R3, case 1
 ``+test=wrap``                                                       R4
-``+test=refresh``                                                    R5, second review
-                                                                     case 5
+``+test=refresh``                                                    R5, case 5
 ``+test=mrw +seed=7``                                                R7
 ==================================================================== ==================
 
-Every run checks the phase output through the engine transactor (second
-review, case 2).
+Every run checks the phase output through the engine transactor (case 2).
 
 Every run starts with the same bring-up: all three resets low, CA resets
 released, rst_n released, the sweep awaited, every register read for its
-reset value, TIME learned, one ACT per subchannel read back for the offset,
-and a PREab to every rank with predictions off, so that all ranks are known.
-Every run ends with all queued model checks done, and prints BENCH PASS only
-when no check failed.
+reset value, TIME learned, LOGICAL_RANKS found by rank queries (section 1.4),
+one ACT per subchannel read back for the offset, and a PREab to every lrank
+with predictions off, so that all tracked ranks are known. Every run ends
+with all queued model checks done, and prints BENCH PASS only when no check
+failed.
+
+The traffic generator keeps four words between an ACT and any column
+command or precharge of its bank, because the tracker assumes tRCD and tRAS
+of at least four core cycles. Some directed scripts (the RAA build-up of the
+refresh run, for example) precharge sooner. They make no column command
+there, and their predictions have not differed from the model so far,
+although the specification leaves them undefined.
+
+The directed parts of the runs use lranks 0 to 3 only, so that they keep
+their meaning at every LOGICAL_RANKS from 4 to 8. The traffic generator sends
+6% of its picks to the untracked ranks when there are any, and random bank
+and rank queries go above the tracked ranks one time in ten. Bank sweeps read
+every bank of the tracked ranks and four banks of each untracked one.
 
 2.2 Contents
 ------------
@@ -153,7 +178,7 @@ workload
   queries in between. SLOTS is read with the bus stopped before and after the
   traffic and must have grown by four for every word sent.
   ``FIGURE slots_per_cycle`` is the lower of the two subchannels' slots per
-  word. The run then queries all 512 banks, all 16 ranks and the written MR
+  word. The run then queries the banks, all 16 ranks and the written MR
   words and closes the prediction bookkeeping. It is the activity run for
   power.
 
@@ -173,21 +198,33 @@ latency
   not exceed 5.
 
 reset_core
-  rst_n is pulled low in mid-traffic at a random point of a cycle, once with a
-  response and a prediction waiting (eng_rsp_ready and eng_pred_ready held
-  low) and once with eng_req_ready high. A STATUS read waits from the reset on
-  and must be accepted at the first opportunity with the sweep done. An ACT in
-  the first CA word after the release, which falls in the sweep, must change
-  nothing. Ranks must be unknown until their PREab, and the registers must be
-  back at their reset values.
+  rst_n is pulled low alone in mid-traffic at a random point of a cycle,
+  twice. The first time a response and a prediction are waiting
+  (eng_rsp_ready and eng_pred_ready held low), and the second time a
+  prediction is waiting with eng_req_ready high. The bench checks that these
+  outputs were high just before rst_n fell, that they are low 10 ps after
+  the design's rst_n falls, and that they stay low at every core edge of the
+  reset. A STATUS read waits from the reset on and must be accepted at the
+  first opportunity with the sweep done. ACTs on both subchannels in words 0,
+  1, 2, 3, 6, 40, 120 and 200 after the release, all inside the sweep, must
+  leave their banks reading 0 afterwards. Every rank must then read unknown.
+  On one unknown rank of each subchannel, with PRED_MIN at 0, a bank is
+  opened and closed four times with gaps of 40 words, which would give
+  predictions of 32 cycles on a known rank. No prediction may come. PREab to
+  the even lranks and REFab to the odd ones must then make every tracked rank
+  known, and the registers must be back at their reset values.
 
 reset_ca
   ca_a_rst_n and then ca_b_rst_n alone in mid-traffic. ACTs in each of the six
   words before the reset and one in the first word after the release are
   probes, each read back on its own bank. An ACT sent during the reset must be
-  lost. The other subchannel and the engine
-  channels are used during the reset. Afterwards the ranks of the subchannel
-  must be unknown until their PREab, and its bank state must be kept.
+  lost. The other subchannel and the engine channels are used during the
+  reset. STATUS is read while the reset is held and must show that
+  subchannel out of sync and the other in sync. Afterwards the ranks of the
+  subchannel must read unknown, and its bank state must be kept. The closing check of reset_core is repeated on
+  lrank 1 of the reset subchannel, which keeps its histograms through the
+  reset. The ranks are then made known by PREab and REFab as in reset_core,
+  and the REFab closes the banks that were kept open.
 
 drift
   A period error of 12 ps a cycle on one CA clock until STATUS shows the
@@ -204,17 +241,20 @@ starts
   chip select low in their second half, MRR and other one-slot commands, an
   ACT refused in the next and in the same word, a fifth ACT inside TFAW, an
   ACT to an open bank, column commands to closed banks, REF and RFM with open
-  banks, and a two-slot command whose second half arrives with valid low. The
-  run ends with dense legal traffic of mostly one-slot commands.
+  banks, and a two-slot command whose second half arrives with valid low.
+  Each untracked lrank then gets ACT, WR, RD with auto-precharge, two more
+  ACTs, REFab, RFMsb, PREpb, PREab, REFsb and RFMab on both subchannels, after
+  which the tracked rank with the same low two lrank bits must be unchanged.
+  The run ends with dense legal traffic of mostly one-slot commands.
 
 predict
   Rank predictions against RANK_PRED_LEN and PRED_MIN, pred_enable off, bank
-  predictions from known gaps, and a stalled stream of 24 and 14 events, of
-  which at least 8 and at most 12 per subchannel must arrive, in order, with
-  PRED_DROP counting the rest. A bank that stays open for 100 or 2,000 cycles
-  and reopens 20 cycles after each precharge must never predict more than 32
-  cycles, and a second one that reopens after 48 cycles must predict, and no
-  more than 32. Traffic with a stalling engine follows.
+  predictions from known gaps, and a stalled stream of 24 and 14 rank events,
+  of which at least 8 and at most 12 per subchannel must arrive, in order,
+  with PRED_DROP counting the rest. A bank that stays open for 100 or 2,000
+  cycles at random and reopens 20 cycles after each precharge must never
+  predict more than 32 cycles, and a second one that reopens after 48 cycles
+  must predict, and no more than 32. Traffic with a stalling engine follows.
 
 wrap
   One script of 65,900 words on A: a bank reopened 65,836 words after its
@@ -229,16 +269,59 @@ refresh
   another, then REFsb to each BA in turn, RFMsb, RFMab and REFab, with the rank
   read back after each. An idle bank with RAA 100 and RAA_DEC 2 is then taken
   through 70 refreshes of its BA, with reads at 15, 16, 31, 32, 47, 48, 63, 64
-  and 65. Protocol errors are driven to saturation on another rank.
+  and 65. A second idle bank with RAA 100 and RAA_DEC 1 is taken through 300
+  REFab of its rank. Its RAA must read 99 after one, 0 after 48, 63, 64, 65,
+  128, 255, 256, 257 and 300, and 1 after the next ACT. Protocol errors are
+  driven to saturation on another rank.
+
+  Because the epoch and activate ages are kept per bank, the run then takes
+  every bank of the tracked ranks on both subchannels to RAA 50 with RAA_DEC
+  at 1 and predictions off, one ACT a word. One bank per subchannel is
+  reopened in each of 140 words that also carry a REFsb to its BA, so that it
+  keeps its count while the epoch of its BA passes 140. All tracked ranks
+  then get 17, 33, 48 and 64 REFab, with every bank read after each step.
+  Once TIME has passed 16,500 every bank is opened once more and read, and
+  its act_age must be 0 again.
 
 mrw
   MRW bursts to one MR address from both chip selects, to several addresses,
   and twice to one address in one word, with MR queries in between; MRW_DROP
   and COL_DROP must stay 0. A bank query in each of the cycles after an ACT
-  (also with a second ACT to the other rank of the same macro in that word)
-  must return the old or the new state, never the new open bit with the old
-  row. An overflow of 32 MRWs in 16 words must leave every word at its old or
-  new value, with MRW_DROP equal to the number left old.
+  (also with a second ACT to another rank in that word) must return the old
+  or the new state, never the new open bit with the old row. An overflow of
+  32 MRWs in 16 words must leave every word at its old or new value, with
+  MRW_DROP equal to the number left old. The new value has the byte of every
+  tracked rank on the chip select written and the others 0.
+
+2.3 Second-review cases
+-----------------------
+
+Each second-review case has the directed test given below.
+
+==== ======================================= =================================== ==========
+Case Subject                                 Test                                Run
+==== ======================================= =================================== ==========
+1    Idle gaps measured from the precharge,  Bank A/1/5/2 opened for 100 or      predict
+     not from the activate                   2,000 words at random, eight times,
+                                             reopened 20 words after each PREpb.
+                                             No prediction for it may exceed 32
+2    half_clk_phase marks the core edges     Phase low at every edge in reset,   every run,
+     that are half_clk edges, at the reset   alternating from its first 1,       reset_core
+     release and afterwards                  engine outputs changing only at
+                                             marked edges, and every transfer
+                                             checked against the model
+3    rst_n alone in mid-traffic with         Outputs high before, low 10 ps      reset_core
+     eng_req_ready, eng_rsp_valid and        after the design's rst_n falls and
+     eng_pred_valid high                     at every edge in reset
+4    Ranks unknown after a core or CA        Sweep ACTs read back as 0, ranks    reset_core,
+     reset, sweep ACTs leave no entry, no    unknown until PREab or REFab,       reset_ca
+     prediction for unknown ranks            closings on an unknown rank with a
+                                             non-empty histogram make no
+                                             prediction
+5    RAA of an idle bank across the wrap     300 REFab with reads at 64 and      refresh
+     of a 6-bit and an 8-bit epoch           256 to 300, then 1 after the ACT
+     snapshot
+==== ======================================= =================================== ==========
 
 3. Build
 ========
@@ -249,8 +332,8 @@ models are read from the flow's platform directory at build time.
 .. code-block:: sh
 
    C=$FLOW_HOME/platforms/asap7/verilog/stdcell
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 8 \
-     --top-module typhoon_cst_tb \
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-ZERODLY -j 8 --top-module typhoon_cst_tb \
      rtl/typhoon_pkg.sv $(ls rtl/*.sv | grep -v typhoon_pkg) macros/*.sv \
      -v $C/asap7sc7p5t_AO_RVT_TT_201020.v -v $C/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
      -v $C/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $C/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
@@ -260,9 +343,16 @@ models are read from the flow's platform directory at build time.
    build/tb/obj/sim +test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15 +period_ns=1.176
 
 Each run stops with BENCH FAIL at its watchdog (90 us of simulated time for
-workload, 160 us for wrap, 60 us for the others), and at once when a request
+workload, 160 us for wrap, 120 us for refresh, 60 us for the others), and at once when a request
 has waited 4,000 core cycles for its response, since the engine channel can
-then take no further request. The eleven runs simulate about 260 us together.
+then take no further request.
+
+The bench reads LOGICAL_RANKS from the design's answers, so the same build
+command serves every value. ``-GLOGICAL_RANKS`` on the command line does not
+reach the parameter, because it applies only to the top level, which is the
+testbench. Another value is therefore simulated by building with a copy of
+rtl/typhoon_cst.sv whose default is changed, placed in the build area in
+place of the original.
 
 4. Readings of the specification
 ================================
@@ -299,6 +389,14 @@ FIFO_ERR after a slip                   Non-zero. The count of further
 Moment at which PRED_MIN, RANK_PRED_LEN Open. The runs change these registers
 and pred_enable apply to an event       only with no command or event in
                                         flight
+Precharge or column command less than   Undefined col_time and prediction. The
+four cycles after its ACT               generator never does it. The model
+                                        keeps exact expectations for the
+                                        directed scripts that do, and they
+                                        have held
+STATUS while a subchannel is in reset   The subchannel reads out of sync
+FIFO_ERR over a subchannel reset        Unchanged, since a reset is neither an
+                                        overflow nor an underflow
 ======================================= ======================================
 
 5. Limits
@@ -307,11 +405,109 @@ and pred_enable apply to an event       only with no command or event in
 The points below are not checked by the runs.
 
 - Scan. scan_mode, scan_en and scan_in are held at 0.
-- LOGICAL_RANKS below 8, because the sign-off bench may not override
-  parameters. The error response for an lrank at or above LOGICAL_RANKS is
-  therefore not reached.
+- The sign-off runs simulate LOGICAL_RANKS at the design's default (4)
+  only, because the bench may not override parameters. The value 8 was
+  simulated by hand as described in section 3, and 5 to 7 were not
+  simulated.
+- Untracked ranks exist only when LOGICAL_RANKS is below 8. At 8 the checks
+  of commands to untracked ranks and of the error response for them are not
+  reached.
+- half_clk is not a port, so the bench cannot compare half_clk_phase with
+  it directly. A phase output that marks the wrong edges is seen only
+  through engine outputs that change between marked edges and through
+  transfers that disagree with the model. A phase that starts late after
+  the reset release, but before the sweep ends, and then runs correctly is
+  not detected, because no engine output moves before the sweep ends.
+- The outputs are checked low 10 ps after the design's rst_n falls. The
+  simulation has no delays, so this shows an asynchronous clear, not its
+  timing.
 - The count of a register write that meets a count in the same cycle.
 - The exact service rate of the MRW queue, of the column-time queue and of
   the prediction output, which the specification leaves free. Only the
   bounds and the bookkeeping stated there are checked.
 - A two-slot command whose second half is cut by a subchannel reset.
+
+6. Results
+==========
+
+6.1 Runs
+--------
+
+The runs below were made with the build command of section 3 and
+``+period_ns=1.176``. The wall times are those of one Verilator run each on
+this machine.
+
+========================= ============== ============== ==============
+Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 8 (s)
+                          found
+========================= ============== ============== ==============
+workload                  4 and 8        2.11           2.23
+phases                    4 and 8        0.66           0.88
+latency                   4 and 8        0.43           0.64
+reset_core                4 and 8        0.78           1.04
+reset_ca                  4 and 8        0.83           1.26
+drift                     4 and 8        0.58           0.85
+starts                    4 and 8        0.69           0.89
+predict                   4 and 8        1.11           1.60
+wrap                      4 and 8        3.56           4.37
+refresh                   4 and 8        1.57           2.87
+mrw                       4 and 8        0.22           0.25
+========================= ============== ============== ==============
+
+Every run printed BENCH PASS at both values. The sign-off bench check (run
+``signoff_bench4``) passed 17 of 17 items at the default of 4.
+
+6.2 Coverage
+------------
+
+The sign-off coverage check (run ``signoff_cov3``) gives the figures below. No
+exclusion is used.
+
+========== ================= ========= =======
+Measure    Covered           Result    Bar
+========== ================= ========= =======
+Lines      1402 of 1417      98.9%     90%
+Branches   447 of 457        97.8%     90%
+========== ================= ========= =======
+
+The ten branches not reached are listed in coverage/uncovered.txt of that
+run: seven in the bank tracker, one in the idle-window predictor and two in
+the mode-register image.
+
+6.3 Mutants
+-----------
+
+The sign-off mutant check (run ``signoff_mut3``) catches 18 of 20 control
+mutants, above the bar of 14, and 23 of 30 in the draw over all modules,
+below the bar of 26. The check therefore fails. Each survivor and what was
+done about it are listed below.
+
+====== ===================================== =========================================
+Number Change                                Test added and outcome
+====== ===================================== =========================================
+2      Reader reset input of the B capture   STATUS read while the subchannel is in
+       FIFO stuck inactive                   reset and after its release, FIFO_ERR
+                                             compared across the reset (reset_ca).
+                                             Still survives
+3      Merge condition of one MRW queue      None yet. Two queued MRWs to one word
+       entry stuck true                      from both chip selects, with the queue
+                                             held full, are the next test to try
+5      One bit of the slot-kind compare for  None. RD and WR have the same effects at
+       WR stuck at 0 (decoder A)             the ports, so no test can tell them apart
+10     Test enable of one bank-table write   None. The gate then runs every cycle, and
+       clock gate stuck high                 no port effect is expected
+12     First stage of the reader-release     As for 2. Still survives
+       synchronizer of FIFO A inverted
+13     Scan input of the ca_clk_b root       None. Seen only with scan_mode high,
+       multiplexer stuck high                which the runs hold low
+18     Per-lane ACT clear of one act_age in  Every bank opened again after TIME passed
+       tracker B stuck at 0                  a multiple of 2^14, two and three ACTs
+                                             completing in a word (refresh). Still
+                                             survives
+104    tFAW history age (control)            None
+109    close_age tick of tracker B (control) None
+====== ===================================== =========================================
+
+The mutants 15, 17 and 28 (epoch ages of single banks) and 108 (control,
+epoch-age tick) survived the first attempt (run ``signoff_mut``) and are
+caught since the every-bank epoch part of the refresh run was added.

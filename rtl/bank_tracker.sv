@@ -127,7 +127,7 @@ module bank_tracker
       entry_column[k]      = sweep_done & column;
       entry_closes_bank[k] = sweep_done & ((kind == CMD_PREPB) | (column & commands[k].auto_precharge));
       entry_closes_ba[k]   = sweep_done & (kind == CMD_PRESB);
-      entry_closes_rank[k] = sweep_done & (kind == CMD_PREAB);
+      entry_closes_rank[k] = sweep_done & ((kind == CMD_PREAB) | (kind == CMD_REFAB));
       entry_all_bank[k]    = sweep_done & ((kind == CMD_REFAB) | (kind == CMD_RFMAB));
       entry_same_bank[k]   = sweep_done & ((kind == CMD_REFSB) | (kind == CMD_RFMSB));
       entry_rank_event[k]  = sweep_done & ((kind == CMD_PREAB) | (kind == CMD_REFAB));

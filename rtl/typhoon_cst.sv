@@ -6,7 +6,7 @@
 module typhoon_cst
   import typhoon_pkg::*;
 #(
-  parameter int LOGICAL_RANKS = 8
+  parameter int LOGICAL_RANKS = 4
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
