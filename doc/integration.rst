@@ -20,7 +20,8 @@ to place, connect, power, clock, reset and test it.
 
 The views delivered with the block are given below. They are built from the
 repository by its Makefile and are not kept in the repository. They are built
-with LOGICAL_RANKS at 8.
+with LOGICAL_RANKS at 4, the value set in the RTL (Typhoon-CST design plan,
+section 1).
 
 ==================== =============================================================== ====================
 View                 Contents                                                        Per
@@ -36,7 +37,7 @@ SPEF                 Parasitics of the routed block                             
 SDC                  Constraints of the block                                        func, scan_shift
 Hold-buffer record   Hold-buffer area by cause, taken from the routed database       One
 Pin order            Typhoon-CST design plan, section 6.2, with the coordinates in   One
-                     Typhoon-CST floorplan
+                     Typhoon-CST floorplan and power grid, section 4
 ==================== =============================================================== ====================
 
 Each Liberty view is written in a session with its corner alone, because a
@@ -58,8 +59,8 @@ are measured with the block alone.
 =====================
 
 The pin groups and their order are given in Typhoon-CST design plan, section
-6.2, and the final coordinates and layers in Typhoon-CST floorplan. The edges
-face the blocks below.
+6.2, and the final die, coordinates and layers in Typhoon-CST floorplan and
+power grid, sections 1 and 4. The edges face the blocks below.
 
 ====== ================================ ============================================
 Edge   Faces                            Ports
@@ -88,8 +89,9 @@ routes. ASAP7 M7 runs north to south at a 64 nm pitch, so one track in every
   which stay open, and on the supply pins. The top's router may use the
   reserved tracks over the block and no other M7 track there.
 * The reserved set is fixed relative to the block's origin (Typhoon-CST
-  floorplan gives it). The block must therefore be placed with its x origin
-  on the top's M7 grid at a multiple of 0.192 um from that position.
+  floorplan and power grid, section 5.2, gives it). The block must therefore
+  be placed with its x origin on the top's M7 grid at a multiple of 0.192 um
+  from that position.
 
 M8 and above are free over the block apart from the landing vias of section 4.
 The block's parasitics are extracted without the top's wires, so coupling
@@ -102,12 +104,12 @@ next tracks shows only in a flat extraction.
 4.1 Supply pins
 ---------------
 
-VDD and VSS are brought out as M7 straps at a fixed pitch. Each is at most two
-tracks wide (96 nm) and lies on the block's own tracks, never on a reserved
-one. The top lands on them from M8, with V7 vias where its M8 straps cross
-them. Typhoon-CST floorplan gives the strap pitch and positions and the
-landing points used in the block's IR-drop sign-off. The top must land on at
-least those points, or the block's share below does not hold.
+VDD and VSS are brought out as M7 straps at a fixed pitch. Each lies on the
+block's own tracks, never on a reserved one. The top lands on them from M8,
+with V7 vias where its M8 straps cross them. Typhoon-CST floorplan and power
+grid, section 5, gives the strap width, pitch and positions and the landing
+points used in the block's IR-drop sign-off. The top must land on at least
+those points, or the block's share below does not hold.
 
 4.2 IR-drop budget
 ------------------
@@ -141,7 +143,7 @@ ca_clk_a           CA PHY, subchannel A, forwarded     South  850 MHz, asynchron
                    with its data                              ca_clk_b
 ca_clk_b           CA PHY, subchannel B, forwarded     South  The same for B
                    with its data
-half_clk           Divide-by-2 of core_clk inside the  None   425 MHz, not a port. The engine finds its
+half_clk           Clock gate on core_clk inside the   None   425 MHz, not a port. The engine finds its
                    block                                      phase from half_clk_phase
 scan_clk           Test controller, 100 MHz            West   Scan shift only
 ================== =================================== ====== ==============================================
@@ -159,6 +161,12 @@ that ends on a rising half_clk edge. The engine samples it on core_clk, and the
 edges at which it reads 1 are the rising half_clk edges at which the block
 launches and samples eng_*. The engine runs its side of the ports on those
 edges. half_clk_phase has meaning only once the core reset has ended.
+
+half_clk is made by a clock gate just after the block's core_clk root, which
+passes every second core_clk pulse, so it is high for the first half of every
+second core cycle. The block's SDC defines it as a generated clock of core_clk
+with the edges 1, 2 and 5 on ``u_clock_reset.u_half_buffer/Y``, the buffer
+behind the gate. Flat timing of the top must keep that definition.
 
 The port budgets outside the block are given below. They count from the mean
 arrival of half_clk at the block's port registers, so flat timing of the top
@@ -215,7 +223,10 @@ eng_req_ready, eng_rsp_valid and eng_pred_valid fall with rst_n through the
 half_clk reset synchronizer, not on a clock edge. A request that was accepted
 and not yet answered is lost. After a CA reset, STATUS shows the subchannel in
 sync again once its FIFO has restarted, and the engine and the other
-subchannel are not affected.
+subchannel are not affected. A few words around a CA reset can be lost, and
+the offset between a command's bus position and its time is fixed only
+between FIFO restarts, so the engine learns it again after each restart
+(Typhoon-CST ports and register map, sections 2.5 and 8.2).
 
 After scan shift, rst_n must be asserted before functional use, because shift
 leaves the flops and the macros with the chains' contents.
@@ -251,6 +262,9 @@ table of the DRAMs in use, as follows.
   command across words.
 * The chip IDs in use. CA13 (CID2) is not decoded, so a stack with more than
   four chip IDs aliases onto the tracked ranks.
+* The logical ranks in use. At LOGICAL_RANKS 4 the block tracks lrank 0 to 3,
+  which are chip IDs 0 and 1 on both chip selects. Commands to other ranks are
+  ignored (MRW excepted), and queries to them get the error response.
 * The commands that are ignored (MRR, reserved codes, MPC, SRE, PDE, NOP and
   the like). A DRAM command that changes bank state and is not in the table
   makes the tracked state diverge.
@@ -260,7 +274,10 @@ table of the DRAMs in use, as follows.
 TFAW and RAA_DEC must be programmed from the DRAMs' tFAW, in core cycles of
 four DRAM clocks, and their RAA decrement. The RAA rule is exact for RAA_DEC of
 8 and above. Command times have a resolution of one core cycle, so the tFAW
-check is exact only to that resolution.
+check is exact only to that resolution. CTRL.pred_enable, PRED_MIN and
+RANK_PRED_LEN are read as events pass and must be changed only while no event
+is queued, and CTRL.clear clears only the counters at 0x08 to 0x13
+(Typhoon-CST ports and register map, sections 5.2 and 9).
 
 9. Known limitations
 ====================
@@ -283,7 +300,16 @@ The known limitations of the block are listed below.
 * A subchannel that leaves sync stays out of sync until its own reset or the
   block reset.
 * Ranks are unknown after a reset or a loss of sync until their first PREab or
-  REFab.
+  REFab. The tracker closes every open bank of a rank at a REFab, as at a
+  PREab. Known covers the open bits and rows only. After a reset the RAA
+  counts are a lower bound of the DRAMs' own, and an MR word is exact only once
+  an MRW to it has been taken (Typhoon-CST ports and register map, sections
+  3.5 and 3.7).
+* The tracker assumes tRCD and tRAS of at least four core cycles. With
+  shorter spacing a bank's col_time and its next prediction are undefined
+  (Typhoon-CST ports and register map, section 3.3).
+* A query counts column times and MRWs that are still queued as taken effect
+  (Typhoon-CST ports and register map, section 4.4).
 * The macros have a typical view only, so all macro timing at SS and FF rests
   on that view with a derate.
 * Only func and scan_shift are timed.
@@ -291,6 +317,11 @@ The known limitations of the block are listed below.
 10. Status
 ==========
 
-No synthesis, layout or sign-off run has been made for this revision. Every
-figure in these notes and in Typhoon-CST design plan, section 8, is an
+The netlist of this revision synthesizes to 81,949 cells with the 18 macros
+(run ``build/synth``), 1.6 times the planned 50,000 instances (Typhoon-CST
+design plan, section 1). The testbench passes its runs at 4 ranks, with 4.0
+CA slots per core cycle on each subchannel and a longest uncontended query of
+3 half_clk cycles (sign-off bench check, run ``signoff_bench4``). No routed
+layout of this netlist and no whole sign-off run has been made yet. Every
+other figure in these notes and in Typhoon-CST design plan, section 8, is an
 estimate until those runs give the measured one.

@@ -10,26 +10,48 @@ Typhoon-CST design plan
 Typhoon-CST snoops the DDR5 command bus of one RDIMM and keeps the state of
 every bank and logical rank behind it. The buffer's CA PHY delivers each of
 the two subchannels (A and B) as a 64-bit word of four CA slots per core
-cycle. The block decodes all slots without stalling, tracks 512 banks and 16
-logical ranks, offers the near-memory engine a stream of predicted idle
-windows and answers the engine's state queries. What is seen at the ports and
-in the registers is given in Typhoon-CST ports and register map, which is
+cycle. The block decodes all slots without stalling, tracks 256 banks of 8
+logical ranks as built, offers the near-memory engine a stream of predicted
+idle windows and answers the engine's state queries. What is seen at the ports
+and in the registers is given in Typhoon-CST ports and register map, which is
 binding. This plan gives how the block is built, floorplanned and clocked.
 
 1. Design
 =========
 
 The block is one flat level, ``typhoon_cst``, in ASAP7 with core_clk at
-850 MHz (1.176 ns). It holds about 50,000 instances and 18 SRAM macros. There
-are no hardened partitions, because a flat block of this size lays out in
-minutes and a hierarchy would add abstracts, split budgets and a flat-timing
-step. The one sign-off level is therefore ``typhoon_cst``.
+850 MHz (1.176 ns). It synthesizes to 81,949 cells and 18 SRAM macros (run
+``build/synth``). There are no hardened partitions, because a flat block of
+this size lays out in one flow run and a hierarchy would add abstracts, split
+budgets and a flat-timing step. The one sign-off level is therefore
+``typhoon_cst``.
 
-The sizing parameter is ``LOGICAL_RANKS``, the logical ranks per subchannel.
-It is 8 as planned and may be set from 4 to 8. It changes the rank-state flops
-and the decode tables, never the macros or the throughput. A logical rank is
-the pair {chip select, chip ID}, so 8 ranks are 2 chip selects times 4 chip
-IDs.
+The sizing parameter is ``LOGICAL_RANKS``, the logical ranks per subchannel,
+which may be set from 4 to 8. It sizes the per-bank state of the trackers,
+the per-rank state of ``rank_state`` and the decode tables. The macros and the
+throughput do not depend on it. A logical rank is the pair {chip select, chip
+ID}, so 8 ranks are 2 chip selects times 4 chip IDs, and 4 ranks are chip IDs
+0 and 1 on both chip selects.
+
+The specification plans about 50,000 instances and asks for the setting whose
+size comes nearest to that. The synthesized cell counts at three settings are
+given below. The count grows with every rank, so LOGICAL_RANKS is set to 4 in
+``typhoon_cst``.
+
+============= =========== =========== ============================
+LOGICAL_RANKS Cells       Registers   Run
+============= =========== =========== ============================
+4             81,949      16,411      ``build/synth``
+6             98,084      18,935      ``build/doc_sizes/ranks6``
+8             117,073     21,459      ``build/doc_sizes/ranks8``
+============= =========== =========== ============================
+
+Even at 4 ranks the block is 1.6 times the planned size. The per-bank flops of
+the two bank trackers and the logic that updates up to four commands a cycle
+on them dominate. Unit synthesis gives about 25,000 cells for one bank tracker
+at 4 ranks (run ``build/area/unit_bank_tracker_after_r4``). The design is not
+cut to reach the planned figure, and the sign-off cell count reports the real
+one.
 
 2. Units and pipeline
 =====================
@@ -49,9 +71,10 @@ CA capture            ``ca_capture`` x2   ca_clk_a/b,  Registers the word and va
 Decoder               ``ca_decoder`` x2   core_clk     Finds command starts, pairs two-slot
                                                        commands across slots and cycles, emits up
                                                        to four commands a cycle in bus order
-Rank state            ``rank_state``      core_clk     Flops for 16 logical ranks (tFAW history,
-                                                       REF and RFM counts, four epochs, errors,
-                                                       known flag) and the timebase
+Rank state            ``rank_state``      core_clk     Flops for the tracked logical ranks of
+                                                       both subchannels (tFAW history, REF and
+                                                       RFM counts, four epochs, errors, known
+                                                       flag) and the timebase
 Bank tracker          ``bank_tracker`` x2 core_clk     Per-bank flops, bank-table and histogram
                                                        macros, read-modify-write pipeline
 Mode-register image   ``mr_image`` x2     core_clk     MRW queue and read-modify-write into the
@@ -60,8 +83,8 @@ Idle-window predictor ``idle_predictor``  core_clk     Event queues, histogram r
                                                        length, prediction hand-over
 Engine interface      ``engine_port``     half_clk     Request, response and prediction channels,
                                                        configuration and status registers
-Clocks and resets     ``clock_reset``     all          Divide-by-2, scan clock muxes, reset
-                                                       synchronizers, half_first and
+Clocks and resets     ``clock_reset``     all          half_clk clock gate, scan clock muxes,
+                                                       reset synchronizers, half_first and
                                                        half_clk_phase
 ===================== =================== ============ ==========================================
 
@@ -76,12 +99,18 @@ Wrapper             Contents and behaviour
                     in the cycle after read_enable and holds until the next read. A read
                     and a write of one address in one cycle return the old data
 ``sram_1p_256x64``  fakeram_256x64 with its clock gated by enable
-``clock_gate``      ASAP7 ICG cell (clk, enable, test_enable, gated_clk)
-``clock_mux``       Selects scan_clk at a clock root when scan_mode is 1
+``clock_gate``      ICGx1_ASAP7_75t_R (clk, enable, test_enable, gated_clk)
+``clock_mux``       Selects scan_clk at a clock root when scan_mode is 1. An AND-OR
+                    gate (AO22x2_ASAP7_75t_R) with INVx2_ASAP7_75t_R on the select
 ``sync_2ff``        Two flops with asynchronous reset
 ``reset_sync``      Asynchronous assertion, release after two flops, held inactive
                     while scan_mode is 1
 =================== =================================================================
+
+``clock_gate``, ``clock_mux`` and the half_clk buffer in ``clock_reset``
+(BUFx4_ASAP7_75t_R) instantiate RVT cells, because the kit has simulation
+models for RVT cells only. The specification limits SLVT to 25% of cells and leaves LVT free, and
+it does not restrict RVT. Synthesis maps all other logic to LVT (section 8.7).
 
 The project writes behavioural models for both macro masters, because
 the kit's model of fakeregfile_64x64 has the wrong ports. The models match the
@@ -154,21 +183,28 @@ Signal                       From, to                Rule
                                                      (section 5.3), high for one half_clk cycle
 ``pred_valid``, ``_data``    predictor to engine     Core-to-half rule. The predictor advances on
                              port                    pred_take and half_first
-``clear``                    engine port to units    Pulse of one half_clk cycle. Counters clear on
-                                                     clear and half_first, and the clear wins
-``cfg_*``, ``pred_enable``   engine port to units    Static half_clk registers, read directly
+``clear``                    engine port to units    Pulse of one half_clk cycle. The counters at
+                                                     0x08 to 0x13 clear on clear and half_first, and
+                                                     the clear wins. TIME and the rank counts stay
+``cfg_*``, ``pred_enable``   engine port to units    Static half_clk registers, read directly. The
+                                                     predictor reads PRED_MIN, RANK_PRED_LEN and
+                                                     pred_enable as events and predictions pass
 Status counters              units to engine port    16-bit saturating core registers (SLOTS is 32
                                                      bits and wraps), read directly
 ``sweep_done``               top to units            1 once every macro has been swept
 ============================ ======================= ===============================================
+
+The per-rank and per-bank signals keep their eight-rank width at every
+LOGICAL_RANKS, and the entries of untracked ranks are 0.
 
 The decoder decodes a word only while in_sync and word_valid are 1, and clears
 its slot-3 carry while in_sync is 0. It counts four slots for each decoded
 word. It marks an ACT as refused when an ACT to the same rank took effect in
 the same or the previous cycle, and keeps that history during the sweep too.
 rank_state counts a refused ACT as an error, and the other units ignore it.
-Commands whose lrank is LOGICAL_RANKS or more, MRR, reserved codes and the
-ignored one-slot commands produce no entry. WRP is carried as CMD_WR. Until
+Commands whose lrank is LOGICAL_RANKS or more (MRW excepted, which carries no
+chip ID), MRR, reserved codes and the ignored one-slot commands produce no
+entry. WRP is carried as CMD_WR. Until
 sweep_done is 1, commands change nothing in rank_state, bank_tracker and
 mr_image.
 
@@ -181,7 +217,13 @@ A rank's known flag is cleared during core reset and while its subchannel is
 out of sync, and is set by an accepted PREab or REFab after sweep_done. After a
 reset or a loss of sync the open bits may not follow the DRAMs, and a PREab or
 REFab is the first command after which all banks of the rank are known to be
-closed.
+closed. The tracker therefore closes every open bank of the rank at a REFab as
+at a PREab, without bank prediction events. Otherwise a PRE lost in a
+subchannel reset would leave a known rank with a stale open bank, as the
+command model showed (Typhoon-CST protocol models, section 4.1). Known covers
+the open bits and rows only. What it does not cover (RAA counts after a reset,
+the MR image, error counts of unknown ranks) is given in Typhoon-CST ports and
+register map, sections 3.5 and 3.7.
 
 3. Memories
 ===========
@@ -202,9 +244,11 @@ MR image       fakeram_256x64        1 per        One byte per logical rank for 
                (1RW, 16.72 x 42 um)  subchannel   each of 256 mode registers       byte is the lrank
 ============== ===================== ============ ================================ ===========================
 
-Each two-port macro holds the 64 banks of two logical ranks (rank and
-rank + 4). At 8 ranks the 16 two-port macros hold the 512 banks and the two
-MR macros hold 256 registers of 8 ranks, with no word to spare. Both masters
+Each two-port macro has room for the 64 banks of two logical ranks (rank and
+rank + 4), and each MR word for the bytes of 8 ranks. The macros are the same
+at every LOGICAL_RANKS. At the built 4 ranks rank[2] is always 0, so only words
+0 to 31 of each bank-table and histogram macro are addressed, and bytes 4 to 7
+of every MR word stay 0. The sweep still clears all words. Both masters
 have a typical view only, so paths that start or end at a macro pin carry the
 10% derate, and all macro figures in this plan are estimates.
 
@@ -234,8 +278,8 @@ bits of a field. The histogram and MR words are always written whole.
 The state that changes on commands other than ACT lives in flops, so that a
 precharge, which can come four times in a cycle, needs no macro access.
 Each bank has open (1 bit), act_age (2), epoch_age (2), close_time (8),
-close_age (2) and close_valid (1), 16 bits in all, which is 8,192 flops for
-512 banks.
+close_age (2) and close_valid (1), 16 bits in all. At 4 ranks that is 4,096
+flops for 256 banks (8,192 at 8 ranks).
 
 Idle gaps are measured from the precharge, not from the previous ACT, because
 the bank is idle only while it is closed. The close time is kept at 16-cycle
@@ -259,8 +303,8 @@ MR image       Query, then the MRW queue's read and write (single port, the same
 
 Only ACTs read the bank table and histogram in the command path. A precharge
 changes only flops. REF and RFM change the epoch counters in ``rank_state``
-(the all-bank forms every BA's, the same-bank forms one BA's), and PREab clears
-the rank's open bits. The bank entry is corrected at its next ACT. After a
+(the all-bank forms every BA's, the same-bank forms one BA's), and PREab and
+REFab clear the rank's open bits. The bank entry is corrected at its next ACT. After a
 core reset the sweep holds all write ports until it ends.
 
 An ACT or a query whose bank has an entry in flight between C4 and C6 takes
@@ -288,10 +332,16 @@ writes one cycle later, so the write port sees at most one ACT a cycle.
 The column time is the one field that is kept best effort. A column command
 writes only col_time (through the mask) and needs a write slot on its macro
 that no ACT takes. Column commands come at most once in two cycles per
-subchannel (BL16). The time waits in a four-entry queue per subchannel, is
-forwarded to a later ACT's read of the same bank, and is dropped and counted
-in COL_DROP when the queue is full. Histogram and prediction use only data
-written by ACTs, and ACT writes are not dropped.
+subchannel (BL16). The time waits in a four-entry queue per subchannel and is
+dropped and counted in COL_DROP when the queue is full. An ACT writes every
+field except col_time, so a queued time that is written after a later ACT of
+its bank is not lost. A bank query takes the newest queued time of its bank,
+because queued column times count as taken effect (Typhoon-CST ports and
+register map, section 4.4). Histogram and prediction use only data written by
+ACTs, and ACT writes are not dropped.
+
+The pipeline relies on tRCD and tRAS of at least four core cycles, which the
+tracker assumes (Typhoon-CST ports and register map, section 3.3).
 
 3.7 Queues
 ----------
@@ -323,7 +373,10 @@ overflow or underflow, marks the subchannel out of sync and counts the event in
 FIFO_ERR.
 
 An MRW is a read and then a write, because the MR macro has no write mask. A
-last-written-word register forwards to later MRWs and to queries. The
+last-written-word register forwards to later MRWs and to queries, and an MR
+query merges the MRWs still queued for its word, which count as taken effect.
+Each queue entry keeps one value byte per chip select rather than a whole
+masked word. The
 predictor's queue filters on the known flag and pred_enable at push, takes up
 to four pushes a cycle, and hands one prediction at a time to engine_port.
 
@@ -409,7 +462,7 @@ Clock              Source                           Period     Insertion Use
 ================== ================================ ========== ========= ===================================
 core_clk           Port, west edge, buffer PLL      1.176 ns   350 ps    Decode, rank state, trackers, MR
                                                                          images, predictor, all macros
-half_clk           Divide-by-2 of core_clk          2.352 ns   420 ps    ``engine_port`` only
+half_clk           Clock gate on core_clk           2.352 ns   420 ps    ``engine_port`` only
 ca_clk_a, ca_clk_b Ports, south edge, forwarded by  1.176 ns   350 ps    CA capture and the FIFO write side
                    each subchannel's PHY
 scan_clk           Port, west edge                  10 ns                Scan shift only
@@ -418,24 +471,37 @@ scan_clk           Port, west edge                  10 ns                Scan sh
 5.2 half_clk
 ------------
 
-The divider register is clocked from an early tap near the core_clk root, and
-the generated clock is defined on a buffer after it. half_clk is synchronous
-to core_clk and timed against it in both directions. Its tree is balanced to
-the core_clk flops within the 80 ps skew target, and 420 ps is only its
-ceiling. The divider is reset synchronously by the core reset, so that it is
-known in four-state simulation, and half_clk stops while the core is in reset.
+half_clk is made by an integrated clock gate (``u_half_gate``) on the
+core_clk mux output, which passes every second core_clk pulse. Its enable is
+a core_clk register that toggles every cycle and is held at 0 by the core
+reset, so half_clk stops low while the core is in reset and the enable is
+known in four-state simulation. The gate drives the buffer ``u_half_buffer``
+and then the half_clk scan mux. The generated clock is defined on the
+buffer's output with the core_clk edges 1, 2 and 5, so half_clk is high in the
+first half of every second core cycle. Only its rising edges are used.
+
+A register-driven divider is not used, because its output rises one simulation
+step after core_clk. In zero-delay simulation and in gate-level runs the
+half_clk registers would then see the new values of core registers clocked at
+the same edge. A gated clock rises in the same step as core_clk, as in
+silicon. The gate also keeps both clocks on one root, since the half_clk tree
+starts at the gate next to the core_clk root rather than behind a register on
+an early tap. The skew between core and half_clk sinks then comes from the
+trees below that point alone, which eases the 80 ps target. half_clk is
+synchronous to core_clk and timed against it in both directions. Its tree is
+balanced to the core_clk flops, and 420 ps is only its ceiling.
 
 5.3 Transfers between core_clk and half_clk
 -------------------------------------------
 
-The core edges alternate between rising and falling half_clk edges. Two core
-registers in ``clock_reset`` mark the phase, as shown below.
+Every second core edge is a rising half_clk edge. Two core registers in
+``clock_reset`` mark the phase, as shown below.
 
 =========== ================ ============================ ================================
 Core edge   half_clk         half_first in the next cycle half_clk_phase in the next cycle
 =========== ================ ============================ ================================
 E0          rises            1                            0
-E1          falls            0                            1
+E1          stays low        0                            1
 E2          rises            1                            0
 =========== ================ ============================ ================================
 
@@ -460,7 +526,9 @@ cost given in section 8.4 rather than waived.
 a rising half_clk edge, and is timed against core_clk. The engine samples it on
 core_clk and sees 1 at the core edges that are also rising half_clk edges. A
 phase output on half_clk could not be sampled reliably on core_clk, because it
-would change at the very edges at which it is sampled.
+would change at the very edges at which it is sampled. The register's output
+is ANDed with the core reset, so the phase output falls with rst_n rather than
+at the next core edge.
 
 5.5 CA clocks
 -------------
@@ -492,12 +560,14 @@ ca_b_rst_n    ca_clk_b and core_clk, through FIFO B's The same for B
 ============= ======================================= ============================================
 
 Each FIFO has one reset, asserted by rst_n or by its CA reset and synchronized
-into both of its clocks. Both pointers stay at 0 until both sides have seen the
-release, so that no word is replayed and no word older than the reset is
-decoded. half_rst_n is released two half_clk edges after the divider starts.
-ASAP7 scan flops have no asynchronous reset, so core logic uses synchronous
-resets on core_rst_n, and only the synchronizer flops themselves have
-asynchronous ones.
+into both of its clocks. Both pointers stay at 0 until both sides have seen
+the release, so that no word is replayed and no word older than the reset is
+decoded. The words that can be lost around a subchannel reset are given in
+Typhoon-CST ports and register map, section 8.2, and a command's time offset
+is fixed only between FIFO restarts (section 2.5 there). half_rst_n is
+released two half_clk edges after half_clk starts. ASAP7 scan flops have no
+asynchronous reset, so core logic uses synchronous resets on core_rst_n, and
+only the synchronizer flops themselves have asynchronous ones.
 
 5.7 Sweep and handshake outputs
 -------------------------------
@@ -521,9 +591,11 @@ scan_clk through the ``clock_mux`` at each domain root (core, half, ca_a and
 ca_b). There are 16 chains, balanced within 10% and stitched by location after
 global placement. A chain crosses between clock trees only through a lockup
 latch, and no chain ends on a synchronizer's first stage. The lockup latches
-and the clock gates are the block's only latches. Clock gates take their test enable from
-scan_en, so the macro clocks run during shift and the macros are written with
-whatever the chains hold. A core reset afterwards sweeps them.
+and the clock gates are the block's only latches. The macro clock gates take
+their test enable from scan_en, so the macro clocks run during shift and the
+macros are written with whatever the chains hold. A core reset afterwards
+sweeps them. The half_clk gate's test enable is tied low, because the half_clk
+mux selects scan_clk behind it in scan mode.
 
 6. Floorplan
 ============
@@ -533,7 +605,10 @@ whatever the chains hold. A core reset afterwards sweeps them.
 
 The outline is a rectangle of width to height 1.5:1 at 52% starting
 utilization, sized in section 8.10. Data flows from the south edge to the
-north edge, with subchannel A in the west half and B in the east half.
+north edge, with subchannel A in the west half and B in the east half. The
+final die, the macro positions, the pins and the supply landing points are
+given in Typhoon-CST floorplan and power grid, which this section does not
+repeat.
 
 * CA capture and the FIFO sit against the south edge under their pins, with
   the decoder just north of them.
@@ -552,7 +627,8 @@ north edge, with subchannel A in the west half and B in the east half.
 
 The pin groups are given below. Ports run in the order given from west to
 east on the north and south edges (on M5), and from south to north on the west
-edge (on M4). The final coordinates are in Typhoon-CST floorplan.
+edge (on M4). The final coordinates are in Typhoon-CST floorplan and power
+grid, section 4.
 
 ====== ============================== ===================================================== =====
 Edge   Place                          Ports, in order                                       Count
@@ -583,17 +659,19 @@ block routes M7 only on the other two (ASAP7 M7 runs north to south at a
 are routing blockages in the block's layout and stay open in its abstract,
 where the block's own M7 wiring is obstructed. M5 and M6 therefore carry most
 of the traffic over and between the macros, and the channels between macro
-pairs must be sized for it.
+pairs must be sized for it. The layers that the router uses and its settings
+are given in Typhoon-CST floorplan and power grid, section 8.
 
 6.4 Power grid
 --------------
 
-The grid is M1 and M2 rails with M5 and M6 straps, which also cross the macros'
-M4 supply pins. The supply pins are M7 straps at a fixed pitch, each at most
-two tracks wide (96 nm) and placed on the block's own tracks, so that the top
-can land on them from M8 without touching a reserved track. Sign-off feeds the
-grid at those landing points, not over all straps. The wrappers gate each
-macro clock by its access to keep the macros' clock power small.
+The grid is M1 and M2 rails with M5 and M6 straps, which also cross the
+macros' M4 supply pins. The supply pins are M7 straps at a fixed pitch, placed
+on the block's own tracks, so that the top can land on them from M8 without
+touching a reserved track. Sign-off feeds the grid at those landing points,
+not over all straps. The strap widths, pitch and landing points are given in
+Typhoon-CST floorplan and power grid, section 5. The wrappers gate each macro
+clock by its access to keep the macros' clock power small.
 
 7. Targets
 ==========
@@ -632,13 +710,18 @@ Scan                      16 chains balanced within 10%, lockup latches the    P
 Size                      About 50,000 instances and 18 macros (estimates)     Sign-off cell count
 ========================= ==================================================== ========================
 
+The size is not met. The block synthesizes to 81,949 cells at the setting
+nearest the plan (section 1), 1.6 times the planned instances, with the 18
+macros as planned.
+
 8. Derived sizes and margins
 ============================
 
-No synthesis, layout or sign-off run has been made for this revision of the
-plan. All figures in this section are arithmetic on the targets and on cell
-figures read from the ASAP7 libraries, and all are estimates. The sign-off runs
-give the real figures, and the run records will name them.
+The figures in this section are arithmetic on the targets and on cell figures
+read from the ASAP7 libraries, and are estimates unless they name a run. The
+areas come from the synthesis of the 81,949-cell netlist (run
+``build/synth``). No whole sign-off run has been made, and the sign-off runs
+will give the real figures.
 
 8.1 Cell figures
 ----------------
@@ -734,8 +817,9 @@ About 700 bits cross. From core to half_clk these are five answers of 65 bits,
 the prediction (65), the status counters (224) and three status bits. From
 half_clk to core they are the query (33), the configuration (49), clear and
 pred_take. Whatever skew the tree reaches below 80 ps at FF lowers the added
-delay by the same amount. Ten FF buffers are about 200 ps at SS, inside the
-968 ps.
+delay by the same amount. The half_clk tree starts at its clock gate next to
+the core_clk root (section 5.2), so the two trees differ only below that
+point. Ten FF buffers are about 200 ps at SS, inside the 968 ps.
 
 8.5 Macro pins
 --------------
@@ -777,27 +861,31 @@ Macro inputs         1,440              3 to 4        4,320 to 5,760   315 to 42
 Core and half_clk    700                5 to 10       3,500 to 7,000   256 to 511
 CA inputs            130                2 to 3        260 to 390       19 to 28
 Engine outputs       131                2 to 5        262 to 655       19 to 48
-Shift paths          about 17,000 flops 0.1 to 0.25   1,700 to 4,250   124 to 310
-Total                                                 10,042 to 18,055 733 to 1,318
+Shift paths          about 16,400 flops 0.1 to 0.25   1,640 to 4,100   120 to 299
+Total                                                 9,982 to 17,905  729 to 1,306
 ==================== ================== ============= ================ ==============
 
-The standard-cell area before hold buffering is estimated at about 8,800 um^2
-(about 17,000 scan flops, 8,192 of them the per-bank state, at 0.365 um^2, and
-about 33,000 other cells at an average of 0.08 um^2). Hold buffers then come
-to about 8% to 13% of standard-cell area against the limit of 10%, so the
-estimate straddles the limit. It stays under 10% only if the skew between
-core_clk and half_clk sinks comes out near 40 ps at FF and few shift paths
-need a buffer. The crossings and the shift paths therefore decide this
-target. The breakdown by cause from
-the routed database replaces this estimate.
+The standard-cell area is 11,133 um^2 at synthesis without the macros (run
+``build/synth``). The swap of about 16,400 flops to scan flops adds 0.073 um^2
+each, about 1,200 um^2, which gives about 12,300 um^2 before hold buffering.
+Hold buffers then come to about 6% to 11% of standard-cell area against the
+limit of 10%. The estimate exceeds the limit only at its upper end, with the
+skew between core_clk and half_clk sinks near 80 ps at FF and many shift paths
+needing a buffer. The crossings and the shift paths therefore decide this
+target. The breakdown by cause from the routed database replaces this
+estimate.
 
 8.7 Vt
 ------
 
-Flops, clock buffers, hold buffers and logic are LVT. SLVT is used only where
-a path misses setup at SS, chiefly in the rank-state loop and the decoder, and
-on at most 25% of cells. Hold buffers stay LVT, because a faster buffer gives
-less delay for its area.
+Synthesis maps flops and logic to LVT, and hold buffers are LVT as well. The
+cells in ``clock_gate``, ``clock_mux`` and the half_clk buffer are RVT
+(section 2.1), which the specification does not restrict. SLVT is used only
+where a path misses setup at SS, chiefly in the rank-state loop and the
+decoder, and on at most 25% of cells. Hold buffers stay LVT, because a faster
+buffer gives less delay for its area. The clock trees and the Vt of the clock
+cells are set in the layout (Typhoon-CST floorplan and power grid, section
+7.1).
 
 8.8 Query latency
 -----------------
@@ -821,8 +909,9 @@ H3         E6         engine_port registers the answer. eng_rsp_valid rises
 A bank query and an MR query (read, then forwarding from the last-written
 word) take 3 half_clk cycles, a rank query 2, and a register access 1. The two
 spare half_clk cycles absorb an extra stage in ``engine_port`` or a few core
-cycles of waiting for a read slot. The testbench's workload run measures the
-latency, and has not been made yet.
+cycles of waiting for a read slot. The testbench's latency run measures 3
+half_clk cycles as the longest uncontended answer (sign-off bench check, run
+``signoff_bench4``).
 
 8.9 Prediction stream
 ---------------------
@@ -842,22 +931,23 @@ keep the stream to the longest windows.
 
 The macro area is 16 x 8.36 x 28 + 2 x 16.72 x 42 = 3,745 + 1,404 =
 5,150 um^2. Utilization counts the macros with the cells. With A the
-standard-cell area after scan insertion, the outline is given by the formulas
-below.
+synthesized standard-cell area, the floorplan script derives the outline by
+the formulas below and then adjusts the core top to the macro arrays'
+placement grid (Typhoon-CST floorplan and power grid, section 1).
 
 ::
 
     core area = (A + 5,150 um^2) / 0.52
-    width     = sqrt(1.5 x core area)
-    height    = width / 1.5
+    height    = sqrt(core area / 1.5)
+    width     = 1.5 x height
 
-The synthesized area fixes A, and with it the outline, which is not known yet.
-As an example only, the estimate of section 8.6 (about 8,800 um^2 before
-hold buffering) would give about 200 x 134 um. The outer column holds the
-two-port array (two rows of 28 um) above the MR macro (42 um), 98 um of macro
-before channels and the capture rows, so the arrangement of section 6.1 needs
-a height of about 110 um, which A of about 4,300 um^2 or more gives. The
-utilization and the ratio are not changed to fit the arrangement.
+For the 81,949-cell netlist (A = 11,133 um^2) the script gives a die of 218.1
+x 145.4 um with 0.54 um margins around the core (run ``build/flow``). The
+final die is given in Typhoon-CST floorplan and power grid, section 1. The
+outer column holds the two-port array (two rows of 28 um) above the MR macro
+(42 um), 98 um of macro before channels and the capture rows, so the
+arrangement of section 6.1 needs a height of about 110 um, which that die
+exceeds. The utilization and the ratio are not changed to fit the arrangement.
 
 8.11 IR drop
 ------------
@@ -869,4 +959,4 @@ budgeted at the top level. The load is the workload's power, which includes
 the macros' clock energy from Liberty, plus the specification's 1.5 mW for
 each of the 16 two-port macros and 1.0 mW for each of the 2 single-port
 macros (26 mW, 37 mA per rail at 0.7 V). The workload's own power comes from
-the workload simulation, which has not been run yet.
+the workload simulation on the routed layout, which has not been run yet.

@@ -1,0 +1,120 @@
+.. ==========================================================================
+.. design_review.rst
+.. Plan review findings and what covers them
+.. ==========================================================================
+
+==============================
+Typhoon-CST plan review record
+==============================
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below gives the failing case, its severity, the fix taken
+into the plan and the test or run that covers it. A second set of cases,
+found later by reading the plan against the requirements, follows in section
+2, and section 3 lists architecture changes made since, which were held to
+the same rules. Testbench runs are named by their ``+test`` value (see
+Typhoon-CST verification plan). The state of each cover is given for commit
+and run as stated in the project README.
+
+1. First review
+===============
+
+The findings of the first review are listed below.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+R1   A writer that checks for full     Serious  Phase-compensation FIFO: writes    Runs ``workload`` (phases 0.1 and
+     sees a freed entry five cycles             every cycle, reader starts at a    0.5 with wander), ``phases`` (0.9
+     late in a four-entry FIFO and              fixed occupancy, overflow and      and 0.0 with wander) and ``drift``
+     drops one word in five                     underflow flagged and counted      (forced drift, flag and count)
+R2   Three or four command starts in   Serious  Up to four commands a cycle in     Run ``starts``
+     one cycle lose all beyond two              bus order, at most two of them
+                                                two-slot
+R3   Closed-page traffic makes more    Serious  PRED_MIN, one rank prediction for  Run ``predict`` (stalled and free
+     predictions than the engine                PREab and REFab, eight-entry       prediction channel, PRED_DROP, a
+     stream carries, and queries wait           queue dropping the oldest,         query during a PREab burst)
+     behind predictor reads                     queries ahead of predictor reads
+R4   16-bit times wrap after 77 us     Serious  2-bit ages per bank that saturate  Run ``wrap`` (idle beyond and just
+     and misplace long gaps                     (act_age, close_age, epoch_age)    under 2^16 cycles, TIME crossing a
+                                                                                   16-bit wrap)
+R5   One epoch per rank cannot model   Serious  Four epochs per rank, one per BA   Run ``refresh``
+     same-bank REF and RFM
+R6   A reset of one FIFO side replays  Serious  One reset per FIFO from either     Runs ``reset_ca`` and
+     or invents words                           reset, synchronized into both      ``reset_core``
+                                                clocks, pointers held until both
+                                                sides are released
+R7   Single-port MR macro loses MRWs   Serious  Eight-entry MRW queue with merge   Run ``mrw``; the pipeline model
+     of one cycle, and a query after            and last-word forwarding; queries  (``make model``)
+     an ACT returns a state that                forward from C4 to C6
+     never existed
+R8   Obstructed M7 abstract and M6     Serious  Reserved tracks blocked in the     Layout check, M7 section (CI).
+     supply pins leave 5.9% IR drop             layout, supply pins as M7 straps   Sign-off ``ir`` with the landing
+                                                on the block's tracks, fed at      points: open until the first whole
+                                                their landing points               sign-off run
+R9   A 60 ps macro clock lead breaks   Serious  Lead of at most 20 ps at SS, one   Project skew script at SS, TT and
+     the 80 ps skew target                      hold buffer budgeted per macro     FF with macro clock pins; hold
+                                                input net                          buffer script. Open until run on
+                                                                                   the routed database
+R10  Macro clock energy missing from   Minor    Macro clocks gated by access; grid Sign-off ``power`` and ``ir``: open
+     the IR load                                sized for workload plus the        until the first whole run
+                                                specification's macro power
+R11  A phase output on both edges and  Minor    Phase output on rising edges only; Four-state reset run (``make
+     an unreset divider                         divider reset by the core reset    reset-x``), every testbench run
+                                                                                   through the engine driver
+==== ================================= ======== ================================== ==================================
+
+2. Second review
+================
+
+The cases below were found later by reading the plan against the
+requirements, with nothing run. Each held for the plan and was settled
+before the units that it touches were written.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+S1   The histogram records             Serious  Gaps start at the precharge. Close Run ``predict`` (bank open 100 or
+     activate-to-activate time, so a            time per bank in flops at 16-cycle 2,000 cycles, re-activated 20
+     bank open 2,000 cycles and idle            resolution with a 2-bit close_age  cycles after each precharge)
+     20 gets a long window
+S2   eng_phase on half_clk with the    Serious  half_clk_phase, a core_clk         Every run, through the engine
+     1,060 ps output budget cannot be           register under the default output  driver, which finds half_clk from
+     sampled on core_clk at SS                  budget                             it
+S3   half_clk stops during the core    Serious  Engine ready and valid outputs     Run ``reset_core``
+     reset, so engine ready and valid           gated by the half_clk reset
+     stay high                                  synchronizer, which is asserted
+                                                at once
+S4   After a reset in mid-traffic,     Serious  A known flag per rank, cleared by  Runs ``reset_core`` and
+     stale or swept bank states are             any reset or loss of sync, set by  ``reset_ca``; commands during the
+     reported as valid                          PREab or REFab after the sweep;    sweep have no effect
+                                                returned by bank queries, needed
+                                                for predictions
+S5   An 8-bit epoch snapshot wraps     Serious  A 2-bit epoch_age per bank; at 3   Run ``refresh``
+     after 256 refreshes and keeps an           the stored count reads as zero
+     old RAA count
+==== ================================= ======== ================================== ==================================
+
+3. Changes since the review
+===========================
+
+The architecture changes made after the reviews are listed below, each with
+the case that forced it.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+C1   A register-driven divider makes   Serious  half_clk from a clock gate that    Every testbench run; the
+     half_clk rise one simulation step          passes every second core_clk       simulator had failed all of them
+     after core_clk, so half_clk                pulse                              on register reads before
+     registers see core registers'
+     new values in zero-delay
+     simulation and gate-level runs
+C2   A REFab after a PRE lost in a     Serious  REFab closes every open bank of    Rumur command model (``make
+     subchannel reset leaves the rank           its rank in the tracker, as PREab  model``)
+     known with a stale open bank               does, without bank events
+C3   Per-bank state kept for eight     Minor    Per-bank and per-rank state sized  Synthesis at 4, 6 and 8 ranks; a
+     ranks whatever LOGICAL_RANKS               by LOGICAL_RANKS                   lockstep comparison with the
+     says, so the parameter could not                                              previous RTL over 100,000 cycles
+     size the design
+==== ================================= ======== ================================== ==================================
