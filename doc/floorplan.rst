@@ -32,24 +32,28 @@ FLOORPLAN_UTILIZATION   52        Cells and macros over the core, in percent
 FLOORPLAN_ASPECT        1.5       Die width over die height
 FLOORPLAN_MARGIN        0.54 um   Die edge to core edge
 MACRO_CHANNEL           7.2 um    Pin channel between facing macros
+MACRO_STACK_SPACING     0.072 um  Least gap between stacked macros
 MACRO_ROWS_HALO_X       3.6 um    Rows cut beside each macro
 MACRO_ROWS_HALO_Y       1.08 um   Rows cut above and below each macro
 CHANNEL_MOUTH_DEPTH     6.48 um   Soft blockage below each pin channel
 M7_RESERVED_PHASE       0         M7 tracks k with k mod 3 = 0 are reserved
 ======================= ========= ============================================
 
-The first full netlist (136,620 cells, 22,264 registers, run
-``build/layout/real_run``) gave the outline below. It is 2.7 times the
-planned 50,000 instances, and the outline follows it.
+The netlist of 81,949 cells and 16,411 registers (run ``build/pnr/w9``)
+gave the outline below. It is 1.6 times the planned 50,000 instances, and
+the outline follows it.
 
 =========================== ================== ==============================
 Figure                      Value              Note
 =========================== ================== ==============================
-Cells and macros            22,777 um2         As synthesized, before scan
-Die                         257.688 x 171.772  Width to height 1.500
-Core                        0.54 to 257.148,   52.00% utilization
-                            0.54 to 171.232
-Placed utilization          57.6%              Scan flops, taps, repairs
+Cells and macros            16,283 um2         As synthesized, before scan
+Die                         218.106 x 145.372  Width to height 1.500
+Core                        0.54 to 217.566,   52.00% utilization
+                            0.54 to 144.832
+Routed utilization          59.4%              Scan, taps, tree, repairs
+Standard-cell area          13,379 um2         94,146 cells, routed
+Hold buffers                568 um2            6,932 cells, 4.2% of cells
+SLVT cells                  2.1%               Specification allows 25%
 =========================== ================== ==============================
 
 2. Macros
@@ -62,8 +66,11 @@ Each subchannel's eight fakeregfile_64x64 (8.36 x 28 um) form an array of
 four columns and two rows in the north corner of its outer edge. The columns
 alternate MY and R0, so the left-edge pins of each pair face each other
 across one 7.2 um channel, and the pairs stand back to back. Rows are
-stacked at 28.032 um, the macro height rounded up to the 0.048 um M4 pitch,
-which keeps every pin on an M4 track. The array is 47.84 x 56.032 um.
+stacked at 28.08 um, which is the macro height plus the 0.072 um that M4
+needs between wide shapes, rounded up to the 0.048 um M4 pitch. The pitch
+keeps every pin on an M4 track, and the gap keeps the two macros' M4
+obstructions apart (a 0.032 um gap left eight spacing violations at
+detailed routing). The array is 47.84 x 56.08 um.
 
 The macros are sorted by their instance names with the indices taken out,
 which separates the bank tables from the histograms, and then by index
@@ -89,29 +96,29 @@ Column   Offset         Orientation  Pins
 Each fakeram_256x64 (16.72 x 42 um) sits in the south corner of its outer
 edge, A as MY and B as R0, so that its pins face the core. It is raised
 0.036 um above the core edge onto the first M4 track. The band between it
-and the array (about 73 um on the first full netlist) opens the array's
+and the array (about 46 um in run ``build/pnr/w9``) opens the array's
 channels to the core and holds the west pins.
 
 2.3 Positions of the first full netlist
 ---------------------------------------
 
-The lower-left corners of run ``build/layout/real_run`` are listed below.
+The lower-left corners of run ``build/pnr/w9`` are listed below.
 
 ============================== =========== ========== ============
 Macros                          x (um)      y (um)     Orientation
 ============================== =========== ========== ============
-A bank tables, index 0 to 3    0.540,      115.200    MY, R0, MY,
+A bank tables, index 0 to 3    0.540,      88.752     MY, R0, MY,
                                16.100,                R0
                                24.460,
                                40.020
-A histograms, index 0 to 3     as above    143.232    as above
-B bank tables, index 0 to 3    248.788,    115.200    R0, MY, R0,
-                               233.228,               MY
-                               224.868,
-                               209.308
-B histograms, index 0 to 3     as above    143.232    as above
+A histograms, index 0 to 3     as above    116.832    as above
+B bank tables, index 0 to 3    209.206,    88.752     R0, MY, R0,
+                               193.646,               MY
+                               185.286,
+                               169.726
+B histograms, index 0 to 3     as above    116.832    as above
 MR A                           0.540       0.576      MY
-MR B                           240.428     0.576      R0
+MR B                           200.846     0.576      R0
 ============================== =========== ========== ============
 
 3. Keep-outs
@@ -205,7 +212,139 @@ through buffers, inverters and clock gates to the clock mux at its root),
 then in 10.8 um bands that run west to east and back, and cut into 16
 chains of equal length. Where a chain passes from one tree to another, a
 DLLx1 lockup latch on the launching flop's clock is inserted. The scan_en
-net is then rebuilt as a two-level tree: sinks are grouped in 10.8 um bins
-of at most 32 pins behind a BUFx4, and these in 43.2 um bins of at most 16
-behind a BUFx12f. The chain order is written to ``scan_chains.txt`` in the
+net is then rebuilt as a four-level tree: sinks are grouped in 10.8 um bins
+of at most 32 pins behind a BUFx4, these in 43.2 um bins of at most 16
+behind a BUFx12f, these in 86.4 um bins of at most 8 behind a BUFx16f, and
+these behind one BUFx16f that the port drives. The tree is kept as built
+through later repair. The chain order is written to ``scan_chains.txt`` in the
 flow's results.
+
+7. Clock trees
+==============
+
+7.1 Structure
+-------------
+
+Each clock has its own tree below its clock mux in u_clock_reset, built in
+one pass of the tree builder with SLVT buffers (BUFx4 to BUFx12f at the
+leaves and BUFx16f at the root) and a skew bound of 50 ps. The muxes stay
+single, so that the scan plan's clock roots keep their names. Clock wires
+are sized for M5, and clock nets are routed on M4 to M7. In scan shift every
+mux selects scan_clk, so the same trees carry the shift clock.
+
+Two kinds of sink are held off the tree while it is built and joined to it
+afterwards:
+
+* The cell that makes half_clk (the clock gate u_half_gate in the present
+  netlist, a divider register in earlier ones) is clocked from the core_clk
+  mux output, ahead of the first tree buffer. half_clk then reaches its
+  registers after that cell, the half_clk buffer, its mux and its own tree,
+  which together match the core_clk tree. The cell, the half_clk buffer and
+  the four clock muxes are SLVT, and the cell is raised to x4. Data loads
+  on its output, if any, are moved behind a buffer, so that hold can be
+  padded there without touching the clock path.
+* Each macro clock pin is taken off its clock gate. The gate is raised from
+  ICGx1 to ICGx4 (an ICGx1 gave 590 ps of slew into the macro pin) and
+  balanced as a register sink. After the tree, its clock pin is moved up
+  the tree by whole levels to the net whose arrival puts the macro closest
+  to 5 ps ahead of the mean register. No gate is moved so far that its
+  macro would lead by more than 15 ps at the estimate.
+
+The CA trees are small (339 sinks each) and short, so the CA capture
+registers at the south pins are clocked about 95 to 115 ps after the pin at
+SS, and the whole CA domain with them.
+
+7.2 Figures
+-----------
+
+The figures of run ``build/pnr/w9`` are given below, from the routed and
+extracted layout at SS with the derates removed. Skew is taken over the
+registers, and the macros are given as lead (positive when a macro is
+clocked ahead of the mean register of its domain). Insertion is the latest
+sink, macros included.
+
+=================== ============ ============ ============ ==========
+Domain              Sinks        Insertion    Skew         Target
+=================== ============ ============ ============ ==========
+core_clk            15,465       325 ps       34 ps        350, 80
+half_clk            271          263 ps       10 ps        420, 80
+ca_clk_a            339          113 ps       10 ps        350, 80
+ca_clk_b            339          105 ps       10 ps        350, 80
+core and half       15,736       325 ps       34 ps        80
+Macro lead          34 pins      -63 to -10 ps             at most 20
+=================== ============ ============ ============ ==========
+
+Counted with the macros, which come late, core_clk spreads over 81 ps,
+1 ps over its target. The scan_clk inputs of the half_clk and CA muxes
+carry 2, 7 and 2 buffers (section 9).
+
+8. Routing
+==========
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. The M7 tracks kept
+for the top level stay blocked through routing (section 5.2). Pins in the
+array channels leave the arrays sideways over the macros, which block M1 to
+M4, so their wires run on M6 alone over the inner columns and come down to
+M4 and M2 in the halo at the arrays' inner edge. With the platform's 25%
+reduction on every layer, global routing of the 116,184-cell netlist left
+1,065 tracks of overflow there, 970 of them on M6. Global routing therefore keeps M6 whole, M2 and
+M4 at 95% and the other layers at 75%, and runs 150 rounds against
+congestion. In run ``build/pnr/w9`` global routing ends without overflow,
+with M2, M4 and M6 15%, 30% and 26% used over the whole block, and detailed
+routing ends without a violation.
+
+Antenna repair runs after global routing and after detailed routing. ASAP7
+has no antenna rules, so both find nothing. Fill cells (fillers and decaps)
+are placed after detailed routing. The GDS merges the standard cells'
+layouts and leaves the macros empty (GDS_ALLOW_EMPTY), since their kit
+views have no layout.
+
+9. Timing repair and ECO
+========================
+
+Setup and hold are repaired after the clock tree, once the constraints have
+been read again with the tree built, and again at global routing, with a
+hold margin of 10 ps and no setup margin. The flow itself times only the
+functional mode, at the slow and fast corners.
+
+In scan shift every clock mux passes scan_clk, so half_clk loses the
+divider path and the CA trees keep their short depth, and both would clock
+their registers 100 to 140 ps ahead of core_clk. After the tree, the
+scan_clk input of each of those three muxes gets a chain of BUFx2 that
+brings its registers to the core_clk mean in shift mode. scan_clk is
+constant in the functional mode, so the chains cost nothing there.
+
+What is left is repaired in a scripted ECO on the routed database, which
+reads one mode's constraints, times the extracted layout, repairs, routes
+the changed nets again, fills and writes the database. It runs three times:
+
+#. Functional mode, which also lists the endpoints within 300 ps of a setup
+   miss.
+#. Scan shift mode, hold only. An endpoint on that list whose setup slack
+   would not pay for the padding is left out of this repair.
+#. Functional mode again, whose database feeds the final report and the
+   GDS.
+
+Every port that switches has a buffer of its own. Placement repair removed
+some, and the scan stitch joins a chain end to a net that also feeds logic,
+so the ports without one get a BUFx4 after the tree, and all port buffers
+are kept from then on.
+
+10. Results
+===========
+
+The sign-off's slack, clocks and electrical checks passed on the layout of
+run ``build/pnr/w7``, which run ``build/pnr/w9`` reproduces. Its figures
+are given below. The routing, DRC, antenna, IR and LVS checks of the
+sign-off were not run on it.
+
+=========================== ============= ============= =============
+Figure                      SS            TT            FF
+=========================== ============= ============= =============
+Setup slack, func           +14.9 ps      +370.9 ps     +434.1 ps
+Hold slack, func            +28.0 ps      +17.1 ps      +10.0 ps
+Hold slack, scan_shift      +28.0 ps      +17.1 ps      +10.0 ps
+core_clk mean arrival       258 ps        202 ps        173 ps
+half_clk mean arrival       259 ps        199 ps        167 ps
+CA clocks mean arrival      100, 105 ps   77, 81 ps     64, 69 ps
+=========================== ============= ============= =============

@@ -16,7 +16,10 @@ export TYPHOON_FLOW
 # ------------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES ?= $(TYPHOON_ROOT)/build/synth/typhoon_cst.v
-export SDC_FILE            ?= $(TYPHOON_ROOT)/constraints/typhoon_cst.sdc
+export SDC_FILE            ?= $(TYPHOON_ROOT)/constraints/func.sdc
+
+# The flow unsets SDC_FILE before the clock tree step, which reads it again.
+export TYPHOON_SDC_FILE     = $(SDC_FILE)
 
 MACRO_LEF_DIR    = $(PLATFORM_DIR)/lef
 MACRO_LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
@@ -46,6 +49,7 @@ export FLOORPLAN_UTILIZATION   = 52
 export FLOORPLAN_ASPECT        = 1.5
 export FLOORPLAN_MARGIN        = 0.54
 export MACRO_CHANNEL           = 7.2
+export MACRO_STACK_SPACING     = 0.072
 export MACRO_ROWS_HALO_X       = 3.6
 export MACRO_ROWS_HALO_Y       = 1.08
 export CHANNEL_MOUTH_DEPTH     = 6.48
@@ -66,8 +70,26 @@ export POST_GLOBAL_PLACE_TCL   = $(TYPHOON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS             = 16
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL             = $(TYPHOON_FLOW)/pre_cts.tcl
+export POST_CTS_TCL            = $(TYPHOON_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                 -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 -apply_ndr none -no_gate_clones
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN       = 10
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+export PRE_GLOBAL_ROUTE_TCL    = $(TYPHOON_FLOW)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 150 -congestion_report_iter_step 50 -verbose

@@ -24,8 +24,10 @@ if {$regfile_height == 0.0} {
 
 # Snap grid
 # Macro origins sit on the M4 pitch, so that their M4 pins stay on track.
+# Stacked macros keep MACRO_STACK_SPACING between their M4 obstructions,
+# which count as wide metal.
 set grid [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
-set stack_pitch [expr {ceil($regfile_height / $grid - 1e-9) * $grid}]
+set stack_pitch [expr {ceil(($regfile_height + $::env(MACRO_STACK_SPACING)) / $grid - 1e-9) * $grid}]
 set array_height [expr {$stack_pitch + $regfile_height}]
 
 # Outline

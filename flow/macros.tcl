@@ -61,7 +61,7 @@ proc array_order {insts} {
 set regfile_master [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
 set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
-set stack_pitch [expr {ceil($regfile_height / $grid - 1e-9) * $grid}]
+set stack_pitch [expr {ceil(($regfile_height + $::env(MACRO_STACK_SPACING)) / $grid - 1e-9) * $grid}]
 set pair_width [expr {2 * $regfile_width + $channel}]
 set array_width [expr {2 * $pair_width}]
 set array_y [expr {$core_top - $stack_pitch - $regfile_height}]

@@ -169,8 +169,8 @@ puts "scan_stitch: $total flops in $chain_count chains of [expr {$total / $chain
 
 # Scan enable tree
 # Sinks are grouped in square bins, split to at most a given count, each group
-# behind one buffer at its centre, in two levels, so that shift and the clock
-# gates' test enable see a short, even tree.
+# behind one buffer at its centre, level by level, so that shift and the
+# clock gates' test enable see a short, even tree.
 proc buffer_level {block net sinks bin limit master prefix} {
   set bins [dict create]
   foreach sink $sinks {
@@ -251,5 +251,22 @@ set leaves [buffer_level $block $scan_en_net $sinks [expr {round(10.8 * $dbu)}] 
   [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
 set trunks [buffer_level $block $scan_en_net $leaves [expr {round(43.2 * $dbu)}] 16 \
   [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_trunk]
-puts "scan_stitch: scan_en drives [llength $trunks] trunk and [llength $leaves] leaf buffers over [llength $sinks] pins, [llength $stale] placement buffers removed"
+
+# Two more levels bring the port down to one load, because the port's own
+# driver could not hold the slew limit over the whole die.
+set roots [buffer_level $block $scan_en_net $trunks [expr {round(86.4 * $dbu)}] 8 \
+  [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
+set top [buffer_level $block $scan_en_net $roots [expr {round(1000.0 * $dbu)}] 16 \
+  [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_top]
+
+# Later repairs would rebuild the tree with inverters, which the scan checks
+# cannot follow, so its buffers and nets are kept as built.
+foreach input [concat $top $roots $trunks $leaves] {
+  set buffer [$input getInst]
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+$scan_en_net setDoNotTouch 1
+
+puts "scan_stitch: scan_en drives [llength $top] top, [llength $roots] root, [llength $trunks] trunk and [llength $leaves] leaf buffers over [llength $sinks] pins, [llength $stale] placement buffers removed"
 

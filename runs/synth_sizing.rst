@@ -1,0 +1,65 @@
+.. ==========================================================================
+.. synth_sizing.rst
+.. First full synthesis and the choice of LOGICAL_RANKS
+.. ==========================================================================
+
+======================================
+Synthesis: size and the rank parameter
+======================================
+
+1. First full synthesis
+=======================
+
+The first synthesis of the complete RTL (slow corner, LVT, registers kept,
+run ``build/synth/real``) gave 136,620 cells and 22,264 registers at
+LOGICAL_RANKS = 8, against the specification's estimate of about 50,000
+instances. A sweep of the parameter on the same RTL moved the count very
+little:
+
+=============== ========= ===========
+LOGICAL_RANKS   Cells     Registers
+=============== ========= ===========
+4               115,288   22,036
+5               121,928   22,132
+6               127,799   22,228
+7               129,831   22,324
+8               136,620   22,264
+=============== ========= ===========
+
+2. Cause
+========
+
+The bank tracker declared its per-bank flops (open bit, close time and
+ages) for all 256 banks of a subchannel and looped only over the tracked
+ones. Synthesis keeps every register so that the sign-off RTL check can pair
+them, so the untracked banks stayed as constant flops and the parameter did
+not size the design. The MRW queue also carried a full masked 64-bit word per
+entry where one value byte per chip select is enough.
+
+3. Fix
+======
+
+Per-bank and per-rank state is now sized by LOGICAL_RANKS, and MRW queue
+entries keep one byte per chip select. A lockstep comparison of the new RTL
+against the previous one over 100,000 cycles at 4 and 8 ranks showed no
+difference at any unit boundary. The counts before and after (runs under
+``build/area``) are given below.
+
+=============== ======================= =======================
+LOGICAL_RANKS   Before, cells           After, cells
+=============== ======================= =======================
+4               113,624                 81,462
+6               123,224                 98,492
+8               132,099                 116,184
+=============== ======================= =======================
+
+4. Choice
+=========
+
+Four ranks per subchannel come nearest the planned 50,000 instances, so
+LOGICAL_RANKS is 4. On the RTL as committed with it, synthesis gives 81,949
+cells and 16,411 registers (``build/synth``), and 117,073 cells at eight
+ranks. The design stays 1.6 times the planned size. The bank trackers'
+per-bank flops and the logic that applies up to four commands a cycle to
+them are about 25,000 cells per tracker, and nothing was cut to reach the
+estimate. The miss stands in signoff/pending as ``planned_size``.
