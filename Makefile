@@ -162,7 +162,7 @@ equivalence-synth: $(BUILD)/equivalence/synth.pass
 # ----------------------------------------------------------------------------
 
 # Mutants join once the testbench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 design:
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff_design

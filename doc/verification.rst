@@ -116,7 +116,9 @@ Where a command may or may not have been taken (the words around a
 subchannel reset), it is held as a probe. The bench reads the bank back and
 tells the model whether the ACT took effect, and at which time. A probe that
 is taken must carry the time of its own word. A replay after the restart
-shows as a later time or as an extra protocol error.
+shows as a later time or as an extra protocol error. The model never steps
+past a probe that is still open. It looks for one again after every step,
+because probes resolved one at a time reach the head of the queue in turn.
 
 2. Runs
 =======
@@ -126,8 +128,8 @@ shows as a later time or as an extra protocol error.
 
 Each run below is one entry of the bench plusargs. The sign-off command adds
 ``+period_ns`` to each. The last column gives the design-review findings (R1
-to R11) and the second-review cases (1 to 5, section 2.3) that each run
-checks.
+to R11), the second-review cases (1 to 5, section 2.3) and the protocol-model
+cases (M1 to M6, section 2.4) that each run checks.
 
 ==================================================================== ==================
 Plusargs                                                             Findings and cases
@@ -137,13 +139,13 @@ Plusargs                                                             Findings an
 ``+test=latency``                                                    R3, R7
 ``+test=reset_core +seed=3``                                         R6, R11, cases 2,
                                                                      3 and 4
-``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4
+``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4, M1
 ``+test=drift``                                                      R1
 ``+test=starts +seed=5``                                             R2
 ``+test=predict +seed=6``                                            R3, case 1
 ``+test=wrap``                                                       R4
-``+test=refresh``                                                    R5, case 5
-``+test=mrw +seed=7``                                                R7
+``+test=refresh``                                                    R5, case 5, M6
+``+test=mrw +seed=7``                                                R7, M2 to M5
 ==================================================================== ==================
 
 Every run checks the phase output through the engine transactor (case 2).
@@ -226,6 +228,18 @@ reset_ca
   reset. The ranks are then made known by PREab and REFab as in reset_core,
   and the REFab closes the banks that were kept open.
 
+  Each subchannel is then reset four more times, with the reset asserted and
+  released 0.1, 0.4, 0.7 and 1.0 ns after a CA edge, so that the release
+  falls at four points of the core cycle. Valid words run on through the
+  reset, and every one of 18 words around the release carries an ACT to its
+  own bank. STATUS must show the subchannel out of sync during the reset and
+  in sync after it, and FIFO_ERR must not move. No ACT captured while the
+  design's copy of the reset is low may be taken. After the first word taken
+  every later word must be taken, at the time of its own word, so that no
+  word is replayed or dropped once the FIFO runs. The run prints the number
+  of the first word taken, counted from the release. Case M1 closes the run
+  on both subchannels.
+
 drift
   A period error of 12 ps a cycle on one CA clock until STATUS shows the
   subchannel out of sync. FIFO_ERR of that subchannel must be non-zero and the
@@ -281,7 +295,11 @@ refresh
   keeps its count while the epoch of its BA passes 140. All tracked ranks
   then get 17, 33, 48 and 64 REFab, with every bank read after each step.
   Once TIME has passed 16,500 every bank is opened once more and read, and
-  its act_age must be 0 again.
+  its act_age must be 0 again. The same is done once TIME has passed 32,900.
+  In the first sweep the ACT of bank b of lrank r ends in slot (b + r) mod 4,
+  and in the second in slot (b + r + 2) mod 4, so that each bank is cleared
+  from two lanes and every lane clears banks of every rank. Case M6 opens
+  the run.
 
 mrw
   MRW bursts to one MR address from both chip selects, to several addresses,
@@ -291,7 +309,8 @@ mrw
   or the new state, never the new open bit with the old row. An overflow of
   32 MRWs in 16 words must leave every word at its old or new value, with
   MRW_DROP equal to the number left old. The new value has the byte of every
-  tracked rank on the chip select written and the others 0.
+  tracked rank on the chip select written and the others 0. Cases M2 to M5
+  run on both subchannels before the overflow.
 
 2.3 Second-review cases
 -----------------------
@@ -322,6 +341,48 @@ Case Subject                                 Test                               
      of a 6-bit and an 8-bit epoch           256 to 300, then 1 after the ACT
      snapshot
 ==== ======================================= =================================== ==========
+
+2.4 Protocol-model cases
+------------------------
+
+Each counterexample of the protocol models (Typhoon-CST protocol models,
+section 5) has the directed test below. lrank 0 and a partner lrank are used.
+The partner is 4 when LOGICAL_RANKS is above 4, so that the two share a
+bank-table macro, and 2 at 4 ranks. At the default of 4 no two tracked ranks
+share a macro, so the holding register that the pipeline model exercises in
+M2 to M4 is not reached by these tests. The same commands then go to two
+macros in one word, and the checks are kept. Queries stepped over a delay are
+issued 0 to 7 core cycles after the word that carries the commands is
+captured, which covers four half_clk edges.
+
+==== ============================================ ============================================ ==========
+Case Test                                         Expected at the ports                        Run
+==== ============================================ ============================================ ==========
+M1   lrank 0 known, ACT to BG 0 BA 1, subchannel  Rank query known 1 with 0 open banks,      reset_ca
+     reset, PREab to lrank 0 while in reset,      bank query of BG 0 BA 1 closed
+     release, REFab to lrank 0
+M2   ACTs to the partner and to lrank 0 in one    Either the old state or the new row with   mrw
+     word, same BG and BA, and a bank query of    RAA up by one, never a mix. The model
+     the partner's bank at each delay             checks the rest of the answer
+M3   The same pair, then the partner's bank again Corrected RAA up by two. The second ACT    mrw
+     two words later                              counts one error and adds no histogram
+                                                  sample, because close_valid is 0
+M4   ACT to lrank 0, a query of it, then an ACT   col_time of the lrank 0 bank equal to the  mrw
+     to the partner and WR to the lrank 0 bank    time of the WR, after every delay
+     in one word, with a query at each delay
+M5   MRWs to MR 0 and MR 1 on cs 0 in one word,   MR 0 byte of every cs 0 rank equal to the  mrw
+     and an MR query of MR 0 at each delay        new value
+M6   ACT to BG 0 BA 0 of lrank 0, PREpb, REFsb    Corrected RAA one above its value before   refresh
+     to BA 1                                      the ACT
+==== ============================================ ============================================ ==========
+
+The pipeline model counts two histogram samples in M3, one for each ACT. The
+port specification adds a sample only for an ACT that finds close_valid set,
+so the testbench expects one. The checks of M1 to M6 and the check that no
+word is lost after the first one taken in the reset scan were each made to
+fail once, by a copy of the testbench with the expected value changed, and
+the copy was discarded. The checks that no word is taken during the reset and
+that some word is taken after it were not tried on a bad input.
 
 3. Build
 ========
@@ -394,6 +455,11 @@ four cycles after its ACT               generator never does it. The model
                                         keeps exact expectations for the
                                         directed scripts that do, and they
                                         have held
+Number of words lost after the release  Not bounded. The words from the first
+of a subchannel reset                   one taken on must all be taken. The
+                                        design takes the fifth word after the
+                                        release at each of four phases
+                                        (reset_ca)
 STATUS while a subchannel is in reset   The subchannel reads out of sync
 FIFO_ERR over a subchannel reset        Unchanged, since a reset is neither an
                                         overflow nor an underflow
@@ -426,6 +492,11 @@ The points below are not checked by the runs.
   the prediction output, which the specification leaves free. Only the
   bounds and the bookkeeping stated there are checked.
 - A two-slot command whose second half is cut by a subchannel reset.
+- Two ACTs of one cycle on one bank-table macro at LOGICAL_RANKS of 4, which
+  no tracked ranks can make (section 2.4).
+- The restart latency of a subchannel. The port specification gives no
+  bound, so the word after the release at which decoding starts again is
+  printed and not checked.
 
 6. Results
 ==========
@@ -433,34 +504,38 @@ The points below are not checked by the runs.
 6.1 Runs
 --------
 
-The runs below were made with the build command of section 3 and
-``+period_ns=1.176``. The wall times are those of one Verilator run each on
-this machine.
+The runs below were made by the sign-off bench check (run ``tb3/bench2``)
+with ``+period_ns=1.176``, which passed 17 of 17 items at the default of 4.
+The wall times are those of that check on this machine, 9.6 s for the eleven
+runs together. The column at 8 comes from runs by hand with the build of
+section 3, made before the reset scan, the second act_age sweep and the
+protocol-model cases were added, and not repeated since.
 
 ========================= ============== ============== ==============
 Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 8 (s)
                           found
 ========================= ============== ============== ==============
-workload                  4 and 8        2.11           2.23
-phases                    4 and 8        0.66           0.88
-latency                   4 and 8        0.43           0.64
-reset_core                4 and 8        0.78           1.04
-reset_ca                  4 and 8        0.83           1.26
-drift                     4 and 8        0.58           0.85
-starts                    4 and 8        0.69           0.89
-predict                   4 and 8        1.11           1.60
-wrap                      4 and 8        3.56           4.37
-refresh                   4 and 8        1.57           2.87
-mrw                       4 and 8        0.22           0.25
+workload                  4 and 8        1.33           2.23
+phases                    4 and 8        0.53           0.88
+latency                   4 and 8        0.50           0.64
+reset_core                4 and 8        0.55           1.04
+reset_ca                  4 and 8        0.76           1.26
+drift                     4 and 8        0.43           0.85
+starts                    4 and 8        0.70           0.89
+predict                   4 and 8        0.81           1.60
+wrap                      4 and 8        2.42           4.37
+refresh                   4 and 8        1.25           2.87
+mrw                       4 and 8        0.34           0.25
 ========================= ============== ============== ==============
 
-Every run printed BENCH PASS at both values. The sign-off bench check (run
-``signoff_bench4``) passed 17 of 17 items at the default of 4.
+Every run printed BENCH PASS. In reset_ca the first word taken after a
+subchannel reset was the fifth after the release, at all four release
+points and on both subchannels.
 
 6.2 Coverage
 ------------
 
-The sign-off coverage check (run ``signoff_cov3``) gives the figures below. No
+The sign-off coverage check (run ``tb3/cov1``) gives the figures below. No
 exclusion is used.
 
 ========== ================= ========= =======
@@ -472,41 +547,69 @@ Branches   447 of 457        97.8%     90%
 
 The ten branches not reached are listed in coverage/uncovered.txt of that
 run: seven in the bank tracker, one in the idle-window predictor and two in
-the mode-register image.
+the mode-register image. The figures did not change with the tests added
+since run ``signoff_cov3``.
 
 6.3 Mutants
 -----------
 
-The sign-off mutant check (run ``signoff_mut3``) catches 18 of 20 control
-mutants, above the bar of 14, and 23 of 30 in the draw over all modules,
-below the bar of 26. The check therefore fails. Each survivor and what was
-done about it are listed below.
+The sign-off mutant check gives the figures below, before (run ``tb3/mut``)
+and after (run ``tb3/mut2``) the tests of this revision. The draw is the same
+in both. The second run was built before the wording of one M5 failure
+message was changed, which alters no check.
 
-====== ===================================== =========================================
-Number Change                                Test added and outcome
-====== ===================================== =========================================
-2      Reader reset input of the B capture   STATUS read while the subchannel is in
-       FIFO stuck inactive                   reset and after its release, FIFO_ERR
-                                             compared across the reset (reset_ca).
-                                             Still survives
-3      Merge condition of one MRW queue      None yet. Two queued MRWs to one word
-       entry stuck true                      from both chip selects, with the queue
-                                             held full, are the next test to try
-5      One bit of the slot-kind compare for  None. RD and WR have the same effects at
-       WR stuck at 0 (decoder A)             the ports, so no test can tell them apart
-10     Test enable of one bank-table write   None. The gate then runs every cycle, and
-       clock gate stuck high                 no port effect is expected
-12     First stage of the reader-release     As for 2. Still survives
-       synchronizer of FIFO A inverted
-13     Scan input of the ca_clk_b root       None. Seen only with scan_mode high,
+========================= ============== ============== =======
+Draw                      tb3/mut        tb3/mut2       Bar
+========================= ============== ============== =======
+All modules               23 of 30       24 of 30       26
+Control logic             18 of 20       18 of 20       14
+========================= ============== ============== =======
+
+The check still fails on the draw over all modules. Mutant 18 is now caught
+by the refresh run. The other six survivors were each traced through the
+RTL, and none is expected to be caught at the ports with scan held off, as
+the table below explains. The bar of 26 is therefore out of reach with the
+present draw. A run with scan_mode high could at most add mutant 13.
+
+====== ===================================== ==============================================
+Number Change                                Test and outcome
+====== ===================================== ==============================================
+2      Reset of the write-pointer            Reset scan at four phases on both
+       synchronizer of the B capture FIFO    subchannels (reset_ca). Survives. The writer
+       stuck inactive                        clears its Gray pointer asynchronously and
+                                             holds it at 0 until the reader has left
+                                             reset, and the reader leaves reset two core
+                                             edges after the release, by which time the
+                                             synchronizer holds 0 as well. No port can
+                                             tell the two apart while core_clk runs
+3      Present bit of cs 0 in queue entry 2  Survives. The bit matters only when an MR
+       of the A MRW queue taken as set when  query finds its address both in the active
+       a query merges pending MRWs           entry and in entry 2. That pair exists for
+                                             one cycle only, after a query read has held
+                                             back the active entry's write, and a second
+                                             query cannot be read in that cycle because
+                                             one request is handled at a time
+5      WRP compare of decoder A with CA2     Survives. The compare then also matches RD,
+       taken as 0                            which it turns into WR. RD and WR have the
+                                             same effects in every unit, and the reserved
+                                             codes and MRR still decode as before
+10     Test enable of one bank-table write   Survives. The macro writes only with its
+       clock gate stuck high                 write enable, so a free-running write clock
+                                             has no effect
+12     Second stage of the reader-release    Reset scan (reset_ca). Survives. The writer
+       synchronizer of FIFO A fed with the   then starts one CA cycle early, after the
+       inverted first stage                  reader has left reset, and the first word
+                                             taken moves from the fifth to the fourth
+                                             after the release. The port specification
+                                             allows both, so the scan prints the number
+                                             and does not check it
+13     Scan input of the ca_clk_b root       Survives. Seen only with scan_mode high,
        multiplexer stuck high                which the runs hold low
-18     Per-lane ACT clear of one act_age in  Every bank opened again after TIME passed
-       tracker B stuck at 0                  a multiple of 2^14, two and three ACTs
-                                             completing in a word (refresh). Still
-                                             survives
+18     ACT of lane 0 to bank 0/0 of lrank 2  Caught (refresh). The second act_age sweep
+       on B no longer clears act_age         ends that ACT in slot 0
 104    tFAW history age (control)            None
 109    close_age tick of tracker B (control) None
-====== ===================================== =========================================
+====== ===================================== ==============================================
 
 The mutants 15, 17 and 28 (epoch ages of single banks) and 108 (control,
 epoch-age tick) survived the first attempt (run ``signoff_mut``) and are
