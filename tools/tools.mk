@@ -76,3 +76,25 @@ equivalence = EQCHECK_TOP=$(TOP) EQCHECK_THREADS=$(THREADS) \
 # ----------------------------------------------------------------------------
 
 include tools/poppy.mk
+
+# ----------------------------------------------------------------------------
+# Routed database: repair, final views and GDS
+# ----------------------------------------------------------------------------
+
+# One repair pass: $(1) input stage, $(2) output stage, $(3) SDC of the mode,
+# $(4) further settings of flow/eco.tcl
+flow_eco = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SDC=$(abspath $(3)) $(4) \
+  $(FLOW_MAKE) $(FLOW_KEEP_CTS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(2) \
+  > $(FLOW_WORK)/$(2).log 2>&1 || { tail -30 $(FLOW_WORK)/$(2).log; exit 1; }; \
+  grep -h "^eco:" $(FLOW_WORK)/$(2).log
+
+# The flow's final report and GDS merge, from the repaired database. The
+# flow's own fill step is not called again, since it would start over from
+# the unrepaired routing. $(1) log
+flow_final = $(FLOW_MAKE) $(FLOW_KEEP_CTS) do-6_final.sdc do-6_report do-gds > $(1) 2>&1 \
+  || { tail -30 $(1); exit 1; }
+
+# DEF of a database: $(1) database, $(2) DEF, $(3) log
+write_def = WRITE_DEF_ODB=$(1) WRITE_DEF_OUT=$(2) \
+  $(LAYPNR) -threads $(THREADS) --no-guess -exit tools/write_def.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
