@@ -51,7 +51,7 @@ ci-check:
 endif
 
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
-        cts route gds views signoff ci FORCE
+        cts route eco gds picture power-sources signoff signoff-run ci FORCE
 
 all: place
 
@@ -104,6 +104,13 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) floorplan > $(FLOW_WORK)/floorplan.log 2>&1 || { tail -30 $(FLOW_WORK)/floorplan.log; exit 1; }
 
 floorplan: $(FLOORPLAN_ODB)
+
+# DEF of the floorplan, for the starting utilization
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_ODB)
+	@mkdir -p $(dir $@)
+	$(call write_def,$(FLOORPLAN_ODB),$@,$(BUILD)/floorplan/write_def.log)
 
 $(STAMPS)/place: $(FLOORPLAN_ODB) FORCE
 	$(call stamp,$(FLOORPLAN_ODB) $(FLOW_INPUTS) tools/place_check.tcl,$(FLOW_SETTINGS))
@@ -180,9 +187,111 @@ early-synth: $(SYNTH_NETLIST)
 # Later stages
 # ----------------------------------------------------------------------------
 
-cts route gds views signoff:
-	@echo "make $@: this stage has no rule yet"
-	@exit 1
+# Each stage starts from the database of the one before, and is redone when
+# the content of that database or of the flow's settings changes. The
+# databases of earlier stages are kept, so that the flow does not redo them.
+CTS_ODB    := $(FLOW_RESULTS)/4_cts.odb
+ROUTE_ODB  := $(FLOW_RESULTS)/5_route.odb
+ECO_ODB    := $(FLOW_RESULTS)/6_1_fill.odb
+FINAL_DIR  := $(BUILD)/final
+FINAL_ODB  := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF  := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS  := $(FINAL_DIR)/$(TOP).gds
+FINAL_V    := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+PICTURE    := $(FINAL_DIR)/$(TOP).png
+
+FLOW_KEEP_PLACE := $(FLOW_KEEP_SYNTH) -o $(FLOW_RESULTS)/2_floorplan.odb -o $(FLOW_RESULTS)/3_place.odb \
+  -o $(FLOW_RESULTS)/3_place.sdc
+FLOW_KEEP_CTS   := $(FLOW_KEEP_PLACE) -o $(CTS_ODB) -o $(FLOW_RESULTS)/4_cts.sdc
+
+$(STAMPS)/cts: $(PLACE_RECORD) FORCE
+	$(call stamp,$(PLACE_ODB) $(FLOW_INPUTS),$(FLOW_SETTINGS))
+
+$(CTS_ODB): $(STAMPS)/cts
+	$(FLOW_MAKE) clean_cts > /dev/null 2>&1
+	$(FLOW_MAKE) $(FLOW_KEEP_PLACE) cts > $(FLOW_WORK)/cts.log 2>&1 || { tail -30 $(FLOW_WORK)/cts.log; exit 1; }
+
+cts: $(CTS_ODB)
+
+$(STAMPS)/route: $(CTS_ODB) FORCE
+	$(call stamp,$(CTS_ODB) $(FLOW_INPUTS),$(FLOW_SETTINGS))
+
+$(ROUTE_ODB): $(STAMPS)/route
+	$(FLOW_MAKE) clean_route > /dev/null 2>&1
+	$(FLOW_MAKE) $(FLOW_KEEP_CTS) route > $(FLOW_WORK)/route.log 2>&1 || { tail -30 $(FLOW_WORK)/route.log; exit 1; }
+
+route: $(ROUTE_ODB)
+
+# Timing repair on the routed database: functional mode, shift mode, and
+# functional mode again (flow/eco.tcl says why), then fill.
+$(STAMPS)/eco: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) $(FLOW_INPUTS) $(SHIFT_SDC),$(FLOW_SETTINGS))
+
+$(ECO_ODB): $(STAMPS)/eco
+	@rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.* $(FLOW_RESULTS)/6_*
+	$(call flow_eco,5_route,5_4_eco_func,$(FUNC_SDC),ECO_WRITE_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
+	$(call flow_eco,5_4_eco_func,5_5_eco_shift,$(SHIFT_SDC),ECO_KEEP_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
+	$(call flow_eco,5_5_eco_shift,6_1_fill,$(FUNC_SDC),)
+
+eco: $(ECO_ODB)
+
+# Final database, netlist, parasitics and GDS. The DEF is written from the
+# final database again, so that it keeps the reserved M7 tracks as
+# blockages.
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF) &: $(ECO_ODB)
+	@rm -rf $(FINAL_DIR)
+	@mkdir -p $(FINAL_DIR)
+	$(call flow_final,$(FLOW_WORK)/final.log)
+	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_DIR)/write_def.log)
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_ODB)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_V)
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_SPEF)
+
+gds: $(FINAL_GDS)
+
+$(PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -gui -exit scripts/layout_picture.tcl \
+	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+picture: $(PICTURE)
+
+# The supply landing points in signoff/power_sources.toml are generated from
+# the final DEF; this regenerates them and fails if the committed file
+# differs (copy the new file over it after a change of the grid).
+power-sources: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_SOURCES_OUT=$(FINAL_DIR)/power_sources.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/power_sources.log; exit 1; }
+	@cmp $(FINAL_DIR)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from $(FINAL_DIR)/power_sources.toml"; exit 1; }
+	@echo "signoff/power_sources.toml matches the final DEF"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off command judges the final layout; the project's metrics cover
+# what it does not measure. Both run, whatever the other gives.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+# The clock metrics read the sign-off's extracted parasitics, one corner each.
+SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
+
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory power-sources || status=1; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory $(FLOORPLAN_DEF) || status=1; \
+	  $(MAKE) --no-print-directory metrics \
+	    METRICS_DEF=$(FINAL_DEF) METRICS_TREE_DEF=$(FINAL_DEF) METRICS_NETLIST=$(FINAL_V) \
+	    METRICS_UTIL_DEF=$(FLOORPLAN_DEF) $(SIGNOFF_SPEF) || status=1; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -10,8 +10,8 @@ Typhoon-CST design plan
 Typhoon-CST snoops the DDR5 command bus of one RDIMM and keeps the state of
 every bank and logical rank behind it. The buffer's CA PHY delivers each of
 the two subchannels (A and B) as a 64-bit word of four CA slots per core
-cycle. The block decodes all slots without stalling, tracks 256 banks of 8
-logical ranks as built, offers the near-memory engine a stream of predicted
+cycle. The block decodes all slots without stalling, tracks 256 banks as built (32 in each
+of the 4 logical ranks of each subchannel), offers the near-memory engine a stream of predicted
 idle windows and answers the engine's state queries. What is seen at the ports
 and in the registers is given in Typhoon-CST ports and register map, which is
 binding. This plan gives how the block is built, floorplanned and clocked.

@@ -107,16 +107,28 @@ foreach port [$block getBTerms] {
   }
   regsub -all {[^A-Za-z0-9_]} [$port getName] _ stem
   set buffer [odb::dbInst_create $block $port_master "port_buffer_$stem"]
-  set side [odb::dbNet_create $block "port_buffer_${stem}_net"]
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  $port disconnect
-  $port connect $side
   if {[$port getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $side
-    [$buffer findITerm Y] connect $net
+    # An input port keeps its net, which then feeds the buffer alone; the
+    # loads move to the buffer's output, so that the written netlist joins
+    # port and buffer with no assign.
+    set side [odb::dbNet_create $block "port_buffer_${stem}_net"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $side
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $side
   } else {
+    if {[$block findNet [$port getName]] eq "NULL"} {
+      set side [odb::dbNet_create $block [$port getName]]
+    } else {
+      set side [odb::dbNet_create $block "port_buffer_${stem}_net"]
+    }
+    $port disconnect
+    $port connect $side
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $side
   }

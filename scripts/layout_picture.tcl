@@ -30,15 +30,20 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # View
-# The wiring of a routed block fills every pixel at this size, so the layers
-# are left out: the macros, the outline and the placement density show.
+# At this size the signal wiring fills every pixel, so only the M7 supply
+# pins show as wires. Standard cells, the 18 macros and the M7 blockages
+# over the reserved tracks are drawn with them.
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M7" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Heat Maps/*" visible false
 
 # Image
 set block [ord::get_db_block]

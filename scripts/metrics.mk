@@ -32,6 +32,7 @@ METRICS_DIR          ?= $(BUILD)/metrics
 METRICS_SDC          ?= constraints/func.sdc
 METRICS_DEF          ?= $(BUILD)/place/$(TOP).def
 METRICS_TREE_DEF     ?= $(BUILD)/route/$(TOP).def
+METRICS_UTIL_DEF     ?= $(BUILD)/floorplan/$(TOP).def
 METRICS_NETLIST      ?= $(BUILD)/place/$(TOP).v
 METRICS_SPEF_SS      ?=
 METRICS_SPEF_TT      ?=
@@ -111,7 +112,7 @@ metrics-hold:
 
 metrics-util:
 	@mkdir -p $(METRICS_DIR)
-	@METRICS_DEF=$(METRICS_DEF) $(OPENROAD) -no_splash -exit scripts/metrics/util.tcl \
+	@METRICS_DEF=$(METRICS_UTIL_DEF) $(OPENROAD) -no_splash -exit scripts/metrics/util.tcl \
 	  > $(METRICS_DIR)/util.log 2>&1; \
 	  status=$$?; $(call metrics_show,$(METRICS_DIR)/util.log); exit $$status
 

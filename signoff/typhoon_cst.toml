@@ -3,8 +3,12 @@
 # Sign-off configuration of typhoon_cst
 # ============================================================================
 
-include = "signoff/typhoon_cst.limits.toml"
+include = ["signoff/typhoon_cst.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# About 94,000 cells after layout: every tool of the run gets three times its
+# usual time.
+patience = 3
 
 # ----------------------------------------------------------------------------
 # Implementation
@@ -12,8 +16,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/typhoon_cst.v"
-def   = "build/flow/results/asap7/typhoon_cst/base/6_final.def"
-gds   = "build/flow/results/asap7/typhoon_cst/base/6_final.gds"
+def   = "build/final/typhoon_cst.def"
+gds   = "build/final/typhoon_cst.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -49,6 +53,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chain wiring and lockup latches are added in layout after the floorplan and global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; the scan stitch adds them after global placement"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -78,6 +87,7 @@ reason = "FIFO words, read only from entries that the synchronized write pointer
 # Power
 # ----------------------------------------------------------------------------
 
-# Supply landing points on the M7 straps join power.sources once the grid is drawn.
+# The supply landing points on the M7 straps (power.sources) are in
+# signoff/power_sources.toml, generated from the final DEF.
 [power]
 mode = "func"

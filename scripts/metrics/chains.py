@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+sys.setrecursionlimit(10000)
+
 from metriclib import InputError, fail_input, liberty_directions, print_table, read_netlist
 
 CHECK = "chains"
@@ -71,8 +73,10 @@ class Design:
     def scan_targets(self, net, depth=0):
         """Scan inputs and output ports reached from a net through buffers,
         inverters and lockup latches, with the cells passed on the way."""
-        if depth > 32:
-            raise InputError(f"buffer path from {net} is longer than 32 cells")
+        # Hold repair of the shift paths strings delay buffers between
+        # chain stages; the bound only stops a loop of buffers.
+        if depth > 400:
+            raise InputError(f"buffer path from {net} is longer than 400 cells")
         found = [("port", port, [], 0) for port in self.port_nets.get(net, [])
                  if port.startswith("scan_out[")]
         for instance, pin in self.loads.get(net, []):

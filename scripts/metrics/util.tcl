@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] common.tcl]
 set check util
 
 set layout [need_file $check METRICS_DEF]
+# The specification sets the starting utilization: the floorplan's, with the
+# synthesized cells and the macros over the core. Scan cells, the clock
+# trees and repair add to it later; the sign-off reports the routed figure.
 set target 52.0
+set tolerance 1.0
 
 read_layout $check $layout
 set block [ord::get_db_block]
@@ -50,9 +54,7 @@ foreach inst [$block getInsts] {
 if {$count(logic) == 0} {
   abort $check "$layout has no standard cells"
 }
-if {$unplaced} {
-  abort $check "$unplaced instances are not placed"
-}
+# At the floorplan the standard cells are not placed yet.
 
 # ------------------------------------------------------------------------------
 # Results
@@ -70,5 +72,6 @@ puts [format "%-16s %8s %12.1f %8.2f" total "" $used $utilization]
 puts [format "%-16s %8s %12.1f" core "" $core_area]
 puts ""
 
-judge $check [expr {$utilization <= $target}] [format "utilization %.2f%%, starting target %.0f%%" $utilization $target]
+judge $check [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "starting utilization %.2f%%, target %.0f%% within %.0f point" $utilization $target $tolerance]
 finish $check [format "%.2f%% of the core" $utilization]
