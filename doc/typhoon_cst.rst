@@ -960,3 +960,11 @@ the macros' clock energy from Liberty, plus the specification's 1.5 mW for
 each of the 16 two-port macros and 1.0 mW for each of the 2 single-port
 macros (26 mW, 37 mA per rail at 0.7 V). The workload's own power comes from
 the workload simulation on the routed layout, which has not been run yet.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e030d79, the last commit that changed
+``rtl/`` or ``macros/``; the whole sign-off run ``final-1`` (record in the
+project's runs folder) was made on it. Later RTL changes need a reason from
+a report, a review or a failing test, entered in the RTL change log.

@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of the layout runs
+.. ==========================================================================
+
+==========
+Runs
+==========
+
+One row a run that decided something; the records are in the files named.
+Slack at SS in the functional mode; hold is the worst of every corner and
+both modes. Figures are the sign-off's where it ran, else the flow's.
+
+========= =============== ========== ======== ========= ========== ====== ============ ==============================
+Run       Stage reached   WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC    Area (um2)   Record
+========= =============== ========== ======== ========= ========== ====== ============ ==============================
+w2        GDS             +27.6      0        -140.1    0          0      not kept     pnr_routed.rst
+w5        GDS             +41.0      0        +9.9      0          0      not kept     pnr_routed.rst
+w7        GDS             +14.9      0        +10.0     0          0      not kept     pnr_routed.rst
+final-0   GDS, sign-off   +14.9      0        +10.0     0          0      13,379       signoff.rst
+final-1   GDS, sign-off   +58.1      0        +9.9      0          0      13,394       signoff.rst
+========= =============== ========== ======== ========= ========== ====== ============ ==============================
+
+Area is the standard-cell area of the sign-off's report. Global-route and
+clock-tree experiments are in pnr_global_route.rst and pnr_clock_tree.rst,
+and the sizing runs in synth_sizing.rst.

@@ -1,0 +1,99 @@
+.. ==========================================================================
+.. signoff.rst
+.. Whole sign-off runs of the routed layout
+.. ==========================================================================
+
+=====================
+Whole sign-off runs
+=====================
+
+1. Run ``final-0``
+==================
+
+Layout built by ``make gds`` from the working files that commits 85b3084
+and 692bba2 then committed, before the port-buffer change below, judged by
+``signoff run signoff/typhoon_cst.toml`` in full (both modes, SS, TT and
+FF). Every check ran. Apart from the rows of the pending list that no
+longer failed, two checks failed::
+
+    OPEN  structure    5 of 7 items passed
+          fail undriven: 11 undriven nets and pins ...: port_buffer_scan_clk.A,
+               port_buffer_scan_in_0_.A, ...
+          fail drivers: 11 nets with drivers that can fight ...: scan_clk,
+               scan_in[0], ...
+    OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught
+
+Cause: the port buffers added after the clock tree moved each input port
+to a new net, and the written netlist joined port and buffer through an
+``assign`` statement, which the check read as an undriven buffer input.
+Fix: an input port keeps its own net, which then feeds only its buffer,
+and the loads move to the buffer's output (``flow/post_cts.tcl``).
+
+2. Run ``final-1``
+==================
+
+Layout built by ``make gds`` from the files of commit 692bba2, judged by
+``signoff run signoff/typhoon_cst.toml --record`` in full. The figures of
+the README come from this run. Verdict::
+
+    SIGNOFF FAIL typhoon_cst (not signed off): 25 passed; failed: structure,
+    electrical, record; open: mutants
+
+``structure`` and ``record`` failed only because their pending rows no
+longer had anything under them (the rows are removed). The one new miss::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 11 pins over; worst _103436_/A 0.4614 ns (at most 0.32)
+          fail slew/scan_shift/SS: 11 pins over; worst _103436_/A 0.4614 ns
+
+The 11 pins are the loads of one INVx1 behind the scan_mode port buffer.
+The constraints hold scan_mode constant in both modes, so the flow's
+repair skips the net. It is listed in ``signoff/pending``; the fix (a
+sized driver or a buffer tree behind the port buffer, as for scan_en) is
+not made yet.
+
+Figures (sign-off, run ``final-1``):
+
+=============================== ===================
+Setup slack, func, SS           +58.1 ps
+Hold slack, func, SS / TT / FF  +29.1 / +16.9 / +9.9 ps
+Hold slack, scan_shift, SS / FF +18.6 / +9.9 ps
+Placed cells                    94,413
+Utilization (routed)            59.5%
+Router violations, DRC          0, 0
+IR drop (static, worst rail)    0.79% (5.5 mV)
+Power, sustained workload       63.1 mW
+Clock skew, clock slew          102 ps, 29.1 ps (clocks check passes)
+Line and branch coverage        98.9%, 97.8%
+Mutants caught                  80% (85% needed)
+=============================== ===================
+
+Project metrics on the same layout (``make metrics`` items run one by one
+after the sign-off, with the sign-off's extracted parasitics for the clock
+figures):
+
+=============================== ====================== ==================
+Metric                          Limit                  final-1
+=============================== ====================== ==================
+core_clk insertion SS/TT/FF     350 ps                 336 / 263 / 225 ps
+half_clk insertion SS           420 ps                 269 ps
+ca_clk_a / ca_clk_b insertion   350 ps                 114 / 105 ps
+core_clk skew with macros       80 ps                  87.3 / 72.1 / 63.7
+                                                       ps (SS misses)
+half_clk, CA skew SS            80 ps                  9.2, 9.4, 9.5 ps
+Macro clock lead SS             20 ps                  -10.9 ps (none)
+Starting utilization            52%                    56.2% (misses)
+Hold buffers                    10% of cell area       4.37%
+SLVT share                      25% of cells           4.1%
+Chains                          16, within 10%         1023 to 1024
+Scan shift, every chain         all bits through       pass
+Four-state reset, RTL/netlist   no unknown control     pass / pass
+=============================== ====================== ==================
+
+The first ``make metrics`` of this layout ran the skew script on
+parasitics estimated from placement (core_clk 568 ps at one histogram
+macro, which the extracted run does not show), judged the routed rather
+than the starting utilization, and stopped the chain tracer at the
+shift-path hold buffers (up to 231 a chain); the scripts were corrected
+and run again as above.
