@@ -270,3 +270,7 @@ $scan_en_net setDoNotTouch 1
 
 puts "scan_stitch: scan_en drives [llength $top] top, [llength $roots] root, [llength $trunks] trunk and [llength $leaves] leaf buffers over [llength $sinks] pins, [llength $stale] placement buffers removed"
 
+
+# The lockup latches and scan_en buffers added here join the supply nets
+# now, so that the placed database passes its supply check.
+global_connect
