@@ -7,10 +7,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Cell and macro area
+# Each plain flop that the scan swap replaces after the floorplan is counted
+# at its scan twin's size, so that the core holds the netlist as placed at
+# FLOORPLAN_UTILIZATION.
 set cell_area 0.0
 set regfile_height 0.0
+set scan_twins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_([LRS]L?)$} [$master getName] -> edge drive vt]} {
+    set twin [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} {
+      error "floorplan: no scan twin for [$master getName]"
+    }
+    set master $twin
+    incr scan_twins
+  }
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   set cell_area [expr {$cell_area + $width * $height}]
@@ -50,5 +62,5 @@ set die [format "0 0 %.3f %.3f" $width $height]
 set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] $core_top]
 set ::env(DIE_AREA) $die
 set ::env(CORE_AREA) $core
-puts [format "floorplan: cells and macros %.1f um2, die %.3f x %.3f um, core %s, utilization %.2f%%" \
-  $cell_area $width $height $core [expr {100.0 * $cell_area / (($width - 2 * $margin) * ($core_top - $margin))}]]
+puts [format "floorplan: %d flops at their scan size, cells and macros %.1f um2, die %.3f x %.3f um, core %s, utilization %.2f%%" \
+  $scan_twins $cell_area $width $height $core [expr {100.0 * $cell_area / (($width - 2 * $margin) * ($core_top - $margin))}]]

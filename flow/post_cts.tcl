@@ -210,85 +210,177 @@ estimate_parasitics -placement
 
 # Macro clock gates
 # The tree balances each gate's clock pin with the registers, so the macro
-# behind it is one gate delay late. Each gate's clock pin is moved up the
-# tree to the net whose arrival best puts the macro 5 ps ahead of the mean
-# register of its clock, and never more than 15 ps ahead.
-set register_means [dict create]
-foreach clock [all_clocks] {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -rise_clock $clock] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
+# behind it comes one gate delay late. Moving a gate up the tree took long
+# wires to the tree's upper nets and made it later still, so the gates of
+# each macro array (bank tables, histograms and MR image of each unit) get a
+# branch of their own: one strong buffer at the
+# group, fed from the net of the tree's root buffer. Buffers are then added
+# ahead of the branch while the whole group is early, and ahead of single
+# gates after that, until each macro stands about lead_target ps ahead of
+# the mean register of its clock.
+proc register_means {} {
+  set means [dict create]
+  foreach clock [all_clocks] {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set time [arrival $pin]
+      if {[string is double -strict $time]} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
     }
-    set time [arrival $pin]
-    if {[string is double -strict $time]} {
-      set sum [expr {$sum + $time}]
-      incr count
+    if {$count} {
+      dict set means [get_name $clock] [expr {$sum / $count}]
     }
   }
-  if {$count} {
-    dict set register_means [get_name $clock] [expr {$sum / $count}]
-  }
+  return $means
 }
 
-set raised 0
-set leads {}
-foreach gate_name $::macro_gates {
-  set gate [$block findInst $gate_name]
-  set clock_iterm [$gate findITerm CLK]
-  set clock_pin [get_pins $gate_name/CLK]
-  set clock [lindex [get_property $clock_pin clocks] 0]
-  if {$clock eq "" || ![dict exists $register_means [get_name $clock]]} {
-    error "post_cts: the clock gate $gate_name has no clock with registers"
-  }
-  set mean [dict get $register_means [get_name $clock]]
-  set macro_arrival -1e9
+proc macro_arrival {gate} {
+  set latest -1e9
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      set macro_arrival [expr {max($macro_arrival,
+      set latest [expr {max($latest,
         [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
     }
   }
-  set gate_delay [expr {$macro_arrival - [arrival $clock_pin]}]
-  set wanted [expr {$mean - 5 - $gate_delay}]
+  return $latest
+}
 
-  set best [$clock_iterm getNet]
-  set best_arrival [arrival $clock_pin]
-  set net $best
-  for {set level 0} {$level < 4} {incr level} {
+proc gate_mean {register_means gate_name} {
+  set clock [lindex [get_property [get_pins $gate_name/CLK] clocks] 0]
+  if {$clock eq "" || ![dict exists $register_means [get_name $clock]]} {
+    error "post_cts: the clock gate $gate_name has no clock with registers"
+  }
+  return [dict get $register_means [get_name $clock]]
+}
+
+set lead_target 12
+set pad_cell BUFx2_ASAP7_75t_SL
+set pad_delay 14
+
+# Branches
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set groups [dict create]
+foreach gate_name $::macro_gates {
+  if {![regexp {^([^./\\]+).*(u_bank_table|u_histogram|u_memory)} $gate_name -> unit array]} {
+    error "post_cts: no macro group for the clock gate $gate_name"
+  }
+  set group ${unit}_$array
+  dict lappend groups $group $gate_name
+}
+set branch_buffers {}
+dict for {group gate_names} $groups {
+  set net [[[$block findInst [lindex $gate_names 0]] findITerm CLK] getNet]
+  set root_net NULL
+  while {1} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set time [arrival [get_pins [[$driver getInst] getName]/A]]
-    if {$time < $wanted - 10} {
-      break
-    }
+    set root_net $net
     set net [[[$driver getInst] findITerm A] getNet]
-    if {abs($time - $wanted) < abs($best_arrival - $wanted)} {
-      set best $net
-      set best_arrival $time
+  }
+  if {$root_net eq "NULL"} {
+    error "post_cts: the clock gate [lindex $gate_names 0] is not behind the tree"
+  }
+
+  set x 0
+  set y 0
+  foreach gate_name $gate_names {
+    set location [[$block findInst $gate_name] getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  set branch [odb::dbInst_create $block $branch_master macro_clock_branch_$group]
+  $branch setLocation [expr {$x / [llength $gate_names]}] [expr {$y / [llength $gate_names]}]
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block macro_clock_branch_${group}_net]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $root_net
+  [$branch findITerm Y] connect $branch_net
+  foreach gate_name $gate_names {
+    set clock_iterm [[$block findInst $gate_name] findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $branch_net
+  }
+  lappend branch_buffers [$branch getName]
+}
+global_connect
+estimate_parasitics -placement
+set register_means [register_means]
+
+# Shared padding
+set shared 0
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  dict for {group gate_names} $groups {
+    set least 1e9
+    foreach gate_name $gate_names {
+      set lead [expr {[gate_mean $register_means $gate_name] - [macro_arrival [$block findInst $gate_name]]}]
+      set least [expr {min($least, $lead)}]
+    }
+    if {$least > $lead_target + $pad_delay / 2} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins macro_clock_branch_$group/A] \
+        -buffer_name macro_clock_shared -net_name macro_clock_shared
+      incr added
     }
   }
-  if {$best ne [$clock_iterm getNet]} {
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    incr raised
+  if {$added == 0} {
+    break
   }
-  lappend leads [format "%.1f" [expr {$mean - $best_arrival - $gate_delay}]]
+  incr shared $added
+  estimate_parasitics -placement
 }
-puts "post_cts: $raised of [llength $::macro_gates] macro clock gates moved up the tree,\
-  expected macro lead [lsort -real $leads] ps"
-estimate_parasitics -placement
+
+# Single padding
+set padded 0
+for {set round 0} {$round < 8} {incr round} {
+  set added 0
+  foreach gate_name $::macro_gates {
+    set gate [$block findInst $gate_name]
+    set lead [expr {[gate_mean $register_means $gate_name] - [macro_arrival $gate]}]
+    if {$lead > $lead_target + $pad_delay / 2} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $gate_name/CLK] \
+        -buffer_name macro_clock_pad -net_name macro_clock_pad
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  incr padded $added
+  estimate_parasitics -placement
+}
+
+set leads {}
+foreach gate_name $::macro_gates {
+  lappend leads [format "%.1f" [expr {[gate_mean $register_means $gate_name] -
+    [macro_arrival [$block findInst $gate_name]]}]]
+}
+puts "post_cts: [llength $::macro_gates] macro clock gates on [dict size $groups] branches,\
+  $shared shared and $padded single buffers ahead of them, expected macro lead [lsort -real $leads] ps"
 
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair
 # Lockup latches stay x1, as the scan plan has them.
 set_dont_use [get_lib_cells {*/DLLx2_* */DLLx3_*}]
+
+# scan_mode nets
+# Both modes hold scan_mode constant, so repair skips the nets behind its
+# port buffer, though they switch when the block enters test. They are
+# repaired for slew, capacitance and fanout with the port set free.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
+# Repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose

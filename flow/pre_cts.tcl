@@ -65,7 +65,8 @@ if {$macro_pins == 0} {
 
 # Macro clock gates
 # An ICGx1 gives a slew of about 590 ps into a macro clock pin and its wire,
-# so each gate that drives a macro is raised to ICGx4 of its own flavour.
+# so each gate that drives a macro is raised to an SLVT ICGx4, the flavour of
+# the tree's buffers.
 set ::macro_gates {}
 foreach entry $::held_clock_pins {
   set gate [$block findInst [lindex $entry 2]]
@@ -73,7 +74,7 @@ foreach entry $::held_clock_pins {
     continue
   }
   lappend ::macro_gates [$gate getName]
-  regsub {^ICGx[0-9p]+(DC)?_} [[$gate getMaster] getName] {ICGx4_} stronger
+  set stronger ICGx4_ASAP7_75t_SL
   set master [[ord::get_db] findMaster $stronger]
   if {$master eq "NULL"} {
     error "pre_cts: no $stronger for [$gate getName]"
