@@ -37,7 +37,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,7 +79,8 @@
       "+test=predict +seed=6",
       "+test=wrap",
       "+test=refresh",
-      "+test=mrw +seed=7"
+      "+test=mrw +seed=7",
+      "+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

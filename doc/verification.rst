@@ -53,6 +53,16 @@ words carry deselects with random CA bits. Unused fields of every command
 (and the chip selects of second halves) are random as well, so that the
 decoder is seen to ignore them.
 
+scan_clk runs only in the scan run, at the 10 ns of the specification. Before
+scan_mode rises, the core clock is stopped low after a rising edge and each
+CA clock after its next one, all three for the same time, so that they
+resume in their former order of edges. scan_clk is low at every change of
+scan_mode. While scan_mode is high the top module passes its scan-side CA
+words and engine request to the design in place of the functional ones,
+launched 0.37 ns after each rising scan_clk edge, and holds eng_rsp_ready and
+eng_pred_ready high. A register read in scan mode without a response after
+24 scan_clk edges fails. scan_en and scan_in are held at 0 in every run.
+
 1.3 Engine side
 ---------------
 
@@ -146,6 +156,8 @@ Plusargs                                                             Findings an
 ``+test=wrap``                                                       R4
 ``+test=refresh``                                                    R5, case 5, M6
 ``+test=mrw +seed=7``                                                R7, M2 to M5
+``+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8``                     Mutant 13
+                                                                     (section 6.3)
 ==================================================================== ==================
 
 Every run checks the phase output through the engine transactor (case 2).
@@ -312,6 +324,13 @@ mrw
   tracked rank on the chip select written and the others 0. Cases M2 to M5
   run on both subchannels before the overflow.
 
+scan
+  With the functional clocks stopped low and scan_mode high, 12 valid words
+  carrying four ACTs are sent on each subchannel on scan_clk, and register
+  reads in scan mode must show both subchannels in sync, TIME grown by one
+  for each scan_clk edge and SLOTS by four for each word, while back in
+  functional mode every ACT must read back at the time of its own word.
+
 2.3 Second-review cases
 -----------------------
 
@@ -470,7 +489,15 @@ FIFO_ERR over a subchannel reset        Unchanged, since a reset is neither an
 
 The points below are not checked by the runs.
 
-- Scan. scan_mode, scan_en and scan_in are held at 0.
+- Scan shift. scan_en and scan_in are held at 0, and scan_out is not
+  looked at. scan_mode is high only in the scan run, which checks capture
+  with every clock root on scan_clk, in zero-delay simulation.
+- Bank, rank and MR queries in scan mode. half_clk then runs at the core
+  rate and not at half of it (port specification, section 6), so the scan
+  run makes only register reads there and queries the banks after its
+  return to functional mode.
+- A change of scan_mode while a functional clock runs. The scan run stops
+  every functional clock low first.
 - The sign-off runs simulate LOGICAL_RANKS at the design's default (4)
   only, because the bench may not override parameters. The value 8 was
   simulated by hand as described in section 3, and 5 to 7 were not
@@ -504,33 +531,46 @@ The points below are not checked by the runs.
 6.1 Runs
 --------
 
-The runs below were made by the sign-off bench check (run ``tb3/bench2``)
-with ``+period_ns=1.176``, which passed 17 of 17 items at the default of 4.
-The wall times are those of that check on this machine, 9.6 s for the eleven
-runs together. The column at 8 comes from runs by hand with the build of
-section 3, made before the reset scan, the second act_age sweep and the
-protocol-model cases were added, and not repeated since.
+The runs below were made by the sign-off bench check, first in run
+``tb3/bench2`` and again in run ``tb4/bench`` with the scan run added, both
+with ``+period_ns=1.176``. Run ``tb4/bench`` passed 18 of 18 items at the
+default of 4, scan_clk at its stated 10 ns among them. The times are the
+wall times of each check. They add up to 9.6 s for the eleven runs of
+``tb3/bench2`` and to 40.0 s for the twelve runs of ``tb4/bench``, whose
+sign-off figure rtl_simulation_s (the simulator's CPU time) is 37.7 s. A
+layout job ran on the same machine during ``tb4/bench``, and each run took
+about three to five times as long as in ``tb3/bench2``. The column at 8
+comes from runs by hand with the build of section 3, made before the reset
+scan, the second act_age sweep, the protocol-model cases and the scan run
+were added, and not repeated since.
 
-========================= ============== ============== ==============
-Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 8 (s)
-                          found
-========================= ============== ============== ==============
-workload                  4 and 8        1.33           2.23
-phases                    4 and 8        0.53           0.88
-latency                   4 and 8        0.50           0.64
-reset_core                4 and 8        0.55           1.04
-reset_ca                  4 and 8        0.76           1.26
-drift                     4 and 8        0.43           0.85
-starts                    4 and 8        0.70           0.89
-predict                   4 and 8        0.81           1.60
-wrap                      4 and 8        2.42           4.37
-refresh                   4 and 8        1.25           2.87
-mrw                       4 and 8        0.34           0.25
-========================= ============== ============== ==============
+The times of each run are given below.
+
+========================= ============== ============== ============== ==============
+Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 4 (s)  Time at 8 (s)
+                          found          tb3/bench2     tb4/bench
+========================= ============== ============== ============== ==============
+workload                  4 and 8        1.33           5.34           2.23
+phases                    4 and 8        0.53           2.40           0.88
+latency                   4 and 8        0.50           1.37           0.64
+reset_core                4 and 8        0.55           2.41           1.04
+reset_ca                  4 and 8        0.76           3.83           1.26
+drift                     4 and 8        0.43           1.54           0.85
+starts                    4 and 8        0.70           2.08           0.89
+predict                   4 and 8        0.81           2.97           1.60
+wrap                      4 and 8        2.42           9.85           4.37
+refresh                   4 and 8        1.25           5.41           2.87
+mrw                       4 and 8        0.34           1.80           0.25
+scan                      4              not run        1.03           not run
+========================= ============== ============== ============== ==============
 
 Every run printed BENCH PASS. In reset_ca the first word taken after a
 subchannel reset was the fifth after the release, at all four release
 points and on both subchannels.
+
+The sign-off gate-level check (run ``tb4/gates``) passed 24 of 24 items. The
+scan run passed there on the synthesized and on the final netlist, from three
+random starts and from all ones.
 
 6.2 Coverage
 ------------
@@ -548,28 +588,33 @@ Branches   447 of 457        97.8%     90%
 The ten branches not reached are listed in coverage/uncovered.txt of that
 run: seven in the bank tracker, one in the idle-window predictor and two in
 the mode-register image. The figures did not change with the tests added
-since run ``signoff_cov3``.
+since run ``signoff_cov3``. Run ``tb4/cov``, with the scan run added, gives
+the same figures and leaves the same lines and branches uncovered.
 
 6.3 Mutants
 -----------
 
-The sign-off mutant check gives the figures below, before (run ``tb3/mut``)
-and after (run ``tb3/mut2``) the tests of this revision. The draw is the same
-in both. The second run was built before the wording of one M5 failure
-message was changed, which alters no check.
+The sign-off mutant check gives the figures below for three runs. Run
+``tb3/mut`` was made before the directed tests of the previous revision,
+``tb3/mut2`` after them, and ``tb4/mut`` after the scan run was added. The
+draw is the same in all three. Run ``tb3/mut2`` was built before the wording
+of one M5 failure message was changed, which alters no check.
 
-========================= ============== ============== =======
-Draw                      tb3/mut        tb3/mut2       Bar
-========================= ============== ============== =======
-All modules               23 of 30       24 of 30       26
-Control logic             18 of 20       18 of 20       14
-========================= ============== ============== =======
+========================= ============== ============== ============== =======
+Draw                      tb3/mut        tb3/mut2       tb4/mut        Bar
+========================= ============== ============== ============== =======
+All modules               23 of 30       24 of 30       25 of 30       26
+Control logic             18 of 20       18 of 20       18 of 20       14
+========================= ============== ============== ============== =======
 
-The check still fails on the draw over all modules. Mutant 18 is now caught
-by the refresh run. The other six survivors were each traced through the
-RTL, and none is expected to be caught at the ports with scan held off, as
-the table below explains. The bar of 26 is therefore out of reach with the
-present draw. A run with scan_mode high could at most add mutant 13.
+The check still fails on the draw over all modules, one mutant short of the
+bar. Mutant 18 is caught by the refresh run since ``tb3/mut2``, and mutant 13
+by the scan run in ``tb4/mut``. The five other survivors were each traced
+through the RTL before the scan run existed, and none is expected to be
+caught at the ports, as the table below explains. None of the reasons given
+there depends on scan_mode, so the scan run is not expected to reach them
+either. This last point was reasoned from the RTL and not tried. The bar of
+26 is therefore out of reach with the present draw.
 
 ====== ===================================== ==============================================
 Number Change                                Test and outcome
@@ -603,8 +648,11 @@ Number Change                                Test and outcome
                                              after the release. The port specification
                                              allows both, so the scan prints the number
                                              and does not check it
-13     Scan input of the ca_clk_b root       Survives. Seen only with scan_mode high,
-       multiplexer stuck high                which the runs hold low
+13     Scan input of the ca_clk_b root       Caught (scan) in ``tb4/mut``. ca_clk_b then
+       multiplexer stuck high                stands high in scan mode, so the B FIFO
+                                             underflows, STATUS shows B out of sync,
+                                             SLOTS_B stands still and the ACTs sent on B
+                                             are not taken
 18     ACT of lane 0 to bank 0/0 of lrank 2  Caught (refresh). The second act_age sweep
        on B no longer clears act_age         ends that ACT in slot 0
 104    tFAW history age (control)            None
@@ -614,3 +662,26 @@ Number Change                                Test and outcome
 The mutants 15, 17 and 28 (epoch ages of single banks) and 108 (control,
 epoch-age tick) survived the first attempt (run ``signoff_mut``) and are
 caught since the every-bank epoch part of the refresh run was added.
+
+The scan run was also tried on copies of rtl/clock_reset.sv in which the
+scan input of one root multiplexer (ca_clk_b, ca_clk_a, core_clk or
+half_clk) is tied high, each built with the testbench outside the
+repository. The scan run failed on each copy, as listed below.
+
+=========== ====================================================================
+Multiplexer First failures of the scan run
+=========== ====================================================================
+ca_clk_b    STATUS 0005 and SLOTS_B unchanged in scan mode, FIFO_ERR_B 1 and the
+            ACTs on B not taken afterwards
+ca_clk_a    STATUS 0006 and SLOTS_A unchanged in scan mode, FIFO_ERR_A 1 and the
+            ACTs on A not taken afterwards
+core_clk    TIME and both SLOTS unchanged in scan mode, half_clk_phase out of
+            step and both FIFOs in error afterwards
+half_clk    No response to any register read in scan mode
+=========== ====================================================================
+
+The checks of the scan run that these copies do not reach (the time of each
+ACT, the latency and the upper bits of a register read in scan mode, a
+response without a request, and the two checks of the mode change) were each
+made to fail once by a copy of the testbench with the check or its input
+changed, and the copies were discarded.
