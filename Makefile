@@ -275,13 +275,17 @@ power-sources: $(FINAL_DEF)
 
 # The sign-off command judges the final layout; the project's metrics cover
 # what it does not measure. Both run, whatever the other gives.
-SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+
+# A deciding run is made with SIGNOFF_FLAGS=--record, which writes its figures
+# to runs/signoff.csv.
 
 # The clock metrics read the sign-off's extracted parasitics, one corner each.
 SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/parasitics/$(corner).spef)
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 
 signoff:
 	@status=0; \
