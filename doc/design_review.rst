@@ -50,15 +50,16 @@ R7   Single-port MR macro loses MRWs   Serious  Eight-entry MRW queue with merge
      never existed
 R8   Obstructed M7 abstract and M6     Serious  Reserved tracks blocked in the     Layout check, M7 section (CI).
      supply pins leave 5.9% IR drop             layout, supply pins as M7 straps   Sign-off ``ir`` with the landing
-                                                on the block's tracks, fed at      points: passes in run final-1
-                                                their landing points               (0.79%, 5.5 mV)
+                                                on the block's tracks, fed at      points: passes in run final-2
+                                                their landing points               (0.94%, 6.5 mV)
 R9   A 60 ps macro clock lead breaks   Serious  Lead of at most 20 ps at SS, one   Project skew script at SS, TT and
      the 80 ps skew target                      hold buffer budgeted per macro     FF with macro clock pins; hold
-                                                input net                          buffer script: run final-1 has no
-                                                                                   macro lead (-10.9 ps) but 87.3 ps
-                                                                                   of core_clk skew at SS (open)
+                                                input net                          buffer script: run final-2 has a
+                                                                                   largest lead of 13.8 ps and 24.9
+                                                                                   ps of core_clk skew at SS, hold
+                                                                                   buffers 1.43% of cell area
 R10  Macro clock energy missing from   Minor    Macro clocks gated by access; grid Sign-off ``power`` and ``ir``: pass
-     the IR load                                sized for workload plus the        in run final-1 (63.1 mW, 0.79%)
+     the IR load                                sized for workload plus the        in run final-2 (63.9 mW, 0.94%)
                                                 specification's macro power
 R11  A phase output on both edges and  Minor    Phase output on rising edges only; Four-state reset run (``make
      an unreset divider                         divider reset by the core reset    reset-x``), every testbench run

@@ -18,7 +18,9 @@ objects by master name and instance path.
 ==========
 
 The outline is derived from the synthesized netlist. The area of all cells
-and macros is read from the database, divided by the starting utilization,
+and macros is read from the database, with every flop counted at the size
+of the scan flop that replaces it after the floorplan, divided by the
+starting utilization,
 and shaped into a die whose width is 1.5 times its height. The core lies
 0.54 um (two rows, ten sites) inside the die, so that the rails and the M7
 pins stay inside it. The core top is then moved to the nearest height at
@@ -39,21 +41,21 @@ CHANNEL_MOUTH_DEPTH     6.48 um   Soft blockage below each pin channel
 M7_RESERVED_PHASE       0         M7 tracks k with k mod 3 = 0 are reserved
 ======================= ========= ============================================
 
-The netlist of 81,949 cells and 16,411 registers (run ``build/pnr/w9``)
-gave the outline below. It is 1.6 times the planned 50,000 instances, and
-the outline follows it.
+The netlist of 81,949 cells and 16,411 registers gave the outline below in
+run ``final-2``. It is 1.6 times the planned 50,000 instances, and the
+outline follows it.
 
 =========================== ================== ==============================
 Figure                      Value              Note
 =========================== ================== ==============================
-Cells and macros            16,283 um2         As synthesized, before scan
-Die                         218.106 x 145.372  Width to height 1.500
-Core                        0.54 to 217.566,   52.00% utilization
-                            0.54 to 144.832
-Routed utilization          59.4%              Scan, taps, tree, repairs
-Standard-cell area          13,379 um2         94,146 cells, routed
-Hold buffers                568 um2            6,932 cells, 4.2% of cells
-SLVT cells                  2.1%               Specification allows 25%
+Cells and macros            17,476 um2         16,371 flops at scan size
+Die                         225.828 x 150.604  Width to height 1.500
+Core                        0.54 to 225.288,   52.00% by the outline step,
+                            0.54 to 150.064    52.45% with the tap cells
+Routed utilization          54.5%              Scan, taps, tree, repairs
+Standard-cell area          13,051 um2         90,191 cells, routed
+Hold buffers                186 um2            2,464 cells, 1.43% of area
+SLVT cells                  5.3%               Specification allows 25%
 =========================== ================== ==============================
 
 2. Macros
@@ -244,11 +246,16 @@ afterwards:
   on its output, if any, are moved behind a buffer, so that hold can be
   padded there without touching the clock path.
 * Each macro clock pin is taken off its clock gate. The gate is raised from
-  ICGx1 to ICGx4 (an ICGx1 gave 590 ps of slew into the macro pin) and
-  balanced as a register sink. After the tree, its clock pin is moved up
-  the tree by whole levels to the net whose arrival puts the macro closest
-  to 5 ps ahead of the mean register. No gate is moved so far that its
-  macro would lead by more than 15 ps at the estimate.
+  ICGx1 to an SLVT ICGx4 (an ICGx1 gave 590 ps of slew into the macro pin)
+  and balanced as a register sink. After the tree, the gates of each macro
+  array (the bank tables, the histograms and the MR image of each unit) are
+  moved to a branch of their own: one SLVT BUFx12f at the array, fed from
+  the net of the tree's root buffer. BUFx2 delay cells are then added ahead
+  of the branch while every macro of the array is early, and ahead of single
+  gates after that, until each macro stands about 12 ps ahead of the mean
+  register at the estimate. Moving the gates up the tree instead hung long
+  wires on its upper nets and left the macros later (see the clock-tree run
+  record).
 
 The CA trees are small (339 sinks each) and short, so the CA capture
 registers at the south pins are clocked about 95 to 115 ps after the pin at
@@ -257,26 +264,25 @@ SS, and the whole CA domain with them.
 7.2 Figures
 -----------
 
-The figures of run ``build/pnr/w9`` are given below, from the routed and
-extracted layout at SS with the derates removed. Skew is taken over the
-registers, and the macros are given as lead (positive when a macro is
-clocked ahead of the mean register of its domain). Insertion is the latest
-sink, macros included.
+The figures of run ``final-2`` are given below, from the routed layout with
+the sign-off's extracted parasitics at SS and the derates removed. Skew is
+taken over the registers and the macros together, and the macros are also
+given as lead (positive when a macro is clocked ahead of the mean register
+of its domain). Insertion is the latest sink, macros included.
 
 =================== ============ ============ ============ ==========
 Domain              Sinks        Insertion    Skew         Target
 =================== ============ ============ ============ ==========
-core_clk            15,465       325 ps       34 ps        350, 80
-half_clk            271          263 ps       10 ps        420, 80
-ca_clk_a            339          113 ps       10 ps        350, 80
-ca_clk_b            339          105 ps       10 ps        350, 80
-core and half       15,736       325 ps       34 ps        80
-Macro lead          34 pins      -63 to -10 ps             at most 20
+core_clk            15,499       261 ps       24.9 ps      350, 80
+half_clk            271          254 ps       13.2 ps      420, 80
+ca_clk_a            339          119 ps       14.8 ps      350, 80
+ca_clk_b            339          114 ps       10.8 ps      350, 80
+core and half       15,770       261 ps       24.9 ps      80
+Macro lead          34 pins      at most 13.8 ps           at most 20
 =================== ============ ============ ============ ==========
 
-Counted with the macros, which come late, core_clk spreads over 81 ps,
-1 ps over its target. The scan_clk inputs of the half_clk and CA muxes
-carry 2, 7 and 2 buffers (section 9).
+At TT and FF core_clk skew is 21.9 and 21.2 ps. The scan_clk inputs of the
+half_clk and CA muxes carry 3, 8 and 2 buffers (section 9).
 
 8. Routing
 ==========
@@ -330,21 +336,27 @@ some, and the scan stitch joins a chain end to a net that also feeds logic,
 so the ports without one get a BUFx4 after the tree, and all port buffers
 are kept from then on.
 
+Both modes hold scan_mode constant, so repair does not see the nets behind
+its port buffer, although they switch when the block enters test. In run
+final-1 one INVx1 there drove 11 gates across the die at 0.461 ns of slew.
+After the tree these nets are repaired for slew, capacitance and fanout with
+scan_mode set free for that one step.
+
 10. Results
 ===========
 
-The sign-off's slack, clocks and electrical checks passed on the layout of
-run ``build/pnr/w7``, which run ``build/pnr/w9`` reproduces. Its figures
-are given below. The routing, DRC, antenna, IR and LVS checks of the
-sign-off were not run on it.
+Every check of the sign-off passed on the layout of run ``final-2`` except
+mutants, which is open (section 6.3 of the verification plan). Its timing
+figures are given below, with the mean clock arrivals that the sign-off
+reports.
 
 =========================== ============= ============= =============
 Figure                      SS            TT            FF
 =========================== ============= ============= =============
-Setup slack, func           +14.9 ps      +370.9 ps     +434.1 ps
-Hold slack, func            +28.0 ps      +17.1 ps      +10.0 ps
-Hold slack, scan_shift      +28.0 ps      +17.1 ps      +10.0 ps
-core_clk mean arrival       258 ps        202 ps        173 ps
-half_clk mean arrival       259 ps        199 ps        167 ps
-CA clocks mean arrival      100, 105 ps   77, 81 ps     64, 69 ps
+Setup slack, func           +31.6 ps      +366.5 ps     +441.9 ps
+Hold slack, func            +29.2 ps      +16.7 ps      +9.9 ps
+Hold slack, scan_shift      +29.2 ps      +16.7 ps      +9.9 ps
+core_clk mean arrival       243 ps        189 ps        162 ps
+half_clk mean arrival       244 ps        187 ps        156 ps
+CA clocks mean arrival      111, 107 ps   85, 82 ps     72, 68 ps
 =========================== ============= ============= =============

@@ -959,12 +959,14 @@ budgeted at the top level. The load is the workload's power, which includes
 the macros' clock energy from Liberty, plus the specification's 1.5 mW for
 each of the 16 two-port macros and 1.0 mW for each of the 2 single-port
 macros (26 mW, 37 mA per rail at 0.7 V). The workload's own power comes from
-the workload simulation on the routed layout, which has not been run yet.
+the sign-off's power check, which takes its activity from the bench's
+workload run (34.2 us). It gave 63.9 mW in run ``final-2``, 34.7 mW of it in
+the macros, and a drop of 0.94% (6.5 mV).
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit e030d79, the last commit that changed
-``rtl/`` or ``macros/``; the whole sign-off run ``final-1`` (record in the
-project's runs folder) was made on it. Later RTL changes need a reason from
+``rtl/`` or ``macros/``; the whole sign-off runs ``final-1`` and
+``final-2`` (records in the project's runs folder) were made on it. Later RTL changes need a reason from
 a report, a review or a failing test, entered in the RTL change log.

@@ -76,3 +76,56 @@ about 240 ps of core_clk skew on these layouts. The netlist that followed
 makes half_clk with a clock gate, which the metric does not count, and its
 routed layout (``build/pnr/w9``) has 34 ps of register skew on core_clk
 and 81 ps with the macros, which still come up to 63 ps late.
+
+5. Macro clock branches
+=======================
+
+On the routed layout of commit 13b1294 (flow parasitics, SS), core_clk
+spread over 85.9 ps with the macros, 5.9 ps over the target. The registers
+arrived between 241.8 and 274.7 ps (1st to 99th percentile 245 to 275 ps),
+and the macros between 270 and 328 ps. A trace of the latest one showed the
+cause::
+
+    u_bank_tracker_a.g_macro[1].u_histogram.u_read_gate.u_icg/CLK   arrival 183.3  slew 235.7
+    u_bank_tracker_a.g_macro[1].u_histogram.u_read_gate.u_icg/GCLK  arrival 289.3  slew 170.7
+    u_bank_tracker_a.g_macro[1].u_histogram.u_macro/rclk            arrival 327.9
+
+The gate had been moved up to a shared upper net of the tree, whose long
+wire gave its clock pin 235 ps of slew, and the gate then took 106 ps. Four
+versions of the post-tree step were tried on the same placement. Leads are
+the flow's estimate after the step (positive when the macro is ahead of the
+register mean).
+
+============================================ ===================== =========
+Post-tree step                               Expected macro lead   Setup
+============================================ ===================== =========
+Levels as before (commit 13b1294)            -58.8 to +14.1 ps     +35.9 ps
+Best level found at once, buffer at the gate -169.8 to -67.5 ps    not run
+One level up a round while late              -307.8 to -262.9 ps   +27.9 ps
+Branch buffer a macro unit (4)               -36.6 to +8.9 ps      +26.9 ps
+Branch buffer a macro array (6)              -29.1 to +18.0 ps     +38.8 ps
+============================================ ===================== =========
+
+Moving gates further up made them later, because each move hung another
+long wire on the root buffer's net and slowed the whole tree. The step that
+was kept gives the gates of each macro array (bank tables, histograms and
+the MR image of each unit) one SLVT BUFx12f at the array, fed from the root
+buffer's net, and adds BUFx2 delay cells ahead of the branch while the whole
+array is early and then ahead of single gates, to a lead of about 12 ps.
+The gates are SLVT ICGx4.
+
+The routed layout of that step (trial sign-off run of commit 1b9b8ed, with
+the sign-off's extracted parasitics) gives the figures below.
+
+=============================== ============ ============ ============
+Figure                          13b1294      1b9b8ed      Target
+=============================== ============ ============ ============
+core_clk skew with macros, SS   85.9 ps      24.9 ps      80 ps
+core_clk insertion, SS          328.3 ps     261.3 ps     350 ps
+Largest macro lead, SS          -10.6 ps     +13.8 ps     at most 20
+Hold buffers, area              not run      1.43%        10%
+=============================== ============ ============ ============
+
+The figures of 13b1294 in this table use the flow's parasitics, and its hold
+buffers were not counted. Run final-1 (sign-off parasitics, files of 692bba2)
+had 87.3 ps of skew, 336 ps of insertion and 4.37% of hold buffers.

@@ -19,6 +19,8 @@ w5        GDS             +41.0      0        +9.9      0          0      not ke
 w7        GDS             +14.9      0        +10.0     0          0      not kept     pnr_routed.rst
 final-0   GDS, sign-off   +14.9      0        +10.0     0          0      13,379       signoff.rst
 final-1   GDS, sign-off   +58.1      0        +9.9      0          0      13,394       signoff.rst
+trial-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
+final-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
 ========= =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report. Global-route and

@@ -97,3 +97,83 @@ macro, which the extracted run does not show), judged the routed rather
 than the starting utilization, and stopped the chain tracer at the
 shift-path hold buffers (up to 231 a chain); the scripts were corrected
 and run again as above.
+
+3. Run ``trial-2``
+==================
+
+Layout built by ``make gds`` from the flow files of commit 1b9b8ed (core
+sized for the scan flops, macro clock branches, scan_mode nets repaired),
+judged in full by ``make signoff`` without recording, with the scan run of
+commit d6d71ab already in the bench. The supply landing points were still
+those of the smaller core of final-1, because the power-source step found
+the committed list stale and stopped, as it should; ``ir`` passed on the
+old points and was not judged on the new ones in this run. Verdict::
+
+    SIGNOFF FAIL typhoon_cst (not signed off): 26 passed; failed: electrical,
+    record; open: mutants
+
+``electrical`` failed only on its pending row (nothing fails under it), and
+``record`` on the new outline and slack against final-1's figures. Slew,
+skew and starting utilization were met, so their pending rows were removed
+and the landing points written again (commit edb7c19).
+
+4. Run ``final-2``
+==================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+edb7c19 with an empty build folder: synthesis, the flow to GDS, the check of
+the landing points, the whole sign-off in both modes at SS, TT and FF, and
+the project's metrics, in 50 minutes. The layout is the same as that of
+trial-2 (same floorplan and clock-tree log lines). The clone lay outside the
+workspace, so ``lock`` had no locked copy to compare and was not
+applicable; ``signoff run --only lock`` on the same commit in the workspace
+passed 2 of 2. The figures of the README come from this run. Verdict::
+
+    SIGNOFF OPEN typhoon_cst (not signed off): 26 passed; open: mutants;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved
+          equivalent)
+
+Figures (sign-off, run ``final-2``):
+
+=============================== ===================
+Setup slack, func, SS           +31.6 ps
+Hold slack, func, SS / TT / FF  +29.2 / +16.7 / +9.9 ps
+Hold slack, scan_shift, SS / FF +29.2 / +9.9 ps
+Placed cells                    90,191
+Standard-cell area              13,051 um2
+Utilization (routed)            54.5%
+Router violations, DRC          0, 0
+IR drop (static, worst rail)    0.94% (6.5 mV), 588 landing points a rail
+Power, sustained workload       63.9 mW
+Clock skew, clock slew          85.3 ps, 27.4 ps (clocks check passes)
+Line and branch coverage        98.9%, 97.8%
+Mutants caught                  83.3% (85% needed), control 90%
+=============================== ===================
+
+Project metrics on the same layout (``make metrics`` as part of ``make
+signoff``, with the sign-off's extracted parasitics for the clock figures):
+
+=============================== ====================== ==================
+Metric                          Limit                  final-2
+=============================== ====================== ==================
+core_clk insertion SS/TT/FF     350 ps                 261 / 204 / 175 ps
+half_clk insertion SS           420 ps                 254 ps
+ca_clk_a / ca_clk_b insertion   350 ps                 119 / 114 ps
+core_clk skew with macros       80 ps                  24.9 / 21.9 / 21.2
+                                                       ps
+half_clk, CA skew SS            80 ps                  13.2, 14.8, 10.8 ps
+Macro clock lead SS             20 ps                  13.8 ps
+Starting utilization            52%                    52.45%
+Hold buffers                    10% of cell area       1.43%
+SLVT share                      25% of cells           5.3%
+Chains                          16, within 10%         1023 to 1024
+Scan shift, every chain         all bits through       pass
+Four-state reset, RTL/netlist   no unknown control     pass / pass
+=============================== ====================== ==================
+
+The sign-off's clock_skew figure (85.3 ps, 102 ps in final-1) is its own
+measure and differs from the per-domain skew of the project's script; how it
+is taken was not looked into. The clocks check that judges it passed.
