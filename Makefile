@@ -168,14 +168,15 @@ equivalence-synth: $(BUILD)/equivalence/synth.pass
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Mutants join once the testbench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,goals
+# Mutants join once the testbench passes. The goals hold bench figures and
+# the outline, so this run also measures the placed DEF of this build.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants,placement,goals
 
 design:
 	signoff run $(SIGNOFF) --only lock,design --out $(BUILD)/signoff_design
 
-bench:
-	signoff run $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_bench
+bench: $(PLACE_DEF)
+	signoff run $(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) -D layout_def=$(PLACE_DEF) --out $(BUILD)/signoff_bench
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
@@ -301,8 +302,8 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_SERIAL   := bench synth place
-CI_PARALLEL := equivalence early ci-check
+CI_SERIAL   := synth place
+CI_PARALLEL := bench equivalence early ci-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
 

@@ -14,9 +14,13 @@ patience = 3
 # Implementation
 # ----------------------------------------------------------------------------
 
+# CI judges the outline on the DEF that it placed (-D layout_def=...).
+[vars]
+layout_def = "build/final/typhoon_cst.def"
+
 [files]
 synth = "build/synth/typhoon_cst.v"
-def   = "build/final/typhoon_cst.def"
+def   = "$layout_def"
 gds   = "build/final/typhoon_cst.gds"
 
 # ----------------------------------------------------------------------------
