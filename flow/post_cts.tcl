@@ -366,6 +366,11 @@ foreach gate_name $::macro_gates {
 puts "post_cts: [llength $::macro_gates] macro clock gates on [dict size $groups] branches,\
   $shared shared and $padded single buffers ahead of them, expected macro lead [lsort -real $leads] ps"
 
+# Scan chains by leaf
+source $::env(TYPHOON_FLOW)/scan_restitch.tcl
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -setup
 report_clock_skew -hold
 

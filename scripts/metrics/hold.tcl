@@ -247,6 +247,155 @@ foreach entry $hold_cells {
 }
 
 # ------------------------------------------------------------------------------
+# Shift paths by chain
+# ------------------------------------------------------------------------------
+
+# Each chain is walked from its scan_in port through repeaters to the next
+# scan input, lockup latch or scan_out port. A hold cell on the way from one
+# element to the next is counted for that step, by what the step joins: the
+# ports, a lockup latch, two flops on one clock leaf net, two leaves of one
+# tree, or two trees.
+set chain_count 16
+set shift_kinds {port lockup leaf branch tree}
+array set shift_label {
+  port   "scan port"
+  lockup "lockup latch"
+  leaf   "one leaf"
+  branch "two leaves"
+  tree   "two trees"
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUFx|HB[0-9]|CKBUF|INVx|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc chain_step {net} {
+  set pending [list [list $net {}]]
+  set visited {}
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item current repeaters
+    if {[dict exists $visited [$current getName]]} {
+      continue
+    }
+    dict set visited [$current getName] 1
+    foreach port [$current getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        return [list port $port $repeaters]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [regexp {^SDF} [[$inst getMaster] getName]]} {
+        return [list flop $inst $repeaters]
+      }
+      if {$pin eq "D" && [regexp {^DLL} [[$inst getMaster] getName]]} {
+        return [list lockup $inst $repeaters]
+      }
+      if {[is_repeater $inst]} {
+        set output [pin_net $inst Y]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [concat $repeaters [list $inst]]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc clock_leaf {inst} {
+  set net [pin_net $inst CLK]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Root of a clock net, back through repeaters and clock gates
+proc clock_tree {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[is_repeater $inst]} {
+      set net [pin_net $inst A]
+    } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set net [pin_net $inst CLK]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+array set hold_size {}
+foreach entry $hold_cells {
+  set hold_size([[lindex $entry 0] getName]) [lindex $entry 1]
+}
+array set shift_count {}
+array set shift_area {}
+array set steps {}
+foreach kind $shift_kinds {
+  set steps($kind) 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set shift_count($chain,$kind) 0
+    set shift_area($chain,$kind) 0.0
+  }
+}
+set on_chains 0
+set chain_flops 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    abort $check "scan_in\[$chain\] is missing or on no net"
+  }
+  set net [$port getNet]
+  set previous {port ""}
+  for {set length 0} {1} {incr length} {
+    set step [chain_step $net]
+    if {$step eq ""} {
+      abort $check "chain $chain stops after $length elements"
+    }
+    lassign $step kind element repeaters
+    lassign $previous previous_kind previous_element
+    if {$kind eq "port" || $previous_kind eq "port"} {
+      set joins port
+    } elseif {$kind eq "lockup" || $previous_kind eq "lockup"} {
+      set joins lockup
+    } elseif {[clock_leaf $element] eq [clock_leaf $previous_element]} {
+      set joins leaf
+    } elseif {[clock_tree [pin_net $element CLK]] eq [clock_tree [pin_net $previous_element CLK]]} {
+      set joins branch
+    } else {
+      set joins tree
+    }
+    incr steps($joins)
+    foreach repeater $repeaters {
+      set name [$repeater getName]
+      if {[info exists hold_size($name)]} {
+        incr shift_count($chain,$joins)
+        set shift_area($chain,$joins) [expr {$shift_area($chain,$joins) + $hold_size($name)}]
+        incr on_chains
+      }
+    }
+    if {$kind eq "port"} {
+      break
+    }
+    if {$kind eq "flop"} {
+      incr chain_flops
+    }
+    set previous [list $kind $element]
+    set net [pin_net $element [expr {$kind eq "lockup" ? "Q" : "QN"}]]
+    if {$net eq "NULL"} {
+      abort $check "chain $chain ends at [$element getName], whose output is on no net"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
@@ -270,6 +419,41 @@ if {[llength $kinds]} {
 }
 if {$named_other} {
   puts "  info  $named_other cells named like hold cells are no buffers and are not counted"
+}
+puts "A cell is counted once, under the first of macro inputs, scan shift, CA inputs and"
+puts "core_clk to half_clk that its loads or its source show, and under other if none."
+puts ""
+
+puts "hold-repair cells on shift paths, by chain and by what the step joins ($chain_flops flops)"
+puts [format "%-6s %s %7s %10s" chain [join [lmap kind $shift_kinds {format %13s $shift_label($kind)}] ""] cells "area um2"]
+array set kind_total {}
+foreach kind $shift_kinds {
+  set kind_total($kind) 0
+  set kind_area($kind) 0.0
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set cells 0
+  set size 0.0
+  set line [format "%-6d " $chain]
+  foreach kind $shift_kinds {
+    append line [format %13d $shift_count($chain,$kind)]
+    incr cells $shift_count($chain,$kind)
+    set size [expr {$size + $shift_area($chain,$kind)}]
+    incr kind_total($kind) $shift_count($chain,$kind)
+    set kind_area($kind) [expr {$kind_area($kind) + $shift_area($chain,$kind)}]
+  }
+  puts [format "%s %7d %10.2f" $line $cells $size]
+}
+set shift_total_area 0.0
+foreach kind $shift_kinds {
+  set shift_total_area [expr {$shift_total_area + $kind_area($kind)}]
+}
+puts [format "%-6s %s %7d %10.2f" total [join [lmap kind $shift_kinds {format %13d $kind_total($kind)}] ""] $on_chains \
+  $shift_total_area]
+puts [format "%-6s %s" steps [join [lmap kind $shift_kinds {format %13d $steps($kind)}] ""]]
+if {$on_chains != $count(shift)} {
+  puts "  info  $on_chains cells on chain steps against $count(shift) under scan shift above, which also"
+  puts "        counts cells that serve a scan input and other loads at once"
 }
 puts ""
 
