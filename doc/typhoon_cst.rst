@@ -20,11 +20,11 @@ binding. This plan gives how the block is built, floorplanned and clocked.
 =========
 
 The block is one flat level, ``typhoon_cst``, in ASAP7 with core_clk at
-850 MHz (1.176 ns). It synthesizes to 81,949 cells and 18 SRAM macros (run
-``build/synth``). There are no hardened partitions, because a flat block of
-this size lays out in one flow run and a hierarchy would add abstracts, split
-budgets and a flat-timing step. The one sign-off level is therefore
-``typhoon_cst``.
+850 MHz (1.176 ns). It synthesizes to 81,931 standard cells and 18 SRAM
+macros (run ``build/synth``). There are no hardened partitions, because a
+flat block of this size lays out in one flow run and a hierarchy would add
+abstracts, split budgets and a flat-timing step. The one sign-off level is
+therefore ``typhoon_cst``.
 
 The sizing parameter is ``LOGICAL_RANKS``, the logical ranks per subchannel,
 which may be set from 4 to 8. It sizes the per-bank state of the trackers,
@@ -34,9 +34,9 @@ ID}, so 8 ranks are 2 chip selects times 4 chip IDs, and 4 ranks are chip IDs
 0 and 1 on both chip selects.
 
 The specification plans about 50,000 instances and asks for the setting whose
-size comes nearest to that. The synthesized cell counts at three settings are
-given below. The count grows with every rank, so LOGICAL_RANKS is set to 4 in
-``typhoon_cst``.
+size comes nearest to that. The cell counts that synthesis reports at three
+settings, which include the 18 macros, are given below. The count grows with
+every rank, so LOGICAL_RANKS is set to 4 in ``typhoon_cst``.
 
 ============= =========== =========== ============================
 LOGICAL_RANKS Cells       Registers   Run
@@ -46,12 +46,13 @@ LOGICAL_RANKS Cells       Registers   Run
 8             117,073     21,459      ``build/doc_sizes/ranks8``
 ============= =========== =========== ============================
 
-Even at 4 ranks the block is 1.6 times the planned size. The per-bank flops of
-the two bank trackers and the logic that updates up to four commands a cycle
-on them dominate. Unit synthesis gives about 25,000 cells for one bank tracker
-at 4 ranks (run ``build/area/unit_bank_tracker_after_r4``). The design is not
-cut to reach the planned figure, and the sign-off cell count reports the real
-one.
+Even at 4 ranks the block is 1.6 times the specification's estimate. The
+per-bank flops of the two bank trackers and the logic that updates up to four
+commands a cycle on them dominate, with 25,427 and 25,360 cells in the two
+trackers of the flat netlist. Section 8.12 gives the count by unit and
+corrects the planned size to about 82,000 standard cells and 18 macros. The
+design is not cut to reach the estimate, and the sign-off cell count reports
+the real figure.
 
 2. Units and pipeline
 =====================
@@ -710,9 +711,10 @@ Scan                      16 chains balanced within 10%, lockup latches the    P
 Size                      About 50,000 instances and 18 macros (estimates)     Sign-off cell count
 ========================= ==================================================== ========================
 
-The size is not met. The block synthesizes to 81,949 cells at the setting
-nearest the plan (section 1), 1.6 times the planned instances, with the 18
-macros as planned.
+The size estimate is not met. The block synthesizes to 81,931 standard cells
+and the 18 macros at the setting nearest the estimate (section 1), 1.6 times
+the estimated instances. Section 8.12 gives the cause and the corrected planned
+size.
 
 8. Derived sizes and margins
 ============================
@@ -962,6 +964,91 @@ macros (26 mW, 37 mA per rail at 0.7 V). The workload's own power comes from
 the sign-off's power check, which takes its activity from the bench's
 workload run (34.2 us). It gave 63.9 mW in run ``final-2``, 34.7 mW of it in
 the macros, and a drop of 0.94% (6.5 mV).
+
+8.12 Planned size
+-----------------
+
+The synthesized netlist (run ``build/synth``, the netlist of run ``final-2``)
+has 81,931 standard cells, 16,411 of them registers, and the 18 macros. The
+specification estimates about 50,000 instances. This plan therefore corrects
+the planned size to about 82,000 standard cells and 18 macros at synthesis,
+and about 90,000 cells after placement (90,191 placed in run ``final-2``).
+The targets of section 7 are unchanged, and the design was neither padded nor
+cut to reach a size.
+
+Registers and named cells count with the unit that their instance name
+begins with. Synthesis flattens the block and numbers every combinational
+cell, so such a cell counts with the unit of the nearest register, macro or
+clock gate in its fan-out, by the number of cells between them. Where two
+units are equally near, the one listed first in the table below takes the
+cell. A cell whose fan-out reaches no register, because it drives output ports
+only, counts with the nearest unit in its fan-in. The fan-out of 63,528 of the
+65,476 numbered cells (97.0%) reaches a single unit, so the rule decides the
+unit of the other 3% only. The layout picture colours the final netlist's
+cells by the same rule.
+
+The cells of each unit are given below. This table and the two that follow
+are generated by ``scripts/size_by_unit.py`` from the netlist of run
+``build/synth``, which also checks their totals against the synthesis report.
+
+================ ========= =========== ====== ====== ======
+Unit             Registers Logic cells  Cells  Share Macros
+================ ========= =========== ====== ====== ======
+u_ca_capture_a         575         752  1,327   1.6%
+u_ca_capture_b         575         738  1,313   1.6%
+u_ca_decoder_a         359         653  1,012   1.2%
+u_ca_decoder_b         359         680  1,039   1.3%
+u_rank_state         1,110       4,883  5,993   7.3%
+u_bank_tracker_a     5,059      20,368 25,427  31.0%      8
+u_bank_tracker_b     5,059      20,301 25,360  31.0%      8
+u_mr_image_a           633       4,779  5,412   6.6%      1
+u_mr_image_b           633       5,260  5,893   7.2%      1
+u_idle_predictor     1,772       5,968  7,740   9.4%
+u_engine_port          269       1,122  1,391   1.7%
+u_clock_reset            7          15     22   0.0%
+top                      1           1      2   0.0%
+Total               16,411      65,520 81,931 100.0%     18
+================ ========= =========== ====== ====== ======
+
+The two bank trackers hold 50,787 cells, 62% of the block, and the rest of
+the block alone is 31,144 cells. Each tracker keeps the per-bank flops of
+section 3.3 for its 128 banks. They are counted by field below.
+
+=========== =========== ===== =====
+Field       Bits a bank Banks Flops
+=========== =========== ===== =====
+bank_open             1   128   256
+act_age               2   128   512
+epoch_age             2   128   512
+close_time            8   128 2,048
+close_age             2   128   512
+close_valid           1   128   256
+Total                16   256 4,096
+=========== =========== ===== =====
+
+Every core cycle, each bank's next state is chosen from the four commands of
+the cycle. Each of the four entries is decoded against all 128 banks of its
+tracker, the open bit passes through the entries in bus order, and the close
+time, the ages and the valid bit take the last entry that hits the bank. The
+read-modify-write pipeline carries up to four macro accesses a cycle, one for
+each macro pair, and its stages hold a full access record for each of the
+four. The cells of each tracker are split below by the register group that
+the same rule reaches.
+
+================================= =========== ======= =========== =======
+Group                             Registers A Logic A Registers B Logic B
+================================= =========== ======= =========== =======
+Per-bank flops and their update         2,048   9,114       2,048   9,111
+Read-modify-write pipeline              2,452   7,963       2,452   8,019
+Macro inputs and clock gates                0     904           0     911
+Queries, events, errors and sweep         559   2,387         559   2,260
+================================= =========== ======= =========== =======
+
+The per-bank flops and their four-entry update come to 22,321 cells in both
+trackers, about 87 cells a bank (16 flops and 71 cells of update logic). The
+four-access pipelines add 20,886 cells. These two parts alone are 43,207
+cells, 86% of the estimate, which is why the block misses it at any
+setting of LOGICAL_RANKS.
 
 RTL freeze
 ==========
