@@ -252,9 +252,9 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_V) $(FINAL_ODB) $(FINAL_SPEF) &: $(ECO_ODB)
 
 gds: $(FINAL_GDS)
 
-$(PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -gui -exit scripts/layout_picture.tcl \
+$(PICTURE): $(FINAL_DEF) $(FINAL_V) scripts/layout_picture.py scripts/unit_attribution.py
+	PYTHONDONTWRITEBYTECODE=1 $${PYTHON_EXE:-python3} scripts/layout_picture.py $(FINAL_DEF) $(FINAL_V) $@ \
+	  --platform $(FLOW_HOME)/platforms/asap7 \
 	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 picture: $(PICTURE)
