@@ -36,6 +36,8 @@ ci-check: $(PLACE_DEF)
 -include formal/formal.mk
 -include scripts/checks.mk
 -include scripts/metrics.mk
+-include scripts/pin_order.mk
+-include scripts/views.mk
 
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)
@@ -291,11 +293,13 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory power-sources || status=1; \
+	  $(MAKE) --no-print-directory pin-order || status=1; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory $(FLOORPLAN_DEF) || status=1; \
 	  $(MAKE) --no-print-directory metrics \
 	    METRICS_DEF=$(FINAL_DEF) METRICS_TREE_DEF=$(FINAL_DEF) METRICS_NETLIST=$(FINAL_V) \
 	    METRICS_UTIL_DEF=$(FLOORPLAN_DEF) $(SIGNOFF_SPEF) || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------

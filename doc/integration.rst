@@ -18,60 +18,108 @@ to place, connect, power, clock, reset and test it.
 1. Hand-off views
 =================
 
-The views delivered with the block are given below. They are built from the
-repository by its Makefile and are not kept in the repository. They are built
-with LOGICAL_RANKS at 4, the value set in the RTL (Typhoon-CST design plan,
-section 1).
+The views delivered with the block are given below. ``make views`` builds
+them from the final layout in build/final into build/views, and ``make
+signoff`` builds them too. They are not kept in the repository. They are
+built with LOGICAL_RANKS at 4, the value set in the RTL (Typhoon-CST design
+plan, section 1).
 
-==================== =============================================================== ====================
-View                 Contents                                                        Per
-==================== =============================================================== ====================
-Routed database      The routed block, as an OpenROAD database and as DEF            One
-GDS                  The layout with the macros' layouts merged                      One
-LEF                  Abstract with outline, signal pins, M7 supply straps and        One
-                     obstructions, the reserved M7 tracks left open (section 3)
-Liberty              Timing model of the block                                       SS, TT and FF
-Netlist              Verilog of the routed block, with scan chains, clock trees      One
-                     and hold buffers
-SPEF                 Parasitics of the routed block                                  One
-SDC                  Constraints of the block                                        func, scan_shift
-Hold-buffer record   Hold-buffer area by cause, taken from the routed database       One
-Pin order            Typhoon-CST design plan, section 6.2, with the coordinates in   One
-                     Typhoon-CST floorplan and power grid, section 4
-==================== =============================================================== ====================
+================ ============================ =================================================
+View             File                         Contents
+================ ============================ =================================================
+Routed database  typhoon_cst.odb              The routed block as an OpenROAD database
+DEF              typhoon_cst.def              The routed block, with the reserved M7 tracks as
+                                              routing obstructions
+GDS              typhoon_cst.gds              The layout, merged with the kit's cell layouts
+LEF              typhoon_cst.lef              Abstract with outline, signal pins, M7 supply
+                                              pins and obstructions, the reserved M7 tracks
+                                              left open (section 3)
+Liberty          typhoon_cst_SS.lib,          Timing model of the block in func mode, one file
+                 typhoon_cst_TT.lib,          a corner
+                 typhoon_cst_FF.lib
+Netlist          typhoon_cst.v                Verilog of the routed block, with scan chains,
+                                              clock trees and hold buffers
+Supply netlist   typhoon_cst_pg.v             The same with VDD and VSS connections and the
+                                              tap and decap cells, for LVS of the top
+SPEF             typhoon_cst.spef             Parasitics of the routed block
+SDC              typhoon_cst_func.sdc,        Constraints of each mode, reading no other file
+                 typhoon_cst_scan_shift.sdc
+================ ============================ =================================================
+
+The logs of the build and of the read-back of each view are kept in
+build/views/logs.
+
+In the LEF, M1 to M6 are obstructed over the whole block. On M7 each
+reserved track is left open 0.096 um wide, its wire and one spacing on
+either side, and the supply pins are left as pins. Every other part of M7
+is obstructed.
 
 Each Liberty view is written in a session with its corner alone, because a
 view written with several corners loaded takes the slow clock-to-output and
-hides hold at the top. ASAP7 has one set of extraction rules, so one SPEF
-serves all three corners.
+hides hold at the top. The views are written without the SDC's input
+drivers, because the model writer adds the clock port's driver to every
+arc. ASAP7 has one set of extraction rules, so one SPEF serves all three
+corners.
+
+The SDC views are the project's constraints for the routed block, with the
+clocks propagated. Port delays count from the arrival of their clock at the
+block's registers. In the views each is written with -reference_pin on the
+register whose arrival is nearest the mean at SS, named in the file's
+header. That register lies within 1.2 ps of the mean at TT and FF (run
+``views-1``). In flat timing of the top, these pin names take the block's
+instance path.
 
 The netlist instantiates fakeregfile_64x64 (16) and fakeram_256x64 (2), whose
-LEF, Liberty and GDS are the kit's own. Both have a typical view only, and the
-block is timed with a 10% derate on them at every corner. The repository
-holds simulation models of both that match the kit's pins, because the kit's
+LEF and Liberty are the kit's own. The kit has no layout of either, so their
+cells in the GDS are empty. Both have a typical view only, and the block is
+timed with a 10% derate on them at every corner. The repository holds
+simulation models of both that match the kit's pins, because the kit's
 model of fakeregfile_64x64 has the wrong ports.
 
 The Liberty model leaves out the paths inside the block. Boundary hold is best
 judged flat, from the netlist and SPEF, because the block's own hold margins
 are measured with the block alone.
 
+The pin order is given in Typhoon-CST design plan, section 6.2, with the
+coordinates in Typhoon-CST floorplan and power grid, section 4. The
+hold-buffer area by cause is not a view. The metrics step of ``make
+signoff`` takes it from the routed layout.
+
 2. Pins and placement
 =====================
 
-The pin groups and their order are given in Typhoon-CST design plan, section
-6.2, and the final die, coordinates and layers in Typhoon-CST floorplan and
-power grid, sections 1 and 4. The edges face the blocks below.
+The pins lie on the south, north and west edges, and each edge faces the
+blocks given below. The pin-order file ``doc/typhoon_cst_pins.txt`` gives
+every port with its edge, layer, centre and direction in order along its edge,
+and every M7 supply strap. It is generated from the final DEF, and
+``make pin-order`` (also run by ``make signoff``) writes it again and fails if
+the committed file differs from the layout.
 
-====== ================================ ============================================
-Edge   Faces                            Ports
-====== ================================ ============================================
-South  CA PHY, subchannel A to the west ca_clk_a and ca_clk_b, ca_a_* and ca_b_*,
-       and B to the east                each subchannel's clock near the middle of its
-                                        group
-North  Near-memory engine               eng_* and half_clk_phase
-West   Clock, reset and test            core_clk, rst_n, scan_clk, scan_mode,
-                                        scan_en, scan_in[15:0], scan_out[15:0]
-====== ================================ ============================================
+The pin groups are given below. South and north run from west to east and
+west from south to north. The spans are the first and last pin centres in the
+final DEF of run final-2.
+
+====== ===== ========================================= ================ ===== ========================
+Edge   Layer Ports, in order                           Span (um)        Count Faces
+====== ===== ========================================= ================ ===== ========================
+South  M5    ca_a_rst_n, ca_a_valid, ca_a_word[0:31],  x 20.652 to      67    CA PHY, subchannel A
+             ca_clk_a, ca_a_word[32:63]                109.548
+South  M5    ca_b_rst_n, ca_b_valid, ca_b_word[0:31],  x 116.316 to     67    CA PHY, subchannel B
+             ca_clk_b, ca_b_word[32:63]                204.828
+North  M5    half_clk_phase, eng_req_valid,            x 52.716 to      167   Near-memory engine
+             eng_req_ready, eng_req_data[0:31],        172.716
+             eng_rsp_valid, eng_rsp_ready,
+             eng_rsp_data[0:63], eng_pred_valid,
+             eng_pred_ready, eng_pred_data[0:63]
+West   M4    scan_in[0:15], scan_mode, scan_en,        y 44.940 to      37    Clock, reset and test
+             scan_clk, core_clk, rst_n, scan_out[0:15] 91.596
+====== ===== ========================================= ================ ===== ========================
+
+Each pin is 0.024 um wide and reaches 0.084 um in from the die edge. The south
+pins stand 1.248 um apart and the north pins 0.672 um apart, and further where
+a track under a supply strap is skipped. The west pins stand 1.296 um apart.
+The CA clock pins sit near the middle of their groups (ca_clk_a at x 66.540
+um, ca_clk_b at x 161.820 um). The die is 225.828 x 150.604 um (run final-2).
 
 The block is placed in R0. Any other orientation moves the pin edges, and a
 mirror in x also moves the reserved M7 set of section 3.
@@ -80,18 +128,25 @@ mirror in x also moves the reserved M7 set of section 3.
 =================
 
 Every third M7 track over the block is reserved for the top's DQ and CA
-routes. ASAP7 M7 runs north to south at a 64 nm pitch, so one track in every
-192 nm is reserved. The block treats the reservation as follows.
+routes. ASAP7 M7 runs north to south at a 64 nm pitch. Track k lies at
+x = 0.016 + 0.064 k um from the block's origin and is reserved where k mod 3
+is 0, so one track in every 192 nm is reserved. The block treats the
+reservation as follows.
 
-* In the block's layout the reserved tracks are routing blockages. The block's
-  M7 signal wires and supply straps lie only on the other two tracks.
+* In the block's layout the reserved tracks are routing blockages over the
+  die height. The block's M7 signal wires and supply straps lie only on the
+  other two tracks.
 * In the LEF, M7 is obstructed over the block except on the reserved tracks,
   which stay open, and on the supply pins. The top's router may use the
   reserved tracks over the block and no other M7 track there.
-* The reserved set is fixed relative to the block's origin (Typhoon-CST
-  floorplan and power grid, section 5.2, gives it). The block must therefore
-  be placed with its x origin on the top's M7 grid at a multiple of 0.192 um
-  from that position.
+* The reserved set is fixed relative to the block's origin, with the first
+  reserved track 0.016 um east of it. The block must therefore be placed with
+  its x origin 0.016 um west of an M7 track that the top reserves, so the
+  allowed positions repeat every 0.192 um.
+
+The project's layout check, run on the final DEF of run final-2, found all
+1,177 reserved tracks blocked over the die height and all 22,382 M7 shapes of
+the block (signal wires, vias and supply straps) clear of them.
 
 M8 and above are free over the block apart from the landing vias of section 4.
 The block's parasitics are extracted without the top's wires, so coupling
@@ -104,41 +159,85 @@ next tracks shows only in a flat extraction.
 4.1 Supply pins
 ---------------
 
-VDD and VSS are brought out as M7 straps at a fixed pitch. Each lies on the
-block's own tracks, never on a reserved one. The top lands on them from M8,
-with V7 vias where its M8 straps cross them. Typhoon-CST floorplan and power
-grid, section 5, gives the strap width, pitch and positions and the landing
-points used in the block's IR-drop sign-off. The top must land on at least
-those points, or the block's share below does not hold.
+VDD and VSS are brought out as 42 M7 straps each, one track (0.032 um) wide,
+from y 0.531 to 149.859 um. A VSS strap and a VDD strap take the two tracks
+between a pair of reserved tracks, and the pair repeats every 5.376 um. The
+VSS straps lie at x = 1.616 + 5.376 n um and the VDD straps at
+x = 1.680 + 5.376 n um, for n from 0 to 41 (final DEF of run final-2). The
+pin-order file lists each strap. The top lands on them from M8, with V7 vias
+where its M8 straps cross them.
 
-4.2 IR-drop budget
+4.2 Landing points
 ------------------
 
-Static drops at the two levels add, so each level's share must be fixed. The
-shares are given below.
+The block's IR-drop sign-off feeds each rail only at its landing points, 588 a
+rail in run final-2, listed in ``signoff/power_sources.toml``. That file is
+generated from the final DEF, and ``make power-sources`` writes it again and
+fails if the committed file differs. A landing point lies on each M7 strap
+over every second M6 strap of the same net, 14 points a strap in steps of 10.8
+um, from y 1.437 um on VDD and from y 1.053 um on VSS. Each point models one
+V7 via from an M8 strap of the top, and the sign-off holds it at the ideal
+supply voltage. The top must land on at least those points, or the block's
+drop of section 4.3 does not hold.
 
-========= ===================================== ========================== ====================================
-Level     From, to                              Share per rail             Checked by
-========= ===================================== ========================== ====================================
-Block     M7 landing points to every cell       2% (14 mV at 0.7 V)        Block sign-off, fed at the landing
-                                                                           points
-Top       Bumps to the M7 landing points        The chip's total less 2%   The chip team's analysis
-========= ===================================== ========================== ====================================
+4.3 IR-drop share
+-----------------
 
-The block's load is its workload power, which includes the macros' clock
-energy, plus 1.5 mW for each two-port macro and 1.0 mW for each single-port
-macro. The macro part alone is 26 mW, 37 mA per rail at 0.7 V. The workload
-power has not been measured yet, and the block's run records will give it.
+The static drops of the top's grid, from the bumps to the landing points, and
+of the block, from the landing points to every cell, add at the cells. The
+block's own drop must stay within 2% per rail (14 mV at 0.7 V), and the
+sign-off judges it at the workload power of section 4.4. The block's share of
+a 2% budget at the cells, and what it leaves for the top's grid, are given
+below for run final-2.
+
+==== ================ ================================================= ========================
+Rail Block's drop     Worst point                                       Left for the top's grid
+==== ================ ================================================= ========================
+VDD  6.06 mV, 0.87%   u_bank_tracker_a.g_macro[2].u_histogram.u_macro   7.94 mV, 1.13%
+VSS  6.55 mV, 0.94%   u_bank_tracker_b.g_macro[0].u_histogram.u_macro   7.45 mV, 1.06%
+==== ================ ================================================= ========================
+
+The block therefore uses 0.94% of the 2% on its worse rail, and the top's grid
+must keep its own drop to the landing points within 1.06% (7.4 mV). The drop
+rests on the macros' power, which is an estimate (section 4.4).
+
+4.4 Power at the workload
+-------------------------
+
+The block's power is measured by the sign-off's power check on the routed
+netlist with its extracted parasitics, at TT, in mode func and at the
+signed-off period of 1.176 ns. The activity comes from the bench's workload
+run (test=workload), 34.2 us of simulated time. The figures of run final-2 are
+given below.
+
+=================== ============
+Part                Power (mW)
+=================== ============
+Clock network       8.17
+Registers           17.89
+Logic               3.12
+Macros              34.68
+Total               63.86
+=================== ============
+
+The total is 91.2 mA a rail at 0.7 V. Leakage is 2.41 mW of it. The macro
+figure is what the macros' Liberty gives (8.7 mW) plus the specification's
+1.5 mW for each two-port macro and 1.0 mW for each single-port macro (26 mW),
+so it is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 5. Clocks
 =========
+
+5.1 Clock sources
+-----------------
 
 The clocks and their sources are given below.
 
 ================== =================================== ====== ==============================================
 Clock              Source                              Edge   Notes
 ================== =================================== ====== ==============================================
-core_clk           Buffer PLL, 850 MHz                 West   About 350 ps of insertion inside the block
+core_clk           Buffer PLL, 850 MHz                 West   Insertion in section 5.2
 ca_clk_a           CA PHY, subchannel A, forwarded     South  850 MHz, asynchronous to core_clk and to
                    with its data                              ca_clk_b
 ca_clk_b           CA PHY, subchannel B, forwarded     South  The same for B
@@ -150,10 +249,51 @@ scan_clk           Test controller, 100 MHz            West   Scan shift only
 
 The CA clocks are frequency-locked to core_clk through the DRAM clock, with a
 phase that need not be known. The capture FIFO absorbs any fixed phase but not
-a drift past its range, which takes the subchannel out of sync (section 9).
-The CA data is timed against the clock at the block's pins. It must be valid
-by 620 ps after the rising ca_clk edge and held 120 ps after the next one, so
-the top routes each CA clock with its data.
+a drift past its range, which takes the subchannel out of sync (section 11).
+
+5.2 Insertion delay
+-------------------
+
+The insertion of each clock root at SS, TT and FF is given below for the top's
+tree. Every figure counts from the clock edge at the block's clock port, and
+the half_clk figures count from the core_clk port. The block's insertion for
+the top's tree is the mean arrival at its port registers, which the sign-off
+reports and from which the port budgets of section 6 count. The earliest, mean
+and latest sink come from the project's skew metric, over all sinks of the
+clock with the macro clock pins, without the constraints' derates. All figures
+are from the routed layout of run final-2 with the sign-off's extracted
+parasitics.
+
+========= ====== ============== ========== ========== ==========
+Clock     Corner Port registers Earliest   Mean       Latest
+                 mean (ps)      sink (ps)  sink (ps)  sink (ps)
+========= ====== ============== ========== ========== ==========
+core_clk  SS     242.8          236.5      250.2      261.3
+core_clk  TT     189.4          182.4      194.4      204.3
+core_clk  FF     161.7          154.1      165.6      175.3
+half_clk  SS     244.1          240.9      250.6      254.1
+half_clk  TT     187.3          184.5      191.5      194.3
+half_clk  FF     156.4          154.2      159.6      161.9
+ca_clk_a  SS     111.0          104.1      115.1      118.8
+ca_clk_a  TT     85.3           79.4       88.0       91.1
+ca_clk_a  FF     71.8           66.6       73.8       76.5
+ca_clk_b  SS     106.7          102.7      110.7      113.5
+ca_clk_b  TT     81.6           78.1       84.2       86.5
+ca_clk_b  FF     68.4           65.2       70.3       73.1
+scan_clk  SS     336.3
+scan_clk  TT     251.3
+scan_clk  FF     206.5
+========= ====== ============== ========== ========== ==========
+
+The port-register means are taken over 32 core_clk, 172 half_clk and 65
+registers of each CA clock in mode func, and over 332 scan_clk registers in
+mode scan_shift, for which the skew metric gives no figures. The sinks are
+15,499 on core_clk (34 of them macro clock pins), 271 on half_clk and 339 on
+each CA clock. The skew within each domain is at most 24.9 ps at SS
+(core_clk), against 80 ps (Typhoon-CST floorplan and power grid, section 7.2).
+
+5.3 half_clk and half_clk_phase
+-------------------------------
 
 The engine ports are registered on half_clk, which the engine does not
 receive. half_clk_phase is a core_clk register that is high in the core cycle
@@ -168,23 +308,71 @@ second core cycle. The block's SDC defines it as a generated clock of core_clk
 with the edges 1, 2 and 5 on ``u_clock_reset.u_half_buffer/Y``, the buffer
 behind the gate. Flat timing of the top must keep that definition.
 
-The port budgets outside the block are given below. They count from the mean
-arrival of half_clk at the block's port registers, so flat timing of the top
-includes the block's half_clk insertion (at most 420 ps, balanced to its
-core_clk flops).
+6. Boundary timing
+==================
 
-================= ================ ============================================================
-Ports             Clock            Outside the block
-================= ================ ============================================================
-eng_* inputs      half_clk         Valid by 940 ps after the edge, held until 60 ps after it
-eng_* outputs     half_clk         1,060 ps of the 2,352 ps cycle, receiver hold up to 40 ps
-half_clk_phase    core_clk         470 ps (40% of the period), receiver hold up to 0 ps
-================= ================ ============================================================
+6.1 Budgets
+-----------
 
-6. Resets
+The budgets outside the block are given below. The CA inputs are timed against
+their forwarded clock at the block's pin, so the top routes each CA clock with
+its data. The engine ports and half_clk_phase are timed from the mean arrival
+of their clock at the block's port registers (section 5.2), so flat timing of
+the top adds the block's insertion.
+
+===================== ================ ============================================================
+Ports                 Clock            Outside the block
+===================== ================ ============================================================
+ca_a_word, ca_a_valid ca_clk_a, at the Valid by 620 ps after the rising edge, held until 120 ps
+                      pin              after the next one
+ca_b_word, ca_b_valid ca_clk_b, at the The same
+                      pin
+eng_* inputs          half_clk         Valid by 940 ps after the edge, held until 60 ps after it
+eng_* outputs         half_clk         1,060 ps of the 2,352 ps cycle, receiver hold up to 40 ps
+half_clk_phase        core_clk         470 ps (40% of the period), receiver hold up to 0 ps
+rst_n, ca_a_rst_n,    None             Asserted asynchronously. The path to each synchronizer is
+ca_b_rst_n                             bounded at 1,176 ps and has no hold check
+===================== ================ ============================================================
+
+6.2 Results
+-----------
+
+The worst slack of the paths through each port group in mode func is given
+below, from the sign-off's timing of run final-2. The CA figures are the worse
+of the two subchannels.
+
+=============== ========== =========== =========== ===========
+Ports           Check      SS (ps)     TT (ps)     FF (ps)
+=============== ========== =========== =========== ===========
+CA inputs       Setup      489.1       511.0       521.4
+CA inputs       Hold       63.0        65.3        65.9
+eng_* inputs    Setup      986.7       1,107.2     1,174.4
+eng_* inputs    Hold       98.8        81.7        75.4
+eng_* outputs   Setup      724.6       896.7       993.7
+eng_* outputs   Hold       152.8       86.8        48.6
+half_clk_phase  Setup      256.4       385.9       460.1
+half_clk_phase  Hold       182.2       118.6       82.4
+Reset inputs    Recovery   923.5       1,003.0     1,048.7
+=============== ========== =========== =========== ===========
+
+These figures are measured with the block alone. Hold across the boundary is
+best judged in flat timing of the top (section 1).
+
+6.3 Estimates
+-------------
+
+No path through a port reaches a macro, so none of the figures of section 6.2
+rests on the macros' typical-only views. The paths inside the block into and
+out of the macros do. The sign-off times them with the typical view and a 10%
+derate at every corner and marks them as estimates. Their worst slack in run
+final-2 is 157.7 ps of setup at SS and 20.5 ps of hold at FF. The block's
+power and IR drop are estimates as well, because the macros' power comes from
+the same views (section 4.4).
+
+7. Resets
 =========
 
-6.1 Reset inputs
+7.1 Reset inputs
 ----------------
 
 There are three reset inputs, all active low and asserted asynchronously.
@@ -197,13 +385,14 @@ Reset        Source                 Alone, it                                   
 rst_n        Buffer reset           Resets the whole block, stops half_clk, and     core_clk running
                                     lowers eng_req_ready, eng_rsp_valid and
                                     eng_pred_valid at once
-ca_a_rst_n   CA PHY, subchannel A   Restarts FIFO A. A's ranks become unknown,      ca_clk_a and core_clk
-                                    and A's bank, rank and MR state is kept         running
+ca_a_rst_n   CA PHY, subchannel A   Restarts FIFO A on both of its sides. A's       ca_clk_a and core_clk
+                                    ranks become unknown, and A's bank, rank and    running
+                                    MR state is kept
 ca_b_rst_n   CA PHY, subchannel B   The same for B                                  ca_clk_b and core_clk
                                                                                     running
 ============ ====================== =============================================== ===========================
 
-6.2 Sequencing
+7.2 Sequencing
 --------------
 
 The resets need no order between them and may be asserted alone at any time.
@@ -223,32 +412,95 @@ eng_req_ready, eng_rsp_valid and eng_pred_valid fall with rst_n through the
 half_clk reset synchronizer, not on a clock edge. A request that was accepted
 and not yet answered is lost. After a CA reset, STATUS shows the subchannel in
 sync again once its FIFO has restarted, and the engine and the other
-subchannel are not affected. A few words around a CA reset can be lost, and
-the offset between a command's bus position and its time is fixed only
-between FIFO restarts, so the engine learns it again after each restart
-(Typhoon-CST ports and register map, sections 2.5 and 8.2).
+subchannel are not affected. Words around a CA reset can be lost, and a
+two-slot command that waits for its second half is dropped. The offset between
+a command's bus position and its time is fixed only between FIFO restarts, so
+the engine learns it again after each restart (Typhoon-CST ports and register
+map, sections 2.5 and 8.2).
 
 After scan shift, rst_n must be asserted before functional use, because shift
 leaves the flops and the macros with the chains' contents.
 
-7. Scan
+In run final-2 the bench's block-reset and subchannel-reset runs
+(test=reset_core and test=reset_ca) passed on the RTL and on the routed netlist
+(sign-off bench and gate-level simulation checks). The project's four-state
+reset simulation of the routed netlist found every control output known
+through 400 core cycles after release.
+
+8. Scan
 =======
 
-The block has 16 scan chains, from scan_in[i] to scan_out[i], balanced within
-10%. The top holds scan_mode and scan_en low in functional operation. In scan
-shift both are high and scan_clk runs at up to 100 MHz. scan_mode selects
-scan_clk at every clock root inside the block (core_clk, half_clk, ca_clk_a
-and ca_clk_b), so the functional clocks are not used, and it holds the reset
-synchronizers inactive so that a reset input cannot disturb the shift.
+The block has 16 scan chains, from scan_in[i] to scan_out[i]. The top holds
+scan_mode and scan_en low in functional operation. In scan shift both are
+high and scan_clk runs at up to 100 MHz. scan_mode selects scan_clk at every
+clock root inside the block (core_clk, half_clk, ca_clk_a and ca_clk_b), so
+the functional clocks are not used, and it holds the reset synchronizers
+inactive so that a reset input cannot disturb the shift. The macro clock gates
+take their test enable from scan_en, so the macros are written during shift.
 
-Chains cross between clock trees only through lockup latches. ASAP7's scan flop
-has only an inverted output, so a chain may invert the data that passes
-through it, and the test program takes each chain's length and polarity from
-the stitched netlist. Only shift is a timed mode. Capture with scan_mode high
-is not timed at sign-off.
+The chains of the routed netlist of run final-2 are given below, from the
+project's chain trace. ASAP7's scan flop has only an inverted output, so a
+chain may invert the data that passes through it.
 
-8. Command decode
-=================
+======================== ============ ============== =========================
+Chains                   Scan flops   Lockup latches scan_out against scan_in
+======================== ============ ============== =========================
+0                        1,023        2              Inverted
+1 to 4, 6 to 9, 11 to 14 1,023 each   0              Inverted
+5 and 10                 1,024 each   0              Not inverted
+15                       1,024        1              Not inverted
+======================== ============ ============== =========================
+
+The chains hold 16,371 scan flops. The synchronizer flops with an asynchronous
+reset have no scan twin and are not on a chain. Chains cross between clock
+trees only through the three lockup latches. The test program takes each
+chain's length and polarity from the stitched netlist.
+
+Shift is timed in mode scan_shift, in which every data input and output is
+given 40% of the 10 ns period against the mean arrival of scan_clk at the port
+registers (section 5.2). The worst slacks of run final-2 are given below.
+
+=============================== =========== =========== ===========
+Path                            SS (ps)     TT (ps)     FF (ps)
+=============================== =========== =========== ===========
+Setup, inside the block         4,715.1     4,779.7     4,806.3
+Hold, inside the block          29.2        16.7        9.9
+scan_in, hold                   37.0        25.7        15.1
+scan_out, hold                  155.3       101.1       70.7
+=============================== =========== =========== ===========
+
+The project's shift simulation of the routed netlist passed 96 bits through
+each chain in run final-2. The sign-off's equivalence checks compare the
+netlist with scan_en at 0 and leave scan_out out. The bench's scan-mode
+capture run (test=scan) passed on the RTL and on the routed netlist in run
+final-2 (sign-off bench and gate-level simulation checks). Capture with
+scan_mode high is not timed at sign-off.
+
+9. Hold buffers
+===============
+
+The hold-repair cells of the routed layout are given below by cause, from the
+project's hold metric on the final DEF of run final-2. Release 1.0 restates
+them from its own run.
+
+======================= ======= =========== ==================
+Cause                   Cells   Area (um2)  Standard-cell area
+======================= ======= =========== ==================
+CA inputs               256     21.32       0.16%
+core_clk to half_clk    47      2.97        0.02%
+Macro inputs            720     55.99       0.43%
+Shift paths             764     58.74       0.45%
+Other                   677     47.22       0.36%
+Total                   2,464   186.24      1.43%
+======================= ======= =========== ==================
+
+The limit is 10% of the standard-cell area (13,051 um2). Other holds 347 cells
+on half_clk paths whose loads are no registers, 297 on logic that both a CA
+clock and core_clk launch and core_clk registers capture, and 15 on core_clk
+paths.
+
+10. Command decode
+==================
 
 The decoder's command table is in Typhoon-CST ports and register map, sections
 2.1 to 2.4. It is the block's own and must be checked against the command truth
@@ -279,8 +531,8 @@ RANK_PRED_LEN are read as events pass and must be changed only while no event
 is queued, and CTRL.clear clears only the counters at 0x08 to 0x13
 (Typhoon-CST ports and register map, sections 5.2 and 9).
 
-9. Known limitations
-====================
+11. Known limitations
+=====================
 
 The known limitations of the block are listed below.
 
@@ -311,17 +563,25 @@ The known limitations of the block are listed below.
 * A query counts column times and MRWs that are still queued as taken effect
   (Typhoon-CST ports and register map, section 4.4).
 * The macros have a typical view only, so all macro timing at SS and FF rests
-  on that view with a derate.
+  on that view with a derate, and the macros' power and the IR drop are
+  estimates.
 * Only func and scan_shift are timed.
 
-10. Status
+12. Status
 ==========
 
-The netlist of this revision synthesizes to 81,949 cells with the 18 macros
-(run ``build/synth``), 1.6 times the planned 50,000 instances (Typhoon-CST
-design plan, section 1). The testbench passes its runs at 4 ranks, with 4.0
-CA slots per core cycle on each subchannel and a longest uncontended query of
-3 half_clk cycles (sign-off bench check, run ``signoff_bench4``). No routed
-layout of this netlist and no whole sign-off run has been made yet. Every
-other figure in these notes and in Typhoon-CST design plan, section 8, is an
-estimate until those runs give the measured one.
+Every figure in these notes that names a run is from run final-2, the whole
+sign-off of the routed layout, and release 1.0 restates them from its own run.
+In run final-2 every sign-off check that applies passed except mutants, which
+is open (25 of 30 mutants caught, 83.3% against 85%), so the verdict is OPEN
+and the block is not signed off. The project's metrics (clock tree,
+utilization, hold buffers, Vt, scan chains, shift and reset simulation) all
+passed. The netlist synthesizes to 81,931 cells with the 18 macros (sign-off
+size check), against about 50,000 instances in Typhoon-CST design plan,
+section 1, and the routed layout holds 90,191 placed cells at 54.5%
+utilization. The testbench passes its 12 runs at 4 ranks, with 4.0 CA slots
+per core cycle on each subchannel and a longest uncontended query of 3
+half_clk cycles.
+
+Run final-2 did not build the views of section 1, and they have not been
+checked against the layout in a flat run of the top.
