@@ -221,6 +221,16 @@ these behind one BUFx16f that the port drives. The tree is kept as built
 through later repair. The chain order is written to ``scan_chains.txt`` in the
 flow's results.
 
+Once the clock trees are built, each chain is stitched again with the same
+flops, ends and lockup latches. The flops of one clock leaf net follow one
+another, in 4.32 um bands, and the leaves are taken in order of estimated
+clock arrival, latest first, so that a shift step passes from one leaf only
+to one that is clocked no later. Repeaters that placement had put on chain
+nets and that then drive nothing are removed. Ordered by location alone,
+half the shift steps joined two leaves, and hold repair padded 746 of them
+(run record "Layout: shift-path hold and chains"). The new order is written to
+``scan_chains_cts.txt``.
+
 7. Clock trees
 ==============
 

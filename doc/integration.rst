@@ -80,10 +80,9 @@ The Liberty model leaves out the paths inside the block. Boundary hold is best
 judged flat, from the netlist and SPEF, because the block's own hold margins
 are measured with the block alone.
 
-The pin order is given in Typhoon-CST design plan, section 6.2, with the
-coordinates in Typhoon-CST floorplan and power grid, section 4. The
-hold-buffer area by cause is not a view. The metrics step of ``make
-signoff`` takes it from the routed layout.
+The pin order is the generated file ``doc/typhoon_cst_pins.txt``
+(section 2). The hold-buffer area by cause is not a view. The metrics step
+of ``make signoff`` takes it from the routed layout (section 9).
 
 2. Pins and placement
 =====================

@@ -589,14 +589,45 @@ offers or accepts a transfer while the logic behind it is in reset.
 The modes are ``func`` and ``scan_shift``. In func, scan_mode and scan_en are
 0. In scan_shift both are 1 by case analysis, and all flops are clocked by
 scan_clk through the ``clock_mux`` at each domain root (core, half, ca_a and
-ca_b). There are 16 chains, balanced within 10% and stitched by location after
-global placement. A chain crosses between clock trees only through a lockup
-latch, and no chain ends on a synchronizer's first stage. The lockup latches
+ca_b). There are 16 chains, balanced within 10%, stitched by location after
+global placement and ordered again by clock leaf once the trees are built. A
+chain crosses between clock trees only through a lockup latch, and no chain
+ends on a synchronizer's first stage. The lockup latches
 and the clock gates are the block's only latches. The macro clock gates take
 their test enable from scan_en, so the macro clocks run during shift and the
 macros are written with whatever the chains hold. A core reset afterwards
 sweeps them. The half_clk gate's test enable is tied low, because the half_clk
 mux selects scan_clk behind it in scan mode.
+
+5.9 Skew in scan shift
+----------------------
+
+The skew target of 80 ps holds within each functional domain and between
+core_clk and half_clk sinks, where data passes between registers of two
+trees at speed. In scan_shift, scan_clk reaches the four trees through their
+own clock muxes, so its sinks spread over all four. A chain passes from one
+tree to another only through a lockup latch, which holds the bit for half a
+scan_clk period, so the spread between trees never meets a shift path
+directly. The spread of scan_clk is therefore given for each tree and over
+all sinks, and is not judged against the 80 ps target. Hold of every shift
+path is judged by the sign-off in scan_shift at SS, TT and FF.
+
+The sign-off's clock_skew figure is the largest spread of one clock in one
+mode and corner, over all of that clock's register sinks, so in this block
+it is the spread of scan_clk over the four trees. The spreads of run
+``chains-1`` are given below, from the clock arrivals of the sign-off's
+timing runs (ps).
+
+======= ========== ========= ========= ========= ========== =================
+Corner  All sinks  core_clk  half_clk  ca_clk_a  ca_clk_b   Earliest, latest
+======= ========== ========= ========= ========= ========== =================
+SS      81.1       24.3      11.7      22.8      10.0       half_clk, ca_clk_b
+TT      54.1       26.8      8.8       13.4      8.1        half_clk, core_clk
+FF      54.6       27.7      7.4       9.2       9.7        half_clk, core_clk
+======= ========== ========= ========= ========= ========== =================
+
+In run ``final-2`` the figure was 85.3 ps at SS, from the first flops of
+the ca_clk_b tree to a lockup latch on the core_clk tree.
 
 6. Floorplan
 ============
