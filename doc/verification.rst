@@ -20,7 +20,7 @@ prediction channels, and compares every answer with the model.
 1.1 Structure
 -------------
 
-The testbench consists of four files, listed below.
+The testbench consists of the files listed below.
 
 =========================== ==================================================
 File                        Contents
@@ -30,12 +30,21 @@ tb/typhoon_cst_tb.sv        Top module: the design as ``dut``, the port
 tb/typhoon_cst_if.sv        Port bundle shared by the design and the bench
 tb/typhoon_ref_pkg.sv       Reference model, slot decoder, command encoder and
                             the legal traffic generator
+tb/typhoon_macro_check.sv   Check of the macro clock gating, bound to the
+                            macro models and built by hand (section 3)
 doc/verification.rst        This plan
 =========================== ==================================================
 
 The bench is a class reached through a virtual interface, because the
 simulator otherwise expands every task call in place and the bench no longer
-compiles in reasonable time. Nothing inside the design is referenced.
+compiles in reasonable time. Nothing inside the design is referenced by the
+bench itself. The macro clock check requires every rising edge of a gated
+macro clock to come with its port's enable, because the wrappers gate each
+macro clock by its access and open the gates only with scan_en (Typhoon-CST
+design plan, sections 1, 5.8 and 6.4). It is bound to the macro models, which
+stay instances in every netlist. The sign-off design rule counts any bind in the
+bench as reaching inside the design, so the check is not among the bench
+files of the sign-off runs (section 5).
 
 1.2 Clocks and CA drive
 -----------------------
@@ -52,6 +61,12 @@ next one, inside the 0.12 ns to 0.62 ns window of the specification. Idle
 words carry deselects with random CA bits. Unused fields of every command
 (and the chip selects of second halves) are random as well, so that the
 decoder is seen to ignore them.
+
+The CA resets reach the design through copies made 0.05 ns after each core
+edge and 0.12 ns before the next one. The reset pulses of the reset_ca run are
+driven onto the pin directly instead, a set time after an edge of the
+subchannel's CA clock, so that they can be shorter than a cycle and can fall
+while core_clk is stopped.
 
 scan_clk runs only in the scan run, at the 10 ns of the specification. Before
 scan_mode rises, the core clock is stopped low after a rising edge and each
@@ -149,13 +164,16 @@ Plusargs                                                             Findings an
 ``+test=latency``                                                    R3, R7
 ``+test=reset_core +seed=3``                                         R6, R11, cases 2,
                                                                      3 and 4
-``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4, M1
+``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4, M1,
+                                                                     mutants 2 and 12
+                                                                     (section 6.3)
 ``+test=drift``                                                      R1
 ``+test=starts +seed=5``                                             R2
 ``+test=predict +seed=6``                                            R3, case 1
 ``+test=wrap``                                                       R4
 ``+test=refresh``                                                    R5, case 5, M6
-``+test=mrw +seed=7``                                                R7, M2 to M5
+``+test=mrw +seed=7``                                                R7, M2 to M5,
+                                                                     mutant 3
 ``+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8``                     Mutant 13
                                                                      (section 6.3)
 ==================================================================== ==================
@@ -249,8 +267,40 @@ reset_ca
   design's copy of the reset is low may be taken. After the first word taken
   every later word must be taken, at the time of its own word, so that no
   word is replayed or dropped once the FIFO runs. The run prints the number
-  of the first word taken, counted from the release. Case M1 closes the run
-  on both subchannels.
+  of the first word taken, counted from the release.
+
+  Each subchannel then gets three pulses driven onto its reset pin 0.05 ns
+  after a CA edge, 0.1, 0.2 and 0.5 ns long, among 18 words with one ACT each.
+  At the phases of the run a core edge lies between the release and the next
+  CA edge for every pulse but the 0.5 ns one on B, so the core side of the
+  FIFO starts to leave reset before its CA side has seen a clock edge. An ACT
+  captured before the pulse may be lost, and if it is taken it must carry the
+  time of its own word. The other checks are those of the four-phase resets
+  above.
+
+  Each subchannel is then reset while core_clk is stopped. The core clock
+  and the other CA clock stop low for 25 ns, at a core edge that is not a
+  half_clk edge, and a 10 ns pulse is driven onto the reset pin while the
+  subchannel's own CA clock runs on. ACTs are sent in the words before the
+  pulse, in it, and around the restart of core_clk. The FIFO reader leaves
+  reset at the second core edge after the restart, because a reset_sync
+  releases after two flops, and both FIFO pointers stay at 0 until both
+  sides have seen the release (Typhoon-CST design plan, sections 1 and 5.6).
+  No ACT captured before that edge may be taken. Both subchannels must be in
+  sync afterwards with both FIFO_ERR counts unchanged, and the words from
+  the first one taken on must count at the times of their own words. Case M1
+  follows on both subchannels.
+
+  The run ends with a reset of each subchannel while its CA clock is stopped
+  and core_clk runs. The CA clock stops low after the edge that captures the
+  seventh of 18 ACT words, a 20 ns pulse is driven onto the reset pin 0.2 ns
+  after that edge, and the clock resumes about 60 ns after the release. Eight
+  core cycles after the release STATUS must show the subchannel out of sync
+  and its FIFO_ERR must be unchanged, because the CA side of the FIFO has not
+  left reset (port specification, section 8.3). Once the clock runs again the
+  checks of the pulses above apply. This part fails on the design (section
+  6.4). It comes last because a subchannel that loses sync there stays out of
+  sync until its next reset.
 
 drift
   A period error of 12 ps a cycle on one CA clock until STATUS shows the
@@ -322,7 +372,12 @@ mrw
   32 MRWs in 16 words must leave every word at its old or new value, with
   MRW_DROP equal to the number left old. The new value has the byte of every
   tracked rank on the chip select written and the others 0. Cases M2 to M5
-  run on both subchannels before the overflow.
+  run on both subchannels before the overflow. After them, on each
+  subchannel and at each delay of 0 to 7 core cycles, an MRW to MR 40 from
+  cs 0 is followed in the next two words by one from cs 1 each, with an MR
+  query of that word issued at the delay, and the word is read back at the
+  end. This tries to make a query read meet a queue entry of the word beside
+  the active one (mutant 3, section 6.3).
 
 scan
   With the functional clocks stopped low and scan_mode high, 12 valid words
@@ -377,21 +432,21 @@ captured, which covers four half_clk edges.
 ==== ============================================ ============================================ ==========
 Case Test                                         Expected at the ports                        Run
 ==== ============================================ ============================================ ==========
-M1   lrank 0 known, ACT to BG 0 BA 1, subchannel  Rank query known 1 with 0 open banks,      reset_ca
+M1   lrank 0 known, ACT to BG 0 BA 1, subchannel  Rank query known 1 with 0 open banks,        reset_ca
      reset, PREab to lrank 0 while in reset,      bank query of BG 0 BA 1 closed
      release, REFab to lrank 0
-M2   ACTs to the partner and to lrank 0 in one    Either the old state or the new row with   mrw
+M2   ACTs to the partner and to lrank 0 in one    Either the old state or the new row with     mrw
      word, same BG and BA, and a bank query of    RAA up by one, never a mix. The model
      the partner's bank at each delay             checks the rest of the answer
-M3   The same pair, then the partner's bank again Corrected RAA up by two. The second ACT    mrw
+M3   The same pair, then the partner's bank again Corrected RAA up by two. The second ACT      mrw
      two words later                              counts one error and adds no histogram
                                                   sample, because close_valid is 0
-M4   ACT to lrank 0, a query of it, then an ACT   col_time of the lrank 0 bank equal to the  mrw
+M4   ACT to lrank 0, a query of it, then an ACT   col_time of the lrank 0 bank equal to the    mrw
      to the partner and WR to the lrank 0 bank    time of the WR, after every delay
      in one word, with a query at each delay
-M5   MRWs to MR 0 and MR 1 on cs 0 in one word,   MR 0 byte of every cs 0 rank equal to the  mrw
+M5   MRWs to MR 0 and MR 1 on cs 0 in one word,   MR 0 byte of every cs 0 rank equal to the    mrw
      and an MR query of MR 0 at each delay        new value
-M6   ACT to BG 0 BA 0 of lrank 0, PREpb, REFsb    Corrected RAA one above its value before   refresh
+M6   ACT to BG 0 BA 0 of lrank 0, PREpb, REFsb    Corrected RAA one above its value before     refresh
      to BA 1                                      the ACT
 ==== ============================================ ============================================ ==========
 
@@ -421,6 +476,12 @@ models are read from the flow's platform directory at build time.
      tb/typhoon_ref_pkg.sv tb/typhoon_cst_if.sv tb/typhoon_cst_tb.sv \
      --Mdir build/tb/obj -o sim
    build/tb/obj/sim +test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15 +period_ns=1.176
+
+The macro clock check is built by adding tb/typhoon_macro_check.sv after the
+testbench files, and each run is then made as above. The check prints the
+time and place of the first macro clock edge that it judges, ``BENCH FAIL``
+for each of the first ten edges without access, and at the end of a failing
+run the number of such edges. A run in which it saw no edge fails.
 
 Each run stops with BENCH FAIL at its watchdog (90 us of simulated time for
 workload, 160 us for wrap, 120 us for refresh, 60 us for the others), and at once when a request
@@ -477,11 +538,19 @@ four cycles after its ACT               generator never does it. The model
 Number of words lost after the release  Not bounded. The words from the first
 of a subchannel reset                   one taken on must all be taken. The
                                         design takes the fifth word after the
-                                        release at each of four phases
-                                        (reset_ca)
+                                        release at each of four phases and
+                                        after each reset pulse (reset_ca)
 STATUS while a subchannel is in reset   The subchannel reads out of sync
 FIFO_ERR over a subchannel reset        Unchanged, since a reset is neither an
                                         overflow nor an underflow
+Subchannel reset with its CA clock      The reset acts without CA edges. The
+stopped                                 FIFO stays out of sync until the
+                                        clock runs again and then restarts,
+                                        with FIFO_ERR unchanged
+Words captured before the FIFO reader   Never taken. The reader leaves reset
+leaves reset                            at the second core edge after the
+                                        later of the release and the restart
+                                        of core_clk
 ======================================= ======================================
 
 5. Limits
@@ -524,6 +593,11 @@ The points below are not checked by the runs.
 - The restart latency of a subchannel. The port specification gives no
   bound, so the word after the release at which decoding starts again is
   printed and not checked.
+- The gating of the macro clocks by access in the sign-off runs. The check
+  is bound to the macro models, and the sign-off design rule fails a bench
+  that holds a bind (run ``tb5/bench1``), so it is run by hand with the build
+  of section 3 and is not part of the sign-off bench, gate-level or mutant
+  checks.
 
 6. Results
 ==========
@@ -532,45 +606,75 @@ The points below are not checked by the runs.
 --------
 
 The runs below were made by the sign-off bench check, first in run
-``tb3/bench2`` and again in run ``tb4/bench`` with the scan run added, both
-with ``+period_ns=1.176``. Run ``tb4/bench`` passed 18 of 18 items at the
+``tb3/bench2``, again in run ``tb4/bench`` with the scan run added, and in
+run ``tb5/bench`` with the reset pulses, the core_clk pause, the stopped CA
+clock and the MRW triples added, all with ``+period_ns=1.176``. Run
+``tb4/bench`` passed 18 of 18 items at the
 default of 4, scan_clk at its stated 10 ns among them. The times are the
 wall times of each check. They add up to 9.6 s for the eleven runs of
 ``tb3/bench2`` and to 40.0 s for the twelve runs of ``tb4/bench``, whose
 sign-off figure rtl_simulation_s (the simulator's CPU time) is 37.7 s. A
 layout job ran on the same machine during ``tb4/bench``, and each run took
-about three to five times as long as in ``tb3/bench2``. The column at 8
+about three to five times as long as in ``tb3/bench2``. The wall times of
+``tb5/bench`` add up to 26.6 s, and its rtl_simulation_s is 26.0 s, inside
+the 40 s of the bench. The column at 8
 comes from runs by hand with the build of section 3, made before the reset
 scan, the second act_age sweep, the protocol-model cases and the scan run
 were added, and not repeated since.
 
 The times of each run are given below.
 
-========================= ============== ============== ============== ==============
-Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 4 (s)  Time at 8 (s)
-                          found          tb3/bench2     tb4/bench
-========================= ============== ============== ============== ==============
-workload                  4 and 8        1.33           5.34           2.23
-phases                    4 and 8        0.53           2.40           0.88
-latency                   4 and 8        0.50           1.37           0.64
-reset_core                4 and 8        0.55           2.41           1.04
-reset_ca                  4 and 8        0.76           3.83           1.26
-drift                     4 and 8        0.43           1.54           0.85
-starts                    4 and 8        0.70           2.08           0.89
-predict                   4 and 8        0.81           2.97           1.60
-wrap                      4 and 8        2.42           9.85           4.37
-refresh                   4 and 8        1.25           5.41           2.87
-mrw                       4 and 8        0.34           1.80           0.25
-scan                      4              not run        1.03           not run
-========================= ============== ============== ============== ==============
+========================= ============== ============== ============== ============== ==============
+Run                       LOGICAL_RANKS  Time at 4 (s)  Time at 4 (s)  Time at 4 (s)  Time at 8 (s)
+                          found          tb3/bench2     tb4/bench      tb5/bench
+========================= ============== ============== ============== ============== ==============
+workload                  4 and 8        1.33           5.34           4.94           2.23
+phases                    4 and 8        0.53           2.40           0.99           0.88
+latency                   4 and 8        0.50           1.37           1.19           0.64
+reset_core                4 and 8        0.55           2.41           1.84           1.04
+reset_ca                  4 and 8        0.76           3.83           2.83 (fails)   1.26
+drift                     4 and 8        0.43           1.54           1.21           0.85
+starts                    4 and 8        0.70           2.08           1.50           0.89
+predict                   4 and 8        0.81           2.97           1.67           1.60
+wrap                      4 and 8        2.42           9.85           5.49           4.37
+refresh                   4 and 8        1.25           5.41           3.51           2.87
+mrw                       4 and 8        0.34           1.80           0.83           0.25
+scan                      4              not run        1.03           0.59           not run
+========================= ============== ============== ============== ============== ==============
 
-Every run printed BENCH PASS. In reset_ca the first word taken after a
-subchannel reset was the fifth after the release, at all four release
-points and on both subchannels.
+In ``tb4/bench`` every run printed BENCH PASS. Run ``tb5/bench`` passed 17
+of 18 items. Its reset_ca run fails on the reset with the CA clock stopped
+(section 6.4), and every other run printed BENCH PASS. In reset_ca the
+first word taken after a subchannel reset was the fifth after the release,
+at all four release points, after every reset pulse and on both
+subchannels, and the third after the reader left reset in the core_clk
+pause.
+
+The macro clock check was run by hand with the build of section 3. On the RTL
+it judged edges in all twelve runs and found none without access, and on the
+build with mutant 10 (section 6.3) it failed the latency and scan runs, the
+two tried. It was also run by hand on the final netlist of run ``final-2``
+with the present testbench, from one random start for all twelve runs and from
+another and from all ones for reset_ca. It found no edge without access there,
+and the runs gave the same results as on the RTL, reset_ca failing only on the
+stopped CA clock. The run ``tb5/bench1``, made with the check among the bench
+files, failed the sign-off design rule on its three bind statements.
+
+Each check of the reset pulses and of the core_clk pause was made to fail
+once by a copy of the testbench with its condition inverted, built outside
+the repository. The exception is the time check
+of a word from before the pulse in the core_clk pause, which no taken word
+reached, because the reader is stopped with the core clock and such words
+are lost in the reset. The check that no word captured before the reader
+leaves reset is taken failed on mutant 12, and the macro clock check on
+mutant 10.
 
 The sign-off gate-level check (run ``tb4/gates``) passed 24 of 24 items. The
 scan run passed there on the synthesized and on the final netlist, from three
-random starts and from all ones.
+random starts and from all ones. Run ``tb5/gates`` made the same check on the
+netlists of run ``final-2`` with the bench of ``tb5/mut3``, which is that of
+``tb5/bench`` without the stopped CA clock, and passed 24 of 24 items. The
+sign-off gate-level check has not been run with the stopped CA clock in.
 
 6.2 Coverage
 ------------
@@ -594,60 +698,105 @@ the same figures and leaves the same lines and branches uncovered.
 6.3 Mutants
 -----------
 
-The sign-off mutant check gives the figures below for three runs. Run
-``tb3/mut`` was made before the directed tests of the previous revision,
-``tb3/mut2`` after them, and ``tb4/mut`` after the scan run was added. The
-draw is the same in all three. Run ``tb3/mut2`` was built before the wording
-of one M5 failure message was changed, which alters no check.
+The sign-off mutant check gives the figures below. Run ``tb3/mut`` was made
+before the directed tests of the previous revision, ``tb3/mut2`` after them,
+and ``tb4/mut`` after the scan run was added. Run ``tb3/mut2`` was built
+before the wording of one M5 failure message was changed, which alters no
+check. The draw is the same in every run.
 
-========================= ============== ============== ============== =======
-Draw                      tb3/mut        tb3/mut2       tb4/mut        Bar
-========================= ============== ============== ============== =======
-All modules               23 of 30       24 of 30       25 of 30       26
-Control logic             18 of 20       18 of 20       18 of 20       14
-========================= ============== ============== ============== =======
+Run ``tb5/mut``, on the bench as it stands, judged no mutant. The check
+requires every run to pass with no mutant on, and reset_ca fails on the
+stopped CA clock (section 6.4). The sign-off command reported this as an
+error under the pending row of the mutant check. The two runs after it were
+therefore made on copies of the project outside the repository, in which
+reset_ca leaves out the stopped CA clock. They were made before one guard
+of the core_clk pause, which checks the bench's own timing and not the
+design, was made exact, and are otherwise unchanged. In
+``tb5/mut2`` the bench files also held the macro clock check, in an earlier
+form that began to judge at the release of rst_n. Run ``tb5/mut3`` has the
+bench files of design.json.
 
-The check still fails on the draw over all modules, one mutant short of the
-bar. Mutant 18 is caught by the refresh run since ``tb3/mut2``, and mutant 13
-by the scan run in ``tb4/mut``. The five other survivors were each traced
-through the RTL before the scan run existed, and none is expected to be
-caught at the ports, as the table below explains. None of the reasons given
-there depends on scan_mode, so the scan run is not expected to reach them
-either. This last point was reasoned from the RTL and not tried. The bar of
-26 is therefore out of reach with the present draw.
+========================= ========= ========= ========= ========== ========== ========== =======
+Draw                      tb3/mut   tb3/mut2  tb4/mut   tb5/mut    tb5/mut2   tb5/mut3   Bar
+========================= ========= ========= ========= ========== ========== ========== =======
+All modules               23 of 30  24 of 30  25 of 30  not judged 28 of 30   27 of 30   26
+Control logic             18 of 20  18 of 20  18 of 20  not judged 18 of 20   18 of 20   14
+========================= ========= ========= ========= ========== ========== ========== =======
+
+The bench of design.json reaches the bar of 26 in ``tb5/mut3`` once the
+stopped CA clock is left out, and with the macro clock check it catches 28.
+Both runs passed the two bars and failed the mutant check only on its
+pending row, under which nothing failed any longer. As it stands, with the
+stopped CA clock in, the mutant check cannot judge the bench. Mutants 2 and
+12 fall to the new reset tests and mutant 10 to the macro clock check.
+Mutants 3 and 5 cannot be seen at the ports, for the reasons below, and
+survive the tests that tried them. The scan run of the present testbench
+was also made by hand on each of the five survivors of ``tb4/mut``, with
+the mutated design of the mutant check of run ``final-2``, and passed on
+every one, so the scan run does not reach them.
+
+The survivors of ``tb4/mut`` and the mutants caught since the first run are
+listed below with the tests that tried them.
 
 ====== ===================================== ==============================================
 Number Change                                Test and outcome
 ====== ===================================== ==============================================
-2      Reset of the write-pointer            Reset scan at four phases on both
-       synchronizer of the B capture FIFO    subchannels (reset_ca). Survives. The writer
-       stuck inactive                        clears its Gray pointer asynchronously and
-                                             holds it at 0 until the reader has left
-                                             reset, and the reader leaves reset two core
-                                             edges after the release, by which time the
-                                             synchronizer holds 0 as well. No port can
-                                             tell the two apart while core_clk runs
-3      Present bit of cs 0 in queue entry 2  Survives. The bit matters only when an MR
-       of the A MRW queue taken as set when  query finds its address both in the active
-       a query merges pending MRWs           entry and in entry 2. That pair exists for
-                                             one cycle only, after a query read has held
-                                             back the active entry's write, and a second
-                                             query cannot be read in that cycle because
-                                             one request is handled at a time
-5      WRP compare of decoder A with CA2     Survives. The compare then also matches RD,
-       taken as 0                            which it turns into WR. RD and WR have the
-                                             same effects in every unit, and the reserved
-                                             codes and MRR still decode as before
-10     Test enable of one bank-table write   Survives. The macro writes only with its
-       clock gate stuck high                 write enable, so a free-running write clock
-                                             has no effect
-12     Second stage of the reader-release    Reset scan (reset_ca). Survives. The writer
-       synchronizer of FIFO A fed with the   then starts one CA cycle early, after the
-       inverted first stage                  reader has left reset, and the first word
-                                             taken moves from the fifth to the fourth
-                                             after the release. The port specification
-                                             allows both, so the scan prints the number
-                                             and does not check it
+2      Reset of the write-pointer            Caught (reset_ca) in ``tb5/mut2`` and
+       synchronizer of the B capture FIFO    ``tb5/mut3``, by the 0.1 ns reset pulse on B.
+       stuck inactive                        The writer clears its Gray pointer only at
+                                             its first CA edge in reset. When a core edge
+                                             comes between the release and that CA edge,
+                                             the uncleared synchronizer still holds the
+                                             old pointer as the reader leaves reset, so
+                                             B counts a FIFO error and stays out of sync.
+                                             The resets at four phases hold the reset
+                                             over many CA edges and did not show it
+                                             (``tb4/mut``), nor did the scan run
+3      Present bit of cs 0 in queue entry 2  Survives (``tb5/mut2``, ``tb5/mut3``). The bit
+       of the A MRW queue taken as set when  matters only when an MR query finds its
+       a query merges pending MRWs           address in the active entry and in entry 2,
+                                             with cs 0 written in the first and not in
+                                             the second. Queued MRWs to one word merge,
+                                             so two queue entries never share an
+                                             address, and a new MRW to the active
+                                             entry's word gets an entry of its own only in
+                                             the cycle in which a query read holds back
+                                             the active entry's write. That write is made
+                                             in the next cycle, and no query is read
+                                             there, because queries are taken at half_clk
+                                             edges, two core cycles apart. Tried by the
+                                             MRW triples of the mrw run, with a query at
+                                             each delay of 0 to 7 core cycles on both
+                                             subchannels, and by the scan run
+5      WRP compare of decoder A with CA2     Survives (``tb5/mut2``, ``tb5/mut3``). The
+       taken as 0                            compare then also matches RD, which it
+                                             decodes as WR. The port specification gives
+                                             RD, WR and WRP one effect (section 3.3
+                                             there), and the decoded kind is used only to
+                                             mark column commands and their
+                                             auto-precharge, which treat RD and WR alike,
+                                             so no port can tell them apart. The RD
+                                             commands of the runs, with and without
+                                             auto-precharge, and the scan run did not
+                                             show it
+10     Test enable of one bank-table write   Caught by the macro clock check in
+       clock gate stuck high                 ``tb5/mut2`` and by hand. The write clock of
+                                             that macro then pulses in every core cycle.
+                                             Survives without the check (``tb5/mut3``),
+                                             because the macro writes only with its write
+                                             enable and nothing changes at the ports
+12     Second stage of the reader-release    Caught (reset_ca) in ``tb5/mut2`` and
+       synchronizer of FIFO A fed with the   ``tb5/mut3``, by the reset in a core_clk
+       inverted first stage                  pause. The writer then starts from its own
+                                             release alone, while core_clk is stopped and
+                                             the reader is held, and the first ACT taken
+                                             after the restart was captured before the
+                                             reader left reset. With core_clk running the
+                                             reader always leaves reset first, and the
+                                             first word taken only moves from the fifth
+                                             to the fourth after the release, which the
+                                             resets at four phases, the reset pulses and
+                                             the scan run accept
 13     Scan input of the ca_clk_b root       Caught (scan) in ``tb4/mut``. ca_clk_b then
        multiplexer stuck high                stands high in scan mode, so the B FIFO
                                              underflows, STATUS shows B out of sync,
@@ -685,3 +834,32 @@ ACT, the latency and the upper bits of a register read in scan mode, a
 response without a request, and the two checks of the mode change) were each
 made to fail once by a copy of the testbench with the check or its input
 changed, and the copies were discarded.
+
+6.4 Misses
+----------
+
+The check below fails on the design as it stands and is kept in the bench.
+It was seen in ``tb5/bench`` on the RTL, and by hand on the final netlist of
+run ``final-2`` from a random start and from all ones, with the same
+messages.
+
+========= ================================== ===================================================
+Run       Check                              First failures
+========= ================================== ===================================================
+reset_ca  Reset of a subchannel with its CA  ``FIFO_ERR of subchannel 0 went from 0 to 1 with its
+          clock stopped and core_clk         CA clock stopped``, then after the clock resumes
+          running. The FIFO must stay out    ``STATUS 0006 after the reset pulse on subchannel
+          of sync with FIFO_ERR unchanged    0``, the calibration ACT not seen and ``no word
+          and restart once the clock runs    taken after the reset pulse on subchannel 0``. The
+                                             same on B, with STATUS 0004
+========= ================================== ===================================================
+
+The cause below was traced through the RTL and not tested further. The
+write pointer and its Gray copy are cleared by a synchronous reset on the
+CA clock, so with no CA edge in the reset they keep their last values. The
+reader's pointer synchronizer leaves reset two core edges after the release
+and takes the stale Gray pointer, the reader starts one entry behind it,
+and its first occupancy check flags an underflow. The subchannel then stays
+out of sync after its CA clock resumes, until its next reset. The failure
+needs a non-zero write pointer at the stop, which holds at seven of its
+eight values.
