@@ -12,8 +12,18 @@ The RTL (``rtl/``, ``macros/``) is frozen at commit e030d79 (LOGICAL_RANKS
 entered here with the report, review finding or failing test that calls
 for it, and the run that shows its effect.
 
-==================== ========================== =============================
-Commit               Reason                     Run
-==================== ========================== =============================
-(none yet)
-==================== ========================== =============================
+The changes are given below.
+
+=========== ============================================ =============================
+Commit      Reason                                       Runs
+=========== ============================================ =============================
+(this one)  Failing test: reset_ca, reset of a           ``tb5/bench`` fails (FIFO_ERR
+            subchannel with its CA clock stopped and     up, subchannel out of sync
+            core_clk running. The FIFO write pointer     after the clock resumes);
+            and its Gray copy were cleared by a          ``fix/bench`` passes 18 of 18
+            synchronous reset, so without a CA edge the  with the write pointers
+            reader took the old pointer and flagged an   cleared asynchronously
+            underflow (ports and register map, section   (rtl/ca_capture.sv)
+            8.3: the FIFO restarts once both sides have
+            left reset)
+=========== ============================================ =============================

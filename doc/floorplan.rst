@@ -3,9 +3,9 @@
 .. Floorplan, pins and power grid of typhoon_cst
 .. ==========================================================================
 
-===================================
+====================================
 Typhoon-CST floorplan and power grid
-===================================
+====================================
 
 Typhoon-CST is laid out flat in ASAP7 as one rectangle with 18 macros. Data
 enters at the south edge, is decoded and tracked in the middle, and leaves

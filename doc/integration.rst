@@ -384,11 +384,11 @@ Reset        Source                 Alone, it                                   
 rst_n        Buffer reset           Resets the whole block, stops half_clk, and     core_clk running
                                     lowers eng_req_ready, eng_rsp_valid and
                                     eng_pred_valid at once
-ca_a_rst_n   CA PHY, subchannel A   Restarts FIFO A on both of its sides. A's       ca_clk_a and core_clk
-                                    ranks become unknown, and A's bank, rank and    running
-                                    MR state is kept
-ca_b_rst_n   CA PHY, subchannel B   The same for B                                  ca_clk_b and core_clk
-                                                                                    running
+ca_a_rst_n   CA PHY, subchannel A   Restarts FIFO A on both of its sides. A's       core_clk running. FIFO A
+                                    ranks become unknown, and A's bank, rank and    restarts once ca_clk_a
+                                    MR state is kept                                runs, which it need not
+                                                                                    do during the reset
+ca_b_rst_n   CA PHY, subchannel B   The same for B                                  The same with ca_clk_b
 ============ ====================== =============================================== ===========================
 
 7.2 Sequencing

@@ -568,7 +568,13 @@ Typhoon-CST ports and register map, section 8.2, and a command's time offset
 is fixed only between FIFO restarts (section 2.5 there). half_rst_n is
 released two half_clk edges after half_clk starts. ASAP7 scan flops have no
 asynchronous reset, so core logic uses synchronous resets on core_rst_n, and
-only the synchronizer flops themselves have asynchronous ones.
+only the synchronizer flops and each FIFO's write pointer and its Gray copy
+have asynchronous ones. The write pointers are cleared by the CA side's
+synchronizer reset the moment the FIFO reset is asserted, because a
+subchannel reset may come while its CA clock is stopped, and a pointer left
+at its old value would be taken by the reader when it leaves reset. The
+FIFO then restarts once the CA clock runs again. These six flops a FIFO
+have no scan twin and are not on a chain.
 
 5.7 Sweep and handshake outputs
 -------------------------------
@@ -752,9 +758,9 @@ size.
 
 The figures in this section are arithmetic on the targets and on cell figures
 read from the ASAP7 libraries, and are estimates unless they name a run. The
-areas come from the synthesis of the 81,949-cell netlist (run
-``build/synth``). No whole sign-off run has been made, and the sign-off runs
-will give the real figures.
+areas come from the synthesis of the netlist of 81,931 standard cells and 18
+macros (run ``build/synth``). The measured figures of the whole sign-off runs
+are given in the README and the integration notes, each with its run.
 
 8.1 Cell figures
 ----------------

@@ -117,9 +117,12 @@ module ca_capture (
     end
   end
 
-  // no full check, the reader drains one word every core cycle
-  always_ff @(posedge ca_clk) begin
-    if (!write_rst_n) begin
+  // No full check, the reader drains one word every core cycle. The
+  // pointers are cleared asynchronously, because a reset while ca_clk is
+  // stopped would otherwise leave the old Gray pointer for the reader to
+  // take when it leaves reset.
+  always_ff @(posedge ca_clk or negedge write_sync_rst_n) begin
+    if (!write_sync_rst_n) begin
       write_pointer <= 3'd0;
       write_gray    <= 3'd0;
     end else if (write_running) begin
