@@ -17,7 +17,7 @@ The changes are given below.
 =========== ============================================ =============================
 Commit      Reason                                       Runs
 =========== ============================================ =============================
-(this one)  Failing test: reset_ca, reset of a           ``tb5/bench`` fails (FIFO_ERR
+ca23c4b     Failing test: reset_ca, reset of a           ``tb5/bench`` fails (FIFO_ERR
             subchannel with its CA clock stopped and     up, subchannel out of sync
             core_clk running. The FIFO write pointer     after the clock resumes);
             and its Gray copy were cleared by a          ``fix/bench`` passes 18 of 18

@@ -1090,7 +1090,8 @@ setting of LOGICAL_RANKS.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e030d79, the last commit that changed
-``rtl/`` or ``macros/``; the whole sign-off runs ``final-1`` and
-``final-2`` (records in the project's runs folder) were made on it. Later RTL changes need a reason from
-a report, a review or a failing test, entered in the RTL change log.
+The RTL was frozen at commit e030d79, on which the whole sign-off runs
+``final-1`` and ``final-2`` were made. Later RTL changes need a reason from
+a report, a review or a failing test, entered in the RTL change log. One
+has been made since, in commit ca23c4b, for the failing subchannel reset
+with the CA clock stopped (section 5.6).

@@ -298,8 +298,8 @@ reset_ca
   core cycles after the release STATUS must show the subchannel out of sync
   and its FIFO_ERR must be unchanged, because the CA side of the FIFO has not
   left reset (port specification, section 8.3). Once the clock runs again the
-  checks of the pulses above apply. This part fails on the design (section
-  6.4). It comes last because a subchannel that loses sync there stays out of
+  checks of the pulses above apply. This part failed on the frozen RTL and
+  passes since the change given in section 6.4. It comes last because a subchannel that loses sync there stays out of
   sync until its next reset.
 
 drift
@@ -716,19 +716,23 @@ design, was made exact, and are otherwise unchanged. In
 form that began to judge at the release of rst_n. Run ``tb5/mut3`` has the
 bench files of design.json.
 
-========================= ========= ========= ========= ========== ========== ========== =======
-Draw                      tb3/mut   tb3/mut2  tb4/mut   tb5/mut    tb5/mut2   tb5/mut3   Bar
-========================= ========= ========= ========= ========== ========== ========== =======
-All modules               23 of 30  24 of 30  25 of 30  not judged 28 of 30   27 of 30   26
-Control logic             18 of 20  18 of 20  18 of 20  not judged 18 of 20   18 of 20   14
-========================= ========= ========= ========= ========== ========== ========== =======
+========================= ========= ========= ========= ========== ========== ========== ========== =======
+Draw                      tb3/mut   tb3/mut2  tb4/mut   tb5/mut    tb5/mut2   tb5/mut3   fix/mut    Bar
+========================= ========= ========= ========= ========== ========== ========== ========== =======
+All modules               23 of 30  24 of 30  25 of 30  not judged 28 of 30   27 of 30   26 of 30   26
+Control logic             18 of 20  18 of 20  18 of 20  not judged 18 of 20   18 of 20   18 of 20   14
+========================= ========= ========= ========= ========== ========== ========== ========== =======
 
-The bench of design.json reaches the bar of 26 in ``tb5/mut3`` once the
-stopped CA clock is left out, and with the macro clock check it catches 28.
+The bench of design.json reached the bar of 26 in ``tb5/mut3`` once the
+stopped CA clock was left out, and with the macro clock check it caught 28.
 Both runs passed the two bars and failed the mutant check only on its
-pending row, under which nothing failed any longer. As it stands, with the
-stopped CA clock in, the mutant check cannot judge the bench. Mutants 2 and
-12 fall to the new reset tests and mutant 10 to the macro clock check.
+pending row, under which nothing failed any longer. Run ``fix/mut`` was made
+on the repository after the RTL change of section 6.4, with the whole
+bench of design.json, the stopped CA clock included. The draw kept its
+numbers. It caught 26 of 30, which meets the bar, with 2, 3, 5 and 10
+surviving, and 18 of 20 of the control draw. Mutant 12 falls to the reset
+in a core_clk pause. Mutant 2 was caught by the reset pulses on the frozen
+RTL and survives the changed RTL, as the table below explains.
 Mutants 3 and 5 cannot be seen at the ports, for the reasons below, and
 survive the tests that tried them. The scan run of the present testbench
 was also made by hand on each of the five survivors of ``tb4/mut``, with
@@ -743,15 +747,18 @@ Number Change                                Test and outcome
 ====== ===================================== ==============================================
 2      Reset of the write-pointer            Caught (reset_ca) in ``tb5/mut2`` and
        synchronizer of the B capture FIFO    ``tb5/mut3``, by the 0.1 ns reset pulse on B.
-       stuck inactive                        The writer clears its Gray pointer only at
-                                             its first CA edge in reset. When a core edge
-                                             comes between the release and that CA edge,
-                                             the uncleared synchronizer still holds the
-                                             old pointer as the reader leaves reset, so
-                                             B counts a FIFO error and stays out of sync.
-                                             The resets at four phases hold the reset
-                                             over many CA edges and did not show it
-                                             (``tb4/mut``), nor did the scan run
+       stuck inactive                        On the frozen RTL the writer cleared its Gray
+                                             pointer only at its first CA edge in reset.
+                                             When a core edge came between the release
+                                             and that CA edge, the uncleared synchronizer
+                                             still held the old pointer as the reader left
+                                             reset. Survives in ``fix/mut``: the pointer
+                                             is now 0 from the moment the reset falls, and
+                                             the synchronizer, clocked on through the
+                                             reset, holds 0 two core edges later, which
+                                             is when the reader leaves reset at the
+                                             earliest, also after a core_clk pause. No
+                                             port can then tell it from the design
 3      Present bit of cs 0 in queue entry 2  Survives (``tb5/mut2``, ``tb5/mut3``). The bit
        of the A MRW queue taken as set when  matters only when an MR query finds its
        a query merges pending MRWs           address in the active entry and in entry 2,
@@ -782,11 +789,12 @@ Number Change                                Test and outcome
 10     Test enable of one bank-table write   Caught by the macro clock check in
        clock gate stuck high                 ``tb5/mut2`` and by hand. The write clock of
                                              that macro then pulses in every core cycle.
-                                             Survives without the check (``tb5/mut3``),
-                                             because the macro writes only with its write
-                                             enable and nothing changes at the ports
-12     Second stage of the reader-release    Caught (reset_ca) in ``tb5/mut2`` and
-       synchronizer of FIFO A fed with the   ``tb5/mut3``, by the reset in a core_clk
+                                             Survives without the check (``tb5/mut3``,
+                                             ``fix/mut``), because the macro writes only
+                                             with its write enable and nothing changes
+                                             at the ports
+12     Second stage of the reader-release    Caught (reset_ca) in ``tb5/mut2``,
+       synchronizer of FIFO A fed with the   ``tb5/mut3`` and ``fix/mut``, by the reset in a core_clk
        inverted first stage                  pause. The writer then starts from its own
                                              release alone, while core_clk is stopped and
                                              the reader is held, and the first ACT taken
@@ -838,10 +846,9 @@ changed, and the copies were discarded.
 6.4 Misses
 ----------
 
-The check below fails on the design as it stands and is kept in the bench.
-It was seen in ``tb5/bench`` on the RTL, and by hand on the final netlist of
-run ``final-2`` from a random start and from all ones, with the same
-messages.
+The check below failed on the frozen RTL. It was seen in ``tb5/bench`` on
+the RTL, and by hand on the final netlist of run ``final-2`` from a random
+start and from all ones, with the same messages.
 
 ========= ================================== ===================================================
 Run       Check                              First failures
@@ -854,12 +861,16 @@ reset_ca  Reset of a subchannel with its CA  ``FIFO_ERR of subchannel 0 went fro
                                              same on B, with STATUS 0004
 ========= ================================== ===================================================
 
-The cause below was traced through the RTL and not tested further. The
-write pointer and its Gray copy are cleared by a synchronous reset on the
-CA clock, so with no CA edge in the reset they keep their last values. The
-reader's pointer synchronizer leaves reset two core edges after the release
-and takes the stale Gray pointer, the reader starts one entry behind it,
-and its first occupancy check flags an underflow. The subchannel then stays
-out of sync after its CA clock resumes, until its next reset. The failure
-needs a non-zero write pointer at the stop, which holds at seven of its
-eight values.
+The write pointer and its Gray copy were cleared by a synchronous reset on
+the CA clock, so with no CA edge in the reset they kept their last values.
+The reader's pointer synchronizer left reset two core edges after the
+release and took the stale Gray pointer, the reader started one entry
+behind it, and its first occupancy check flagged an underflow. The
+subchannel then stayed out of sync after its CA clock resumed, until its
+next reset. The failure needed a non-zero write pointer at the stop, which
+holds at seven of its eight values.
+
+The RTL was changed for this test (RTL change log, commit ca23c4b): both
+registers now take the CA side's asynchronous synchronizer reset. Run
+``fix/bench`` on that commit passed 18 of 18 bench items, reset_ca
+included, and no miss is left in the bench.
