@@ -21,6 +21,8 @@ final-0   GDS, sign-off   +14.9      0        +10.0     0          0      13,379
 final-1   GDS, sign-off   +58.1      0        +9.9      0          0      13,394       signoff.rst
 trial-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
 final-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
+chains-1  GDS, slack      +58.3      0        +10.8     0          0      13,009       pnr_scan_chains.rst
+fix-1     GDS, slack      +34.7      0        +10.5     0          0      see final-3  signoff.rst
 ========= =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report. Global-route and

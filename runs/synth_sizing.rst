@@ -71,24 +71,29 @@ The flat netlist of run ``build/synth`` was counted by top-level unit with
 ``scripts/size_by_unit.py``. Registers count by their instance names, and
 each numbered cell counts with the nearest register, macro or clock gate in
 its fan-out (the rule and the full tables are in Typhoon-CST design plan,
-section 8.12). The largest units are given below.
+section 8.12). The largest units are given below for the frozen RTL (run
+``final-2``) and for the RTL of commit ca23c4b (run ``final-3``), whose one
+change, in the CA FIFO's write pointers, moved synthesis's choices across the
+whole flat netlist.
 
-================== ========= =========== ======
-Unit               Registers Logic cells Cells
-================== ========= =========== ======
-u_bank_tracker_a       5,059      20,368 25,427
-u_bank_tracker_b       5,059      20,301 25,360
-u_idle_predictor       1,772       5,968  7,740
-u_rank_state           1,110       4,883  5,993
-u_mr_image_b             633       5,260  5,893
-u_mr_image_a             633       4,779  5,412
-Other units, top       2,145       3,961  6,106
-Total                 16,411      65,520 81,931
-================== ========= =========== ======
+================== ========= ======= ======= ========= ======= =======
+Unit               Registers Logic   Cells   Registers Logic   Cells
+                   final-2   final-2 final-2 final-3   final-3 final-3
+================== ========= ======= ======= ========= ======= =======
+u_bank_tracker_a       5,059  20,368  25,427     5,059  20,328  25,387
+u_bank_tracker_b       5,059  20,301  25,360     5,059  20,370  25,429
+u_idle_predictor       1,772   5,968   7,740     1,772   5,956   7,728
+u_rank_state           1,110   4,883   5,993     1,110   4,816   5,926
+u_mr_image_b             633   5,260   5,893       633   5,052   5,685
+u_mr_image_a             633   4,779   5,412       633   4,614   5,247
+Other units, top       2,145   3,961   6,106     2,145   3,952   6,097
+Total                 16,411  65,520  81,931    16,411  65,088  81,499
+================== ========= ======= ======= ========= ======= =======
 
-The per-bank flops (4,096) and the logic that applies four commands a cycle
-to them (18,225 cells) come to 22,321 cells, and the trackers' four-access
-macro pipelines to 20,886. Together they are 86% of the estimate of about
-50,000 instances, and the rest of the block takes another 31,144 cells, so
-the planned size is corrected in the plan to about 82,000 standard cells and
-18 macros at synthesis. The count of 81,949 above includes the 18 macros.
+In run ``final-3`` the per-bank flops (4,096) and the logic that applies four
+commands a cycle to them (18,206 cells) come to 22,302 cells, and the
+trackers' four-access macro pipelines to 20,753. Together they are 86% of
+the estimate of about 50,000 instances, and the rest of the block takes
+another 30,683 cells, so the planned size is corrected in the plan to about
+82,000 standard cells and 18 macros at synthesis. The count of 81,949 in
+section 4 includes the 18 macros.
