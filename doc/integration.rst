@@ -65,8 +65,8 @@ The SDC views are the project's constraints for the routed block, with the
 clocks propagated. Port delays count from the arrival of their clock at the
 block's registers. In the views each is written with -reference_pin on the
 register whose arrival is nearest the mean at SS, named in the file's
-header. That register lies within 1.2 ps of the mean at TT and FF (run
-``views-1``). In flat timing of the top, these pin names take the block's
+header. That register lies within 0.3 ps of the mean at TT and FF (run
+final-3). In flat timing of the top, these pin names take the block's
 instance path.
 
 The netlist instantiates fakeregfile_64x64 (16) and fakeram_256x64 (2), whose
@@ -96,29 +96,29 @@ the committed file differs from the layout.
 
 The pin groups are given below. South and north run from west to east and
 west from south to north. The spans are the first and last pin centres in the
-final DEF of run final-2.
+final DEF of run final-3.
 
 ====== ===== ========================================= ================ ===== ========================
 Edge   Layer Ports, in order                           Span (um)        Count Faces
 ====== ===== ========================================= ================ ===== ========================
-South  M5    ca_a_rst_n, ca_a_valid, ca_a_word[0:31],  x 20.652 to      67    CA PHY, subchannel A
-             ca_clk_a, ca_a_word[32:63]                109.548
-South  M5    ca_b_rst_n, ca_b_valid, ca_b_word[0:31],  x 116.316 to     67    CA PHY, subchannel B
-             ca_clk_b, ca_b_word[32:63]                204.828
-North  M5    half_clk_phase, eng_req_valid,            x 52.716 to      167   Near-memory engine
-             eng_req_ready, eng_req_data[0:31],        172.716
+South  M5    ca_a_rst_n, ca_a_valid, ca_a_word[0:31],  x 20.604 to      67    CA PHY, subchannel A
+             ca_clk_a, ca_a_word[32:63]                109.500
+South  M5    ca_b_rst_n, ca_b_valid, ca_b_word[0:31],  x 116.172 to     67    CA PHY, subchannel B
+             ca_clk_b, ca_b_word[32:63]                204.684
+North  M5    half_clk_phase, eng_req_valid,            x 52.668 to      167   Near-memory engine
+             eng_req_ready, eng_req_data[0:31],        172.668
              eng_rsp_valid, eng_rsp_ready,
              eng_rsp_data[0:63], eng_pred_valid,
              eng_pred_ready, eng_pred_data[0:63]
-West   M4    scan_in[0:15], scan_mode, scan_en,        y 44.940 to      37    Clock, reset and test
-             scan_clk, core_clk, rst_n, scan_out[0:15] 91.596
+West   M4    scan_in[0:15], scan_mode, scan_en,        y 44.844 to      37    Clock, reset and test
+             scan_clk, core_clk, rst_n, scan_out[0:15] 91.500
 ====== ===== ========================================= ================ ===== ========================
 
 Each pin is 0.024 um wide and reaches 0.084 um in from the die edge. The south
 pins stand 1.248 um apart and the north pins 0.672 um apart, and further where
 a track under a supply strap is skipped. The west pins stand 1.296 um apart.
-The CA clock pins sit near the middle of their groups (ca_clk_a at x 66.540
-um, ca_clk_b at x 161.820 um). The die is 225.828 x 150.604 um (run final-2).
+The CA clock pins sit near the middle of their groups (ca_clk_a at x 66.492
+um, ca_clk_b at x 161.676 um). The die is 225.666 x 150.412 um (run final-3).
 
 The block is placed in R0. Any other orientation moves the pin edges, and a
 mirror in x also moves the reserved M7 set of section 3.
@@ -143,8 +143,8 @@ reservation as follows.
   its x origin 0.016 um west of an M7 track that the top reserves, so the
   allowed positions repeat every 0.192 um.
 
-The project's layout check, run on the final DEF of run final-2, found all
-1,177 reserved tracks blocked over the die height and all 22,382 M7 shapes of
+The project's layout check, run on the final DEF of run final-3, found all
+1,176 reserved tracks blocked over the die height and all 23,579 M7 shapes of
 the block (signal wires, vias and supply straps) clear of them.
 
 M8 and above are free over the block apart from the landing vias of section 4.
@@ -162,7 +162,7 @@ VDD and VSS are brought out as 42 M7 straps each, one track (0.032 um) wide,
 from y 0.531 to 149.859 um. A VSS strap and a VDD strap take the two tracks
 between a pair of reserved tracks, and the pair repeats every 5.376 um. The
 VSS straps lie at x = 1.616 + 5.376 n um and the VDD straps at
-x = 1.680 + 5.376 n um, for n from 0 to 41 (final DEF of run final-2). The
+x = 1.680 + 5.376 n um, for n from 0 to 41 (final DEF of run final-3). The
 pin-order file lists each strap. The top lands on them from M8, with V7 vias
 where its M8 straps cross them.
 
@@ -170,7 +170,7 @@ where its M8 straps cross them.
 ------------------
 
 The block's IR-drop sign-off feeds each rail only at its landing points, 588 a
-rail in run final-2, listed in ``signoff/power_sources.toml``. That file is
+rail in run final-3, listed in ``signoff/power_sources.toml``. That file is
 generated from the final DEF, and ``make power-sources`` writes it again and
 fails if the committed file differs. A landing point lies on each M7 strap
 over every second M6 strap of the same net, 14 points a strap in steps of 10.8
@@ -187,17 +187,17 @@ of the block, from the landing points to every cell, add at the cells. The
 block's own drop must stay within 2% per rail (14 mV at 0.7 V), and the
 sign-off judges it at the workload power of section 4.4. The block's share of
 a 2% budget at the cells, and what it leaves for the top's grid, are given
-below for run final-2.
+below for run final-3.
 
 ==== ================ ================================================= ========================
 Rail Block's drop     Worst point                                       Left for the top's grid
 ==== ================ ================================================= ========================
-VDD  6.06 mV, 0.87%   u_bank_tracker_a.g_macro[2].u_histogram.u_macro   7.94 mV, 1.13%
-VSS  6.55 mV, 0.94%   u_bank_tracker_b.g_macro[0].u_histogram.u_macro   7.45 mV, 1.06%
+VDD  5.99 mV, 0.86%   u_bank_tracker_b.g_macro[1].u_histogram.u_macro   8.01 mV, 1.14%
+VSS  6.62 mV, 0.95%   u_bank_tracker_b.g_macro[0].u_histogram.u_macro   7.38 mV, 1.05%
 ==== ================ ================================================= ========================
 
-The block therefore uses 0.94% of the 2% on its worse rail, and the top's grid
-must keep its own drop to the landing points within 1.06% (7.4 mV). The drop
+The block therefore uses 0.95% of the 2% on its worse rail, and the top's grid
+must keep its own drop to the landing points within 1.05% (7.4 mV). The drop
 rests on the macros' power, which is an estimate (section 4.4).
 
 4.4 Power at the workload
@@ -206,20 +206,20 @@ rests on the macros' power, which is an estimate (section 4.4).
 The block's power is measured by the sign-off's power check on the routed
 netlist with its extracted parasitics, at TT, in mode func and at the
 signed-off period of 1.176 ns. The activity comes from the bench's workload
-run (test=workload), 34.2 us of simulated time. The figures of run final-2 are
+run (test=workload), 34.2 us of simulated time. The figures of run final-3 are
 given below.
 
 =================== ============
 Part                Power (mW)
 =================== ============
-Clock network       8.17
-Registers           17.89
-Logic               3.12
+Clock network       6.90
+Registers           17.83
+Logic               3.14
 Macros              34.68
-Total               63.86
+Total               62.56
 =================== ============
 
-The total is 91.2 mA a rail at 0.7 V. Leakage is 2.41 mW of it. The macro
+The total is 89.4 mA a rail at 0.7 V. Leakage is 2.41 mW of it. The macro
 figure is what the macros' Liberty gives (8.7 mW) plus the specification's
 1.5 mW for each two-port macro and 1.0 mW for each single-port macro (26 mW),
 so it is an estimate. The activity comes from a simulation without cell
@@ -260,35 +260,35 @@ the top's tree is the mean arrival at its port registers, which the sign-off
 reports and from which the port budgets of section 6 count. The earliest, mean
 and latest sink come from the project's skew metric, over all sinks of the
 clock with the macro clock pins, without the constraints' derates. All figures
-are from the routed layout of run final-2 with the sign-off's extracted
+are from the routed layout of run final-3 with the sign-off's extracted
 parasitics.
 
 ========= ====== ============== ========== ========== ==========
 Clock     Corner Port registers Earliest   Mean       Latest
                  mean (ps)      sink (ps)  sink (ps)  sink (ps)
 ========= ====== ============== ========== ========== ==========
-core_clk  SS     242.8          236.5      250.2      261.3
-core_clk  TT     189.4          182.4      194.4      204.3
-core_clk  FF     161.7          154.1      165.6      175.3
-half_clk  SS     244.1          240.9      250.6      254.1
-half_clk  TT     187.3          184.5      191.5      194.3
-half_clk  FF     156.4          154.2      159.6      161.9
-ca_clk_a  SS     111.0          104.1      115.1      118.8
-ca_clk_a  TT     85.3           79.4       88.0       91.1
-ca_clk_a  FF     71.8           66.6       73.8       76.5
-ca_clk_b  SS     106.7          102.7      110.7      113.5
-ca_clk_b  TT     81.6           78.1       84.2       86.5
-ca_clk_b  FF     68.4           65.2       70.3       73.1
-scan_clk  SS     336.3
-scan_clk  TT     251.3
-scan_clk  FF     206.5
+core_clk  SS     246.1          234.3      253.3      263.8
+core_clk  TT     189.0          177.8      193.7      203.4
+core_clk  FF     159.4          148.7      163.1      173.5
+half_clk  SS     249.3          254.1      255.9      257.1
+half_clk  TT     191.2          193.8      195.5      197.5
+half_clk  FF     160.1          161.7      163.3      165.9
+ca_clk_a  SS     100.5          103.8      104.8      105.6
+ca_clk_a  TT     77.0           79.1       79.9       80.6
+ca_clk_a  FF     64.5           65.7       66.7       67.5
+ca_clk_b  SS     101.1          103.4      104.9      106.4
+ca_clk_b  TT     77.5           79.0       80.0       81.4
+ca_clk_b  FF     64.9           65.6       66.7       68.1
+scan_clk  SS     357.0
+scan_clk  TT     258.2
+scan_clk  FF     205.3
 ========= ====== ============== ========== ========== ==========
 
 The port-register means are taken over 32 core_clk, 172 half_clk and 65
 registers of each CA clock in mode func, and over 332 scan_clk registers in
 mode scan_shift, for which the skew metric gives no figures. The sinks are
 15,499 on core_clk (34 of them macro clock pins), 271 on half_clk and 339 on
-each CA clock. The skew within each domain is at most 24.9 ps at SS
+each CA clock. The skew within each domain is at most 29.5 ps at SS
 (core_clk), against 80 ps (Typhoon-CST floorplan and power grid, section 7.2).
 
 5.3 half_clk and half_clk_phase
@@ -337,21 +337,21 @@ ca_b_rst_n                             bounded at 1,176 ps and has no hold check
 -----------
 
 The worst slack of the paths through each port group in mode func is given
-below, from the sign-off's timing of run final-2. The CA figures are the worse
+below, from the sign-off's timing of run final-3. The CA figures are the worse
 of the two subchannels.
 
 =============== ========== =========== =========== ===========
 Ports           Check      SS (ps)     TT (ps)     FF (ps)
 =============== ========== =========== =========== ===========
-CA inputs       Setup      489.1       511.0       521.4
-CA inputs       Hold       63.0        65.3        65.9
-eng_* inputs    Setup      986.7       1,107.2     1,174.4
-eng_* inputs    Hold       98.8        81.7        75.4
-eng_* outputs   Setup      724.6       896.7       993.7
-eng_* outputs   Hold       152.8       86.8        48.6
-half_clk_phase  Setup      256.4       385.9       460.1
-half_clk_phase  Hold       182.2       118.6       82.4
-Reset inputs    Recovery   923.5       1,003.0     1,048.7
+CA inputs       Setup      492.2       512.4       522.5
+CA inputs       Hold       66.3        69.7        70.3
+eng_* inputs    Setup      1,039.4     1,149.6     1,207.9
+eng_* inputs    Hold       92.8        77.3        69.4
+eng_* outputs   Setup      895.6       1,018.9     1,086.7
+eng_* outputs   Hold       100.1       54.3        27.4
+half_clk_phase  Setup      288.4       404.4       468.0
+half_clk_phase  Hold       162.8       107.7       74.9
+Reset inputs    Recovery   893.4       980.2       1,029.6
 =============== ========== =========== =========== ===========
 
 These figures are measured with the block alone. Hold across the boundary is
@@ -364,7 +364,7 @@ No path through a port reaches a macro, so none of the figures of section 6.2
 rests on the macros' typical-only views. The paths inside the block into and
 out of the macros do. The sign-off times them with the typical view and a 10%
 derate at every corner and marks them as estimates. Their worst slack in run
-final-2 is 157.7 ps of setup at SS and 20.5 ps of hold at FF. The block's
+final-3 is 124.1 ps of setup at SS and 20.7 ps of hold at FF. The block's
 power and IR drop are estimates as well, because the macros' power comes from
 the same views (section 4.4).
 
@@ -412,19 +412,24 @@ half_clk reset synchronizer, not on a clock edge. A request that was accepted
 and not yet answered is lost. After a CA reset, STATUS shows the subchannel in
 sync again once its FIFO has restarted, and the engine and the other
 subchannel are not affected. Words around a CA reset can be lost, and a
-two-slot command that waits for its second half is dropped. The offset between
-a command's bus position and its time is fixed only between FIFO restarts, so
+two-slot command that waits for its second half is dropped. A CA reset may be
+asserted and released while its CA clock is stopped, because the write side of
+the FIFO is cleared asynchronously. The FIFO then restarts once the CA clock
+runs, and the subchannel stays out of sync until it has. The offset between a
+command's bus position and its time is fixed only between FIFO restarts, so
 the engine learns it again after each restart (Typhoon-CST ports and register
 map, sections 2.5 and 8.2).
 
 After scan shift, rst_n must be asserted before functional use, because shift
 leaves the flops and the macros with the chains' contents.
 
-In run final-2 the bench's block-reset and subchannel-reset runs
+In run final-3 the bench's block-reset and subchannel-reset runs
 (test=reset_core and test=reset_ca) passed on the RTL and on the routed netlist
-(sign-off bench and gate-level simulation checks). The project's four-state
-reset simulation of the routed netlist found every control output known
-through 400 core cycles after release.
+(sign-off bench and gate-level simulation checks). The subchannel-reset run
+includes reset pulses of 0.1 to 0.5 ns, a reset while core_clk is paused and a
+reset while the CA clock is stopped with core_clk running. The project's
+four-state reset simulation of the routed netlist found every control output
+known through 400 core cycles after release.
 
 8. Scan
 =======
@@ -437,66 +442,93 @@ the functional clocks are not used, and it holds the reset synchronizers
 inactive so that a reset input cannot disturb the shift. The macro clock gates
 take their test enable from scan_en, so the macros are written during shift.
 
-The chains of the routed netlist of run final-2 are given below, from the
+The chains of the routed netlist of run final-3 are given below, from the
 project's chain trace. ASAP7's scan flop has only an inverted output, so a
 chain may invert the data that passes through it.
 
-======================== ============ ============== =========================
-Chains                   Scan flops   Lockup latches scan_out against scan_in
-======================== ============ ============== =========================
-0                        1,023        2              Inverted
-1 to 4, 6 to 9, 11 to 14 1,023 each   0              Inverted
-5 and 10                 1,024 each   0              Not inverted
-15                       1,024        1              Not inverted
-======================== ============ ============== =========================
+========================== ============ ============== =========================
+Chains                     Scan flops   Lockup latches scan_out against scan_in
+========================== ============ ============== =========================
+0                          1,022        2              Not inverted
+1, 3, 5, 7, 8, 10, 12, 14  1,022 each   0              Not inverted
+2, 4, 6, 9, 11, 13         1,023 each   0              Inverted
+15                         1,023        1              Inverted
+========================== ============ ============== =========================
 
-The chains hold 16,371 scan flops. The synchronizer flops with an asynchronous
-reset have no scan twin and are not on a chain. Chains cross between clock
-trees only through the three lockup latches. The test program takes each
-chain's length and polarity from the stitched netlist.
+The chains hold 16,359 scan flops, 1,022 to 1,023 a chain. The synchronizer
+flops with an asynchronous reset have no scan twin and are not on a chain, and
+neither are the CA FIFOs' write pointers with their Gray copies (six flops a
+FIFO), which the CA side's synchronizer reset clears. The chains are stitched
+by location after placement and stitched again by clock leaf once the clock
+trees are built. They cross between clock trees only through the three lockup
+latches. The test program takes each chain's length and polarity from the
+stitched netlist.
 
 Shift is timed in mode scan_shift, in which every data input and output is
 given 40% of the 10 ns period against the mean arrival of scan_clk at the port
-registers (section 5.2). The worst slacks of run final-2 are given below.
+registers (section 5.2). The worst slacks of run final-3 are given below.
 
 =============================== =========== =========== ===========
 Path                            SS (ps)     TT (ps)     FF (ps)
 =============================== =========== =========== ===========
-Setup, inside the block         4,715.1     4,779.7     4,806.3
-Hold, inside the block          29.2        16.7        9.9
-scan_in, hold                   37.0        25.7        15.1
-scan_out, hold                  155.3       101.1       70.7
+Setup, inside the block         4,745.4     4,797.9     4,827.3
+Hold, inside the block          26.5        17.7        10.5
+scan_in, hold                   64.7        46.5        31.0
+scan_out, hold                  177.8       117.1       83.1
 =============================== =========== =========== ===========
 
 The project's shift simulation of the routed netlist passed 96 bits through
-each chain in run final-2. The sign-off's equivalence checks compare the
+each chain in run final-3. The sign-off's equivalence checks compare the
 netlist with scan_en at 0 and leave scan_out out. The bench's scan-mode
 capture run (test=scan) passed on the RTL and on the routed netlist in run
-final-2 (sign-off bench and gate-level simulation checks). Capture with
+final-3 (sign-off bench and gate-level simulation checks). Capture with
 scan_mode high is not timed at sign-off.
 
 9. Hold buffers
 ===============
 
 The hold-repair cells of the routed layout are given below by cause, from the
-project's hold metric on the final DEF of run final-2. Release 1.0 restates
+project's hold metric on the final DEF of run final-3. Release 1.0 restates
 them from its own run.
 
 ======================= ======= =========== ==================
 Cause                   Cells   Area (um2)  Standard-cell area
 ======================= ======= =========== ==================
-CA inputs               256     21.32       0.16%
-core_clk to half_clk    47      2.97        0.02%
-Macro inputs            720     55.99       0.43%
-Shift paths             764     58.74       0.45%
-Other                   677     47.22       0.36%
-Total                   2,464   186.24      1.43%
+CA inputs               256     19.36       0.15%
+core_clk to half_clk    27      1.68        0.01%
+Macro inputs            776     63.77       0.49%
+Shift paths             36      2.62        0.02%
+Other                   826     63.69       0.49%
+Total                   1,921   151.12      1.17%
 ======================= ======= =========== ==================
 
-The limit is 10% of the standard-cell area (13,051 um2). Other holds 347 cells
-on half_clk paths whose loads are no registers, 297 on logic that both a CA
-clock and core_clk launch and core_clk registers capture, and 15 on core_clk
-paths.
+The limit is 10% of the standard-cell area (12,954 um2). A cell is counted
+once, under the first of macro inputs, shift paths, CA inputs and core_clk to
+half_clk that its loads or its source show, and under other if none does, so
+a cell that serves two causes adds to the first of them only. The four largest
+groups of other are 345 cells on logic that ca_clk_a and core_clk both launch
+and core_clk registers capture, 247 on the same logic of ca_clk_b, 180 on
+half_clk paths whose loads are no registers and 25 on core_clk paths. The
+metric lists no group for the remaining 29 cells.
+
+The shift-path cells are given below by what the chain step that holds them
+joins, summed over the 16 chains, with the number of steps of each kind.
+
+======================= ======= ==========
+Step joins              Cells   Steps
+======================= ======= ==========
+A scan port             28      32
+A lockup latch          0       6
+Two flops on one leaf   2       15,862
+Two clock leaves        6       478
+Two clock trees         0       0
+Total                   36      16,378
+======================= ======= ==========
+
+The stitch by clock leaf cannot remove the cells at the scan ports, the cells
+between two flops of one leaf with no wire between them, or the cells on steps
+between leaves whose routed clock arrivals came out in the other order than
+the tree step estimated.
 
 10. Command decode
 ==================
@@ -569,18 +601,26 @@ The known limitations of the block are listed below.
 12. Status
 ==========
 
-Every figure in these notes that names a run is from run final-2, the whole
+Every figure in these notes that names a run is from run final-3, the whole
 sign-off of the routed layout, and release 1.0 restates them from its own run.
-In run final-2 every sign-off check that applies passed except mutants, which
-is open (25 of 30 mutants caught, 83.3% against 85%), so the verdict is OPEN
-and the block is not signed off. The project's metrics (clock tree,
-utilization, hold buffers, Vt, scan chains, shift and reset simulation) all
-passed. The netlist synthesizes to 81,931 cells with the 18 macros (sign-off
-size check), against about 50,000 instances in Typhoon-CST design plan,
-section 1, and the routed layout holds 90,191 placed cells at 54.5%
-utilization. The testbench passes its 12 runs at 4 ranks, with 4.0 CA slots
-per core cycle on each subchannel and a longest uncontended query of 3
-half_clk cycles.
+The verdict of run final-3 is SIGNOFF PASS. Its 28 sign-off checks that apply
+all passed, the mutant check among them with 26 of 30 mutants caught (86.7%
+against 85%), and frozen, antenna, rebuilt, levels, faults and record do not
+apply. The project's metrics (clock tree, utilization, hold buffers, Vt, scan
+chains, shift and reset simulation) all passed. The netlist synthesizes to
+81,499 standard cells and the 18 macros (sign-off size check). Typhoon-CST
+design plan, section 8.12, corrects the planned size to about 82,000 standard
+cells, against the specification's estimate of about 50,000 instances. The
+routed layout holds 89,396 placed cells at 54.2% utilization. The testbench
+passes its 12 runs at 4 ranks, with 4.0 CA slots per core cycle on each
+subchannel and a longest uncontended query of 3 half_clk cycles.
 
-Run final-2 did not build the views of section 1, and they have not been
-checked against the layout in a flat run of the top.
+The pin-order check of ``make signoff`` failed in run final-3, because the
+pin-order file in the commit that the run built was still the one of the
+earlier layout. The make therefore ended in an error, although the sign-off
+and the metrics passed. The pin-order file has since been generated again from
+the final DEF of run final-3.
+
+Run final-3 built the views of section 1 and read each of them back, and the
+read-back passed. The views have not been checked against the layout in a flat
+run of the top.

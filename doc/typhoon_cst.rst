@@ -621,19 +621,25 @@ path is judged by the sign-off in scan_shift at SS, TT and FF.
 The sign-off's clock_skew figure is the largest spread of one clock in one
 mode and corner, over all of that clock's register sinks, so in this block
 it is the spread of scan_clk over the four trees. The spreads of run
-``chains-1`` are given below, from the clock arrivals of the sign-off's
+``final-3`` are given below, from the clock arrivals of the sign-off's
 timing runs (ps).
 
-======= ========== ========= ========= ========= ========== =================
+======= ========== ========= ========= ========= ========== ==================
 Corner  All sinks  core_clk  half_clk  ca_clk_a  ca_clk_b   Earliest, latest
-======= ========== ========= ========= ========= ========== =================
-SS      81.1       24.3      11.7      22.8      10.0       half_clk, ca_clk_b
-TT      54.1       26.8      8.8       13.4      8.1        half_clk, core_clk
-FF      54.6       27.7      7.4       9.2       9.7        half_clk, core_clk
-======= ========== ========= ========= ========= ========== =================
+======= ========== ========= ========= ========= ========== ==================
+SS      177.2      19.3      3.2       16.3      5.5        ca_clk_a, core_clk
+TT      126.9      18.0      3.7       8.9       7.1        ca_clk_a, core_clk
+FF      104.0      20.2      4.1       5.9       7.4        ca_clk_a, core_clk
+======= ========== ========= ========= ========= ========== ==================
 
-In run ``final-2`` the figure was 85.3 ps at SS, from the first flops of
-the ca_clk_b tree to a lockup latch on the core_clk tree.
+The buffers ahead of the scan_clk inputs of the half_clk and CA muxes are
+sized at the tree step, on estimated parasitics, to bring each tree's
+registers level with the core_clk tree's in scan_shift. In run ``final-3``
+they balanced the trees within 5 ps there, yet the routed ca_clk_a tree
+comes about 150 ps before the core_clk tree in scan_shift at SS. The cause
+was not traced. Every shift path between the trees passes a lockup latch,
+and shift hold is met at every corner (+10.5 ps at FF). The figure was
+85.3 ps at SS in run ``final-2`` and 81.1 ps in run ``chains-1``.
 
 6. Floorplan
 ============

@@ -71,3 +71,17 @@ The CA input cells rose from 256 to 468 and the other cells fell from 677 to
 434. The inputs' hold is set by the CA trees, which the new order does not
 touch, so the change comes with the different repair sequence after the tree
 and was not traced further.
+
+4. On the changed RTL
+=====================
+
+In run ``final-3`` (RTL of commit ca23c4b, whose FIFO write pointers have
+no scan twin and left the chains) the order gave 478 steps between two
+leaves among 16,359 flops, and hold repair left 36 cells on shift paths: 28
+behind scan ports, 2 between two flops of one leaf and 6 on steps between
+leaves, against a total of 1,921 hold cells (1.17% of standard-cell area).
+The cells behind scan ports pad the ports' own hold budget, and the cells
+between flops of one leaf pad steps with no wire to speak of; neither can
+be removed by the order. The steps between leaves that still needed a cell
+are those whose routed arrivals came out in the other order than the
+estimate of the tree step gave.

@@ -177,3 +177,39 @@ Four-state reset, RTL/netlist   no unknown control     pass / pass
 The sign-off's clock_skew figure (85.3 ps, 102 ps in final-1) is its own
 measure and differs from the per-domain skew of the project's script; how it
 is taken was not looked into. The clocks check that judges it passed.
+
+Later analysis showed that figure to be the spread of scan_clk in
+scan_shift over all four clock trees (design plan, section 5.9).
+
+5. Run ``fix-1``
+================
+
+``make gds`` in the workspace on the RTL change of commit ca23c4b (CA FIFO
+write pointers cleared asynchronously), followed by ``signoff run --only
+slack,electrical,crossings,structure``. All four checks passed: setup
++34.7 ps at SS, hold +10.5 ps at FF, crossings 6 of 6 with the new
+asynchronous-reset flops beside the synchronizers, structure 7 of 7. Run
+``fix/mut`` on the same commit (bench, coverage and mutants) caught 26 of
+30 mutants, and the pending row of the mutant check was removed.
+
+6. Run ``final-3``
+==================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 82ba38c inside the workspace, with an empty build folder, in 59
+minutes. Verdict of the sign-off::
+
+    SIGNOFF PASS typhoon_cst: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Every project metric passed and the views were built and read back. The
+make ended with exit 2 for one reason, the pin-order check::
+
+    doc/typhoon_cst_pins.txt differs from build/final/typhoon_cst_pins.txt
+
+Synthesis of the changed RTL gave 81,499 standard cells against 81,931, so
+the floorplan sized the die to 225.666 x 150.412 um (225.828 x 150.604
+before) and the pins moved with the edges. The committed pin order was
+that of the old layout. It was regenerated from this run's DEF in commit
+6db3ae2, with the unit tables and the picture, and run ``final-4`` was
+made on that commit.

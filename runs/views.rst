@@ -1,17 +1,16 @@
 .. ==========================================================================
 .. views.rst
-.. Hand-off views of the final-2 layout and their read-back
+.. Hand-off views of the final-3 layout and their read-back
 .. ==========================================================================
 
-==========================
-Hand-off views (views-1)
-==========================
+===========================
+Hand-off views in final-3
+===========================
 
-Run ``views-1`` built the hand-off views with ``make views THREADS=4`` from
-a copy of the final layout of run ``final-2``, with BUILD pointing at a
-scratch folder. From an empty views folder it took 1 min 14 s, serially,
-and a second call with nothing changed took under a second. Every view was
-then read back once, and the read-back passed.
+The views in final-3 were built by ``make signoff THREADS=8`` in run
+``final-3``, from the final layout of that run and after its sign-off and
+metrics. The build took about 55 s and the read-back of every view about
+20 s, by the times of the files in build/views. The read-back passed.
 
 1. Views
 ========
@@ -21,18 +20,18 @@ The files written are listed below with their sizes.
 ============================== =========== ==============================================
 File                           Bytes       Made by
 ============================== =========== ==============================================
-typhoon_cst.odb                200,066,503 Copy of the final database
-typhoon_cst.def                108,373,088 Copy of the final DEF
-typhoon_cst.gds                124,544,602 Copy of the merged GDS
-typhoon_cst.v                   12,091,902 Copy of the final netlist
-typhoon_cst.spef               123,881,952 Copy of the final parasitics
-typhoon_cst.lef                    114,581 Abstract writer, M7 obstructions rewritten
-typhoon_cst_pg.v                18,873,860 Netlist writer with supply pins, fill left out
-typhoon_cst_func.sdc                 7,556 Project constraints, helper resolved
-typhoon_cst_scan_shift.sdc           3,561 Project constraints, helper resolved
-typhoon_cst_SS.lib                 868,473 Model writer, SS alone
-typhoon_cst_TT.lib                 847,767 Model writer, TT alone
-typhoon_cst_FF.lib                 851,862 Model writer, FF alone
+typhoon_cst.odb                199,254,644 Copy of the final database
+typhoon_cst.def                107,839,301 Copy of the final DEF
+typhoon_cst.gds                124,066,650 Copy of the merged GDS
+typhoon_cst.v                   12,058,154 Copy of the final netlist
+typhoon_cst.spef               120,437,615 Copy of the final parasitics
+typhoon_cst.lef                    114,733 Abstract writer, M7 obstructions rewritten
+typhoon_cst_pg.v                18,810,822 Netlist writer with supply pins, fill left out
+typhoon_cst_func.sdc                 7,561 Project constraints, helper resolved
+typhoon_cst_scan_shift.sdc           3,558 Project constraints, helper resolved
+typhoon_cst_SS.lib                 866,897 Model writer, SS alone
+typhoon_cst_TT.lib                 855,166 Model writer, TT alone
+typhoon_cst_FF.lib                 848,967 Model writer, FF alone
 ============================== =========== ==============================================
 
 2. M7 in the abstract
@@ -45,8 +44,8 @@ that it reads the reserved set back from the layout's M7 obstructions,
 requires it to be every third track from phase 0, and finds no M7 wire or
 strap of the block on an opening::
 
-    views: M7 tracks 3529, reserved 1177 (k mod 3 = 0), open 0.096 um each
-    views: M7 own metal shapes 6890, none on a reserved opening
+    views: M7 tracks 3526, reserved 1176 (k mod 3 = 0), open 0.096 um each
+    views: M7 own metal shapes 7373, none on a reserved opening
     views: M7 supply pins 84, obstruction rectangles 1344
 
 The M7 part of the LEF around the first supply pair is shown below.
@@ -57,14 +56,14 @@ on track 26, and their ends up to the die edge are obstructed::
     PIN VSS      LAYER M7 ;  RECT  1.6 0.531 1.632 149.859 ;
     PIN VDD      LAYER M7 ;  RECT  1.664 0.531 1.696 149.859 ;
     OBS          LAYER M7 ;
-                             RECT  1.408 0.000 1.504 150.604 ;
-                             RECT  1.632 0.000 1.664 150.604 ;
+                             RECT  1.408 0.000 1.504 150.412 ;
+                             RECT  1.632 0.000 1.664 150.412 ;
                              RECT  1.600 0.000 1.632 0.531 ;
-                             RECT  1.600 149.859 1.632 150.604 ;
+                             RECT  1.600 149.859 1.632 150.412 ;
                              RECT  1.664 0.000 1.696 0.531 ;
-                             RECT  1.664 149.859 1.696 150.604 ;
-                             RECT  1.792 0.000 1.888 150.604 ;
-                             RECT  1.984 0.000 2.080 150.604 ;
+                             RECT  1.664 149.859 1.696 150.412 ;
+                             RECT  1.792 0.000 1.888 150.412 ;
+                             RECT  1.984 0.000 2.080 150.412 ;
 
 3. Constraints and models
 =========================
@@ -74,13 +73,13 @@ mean arrival of their clock at SS. Each Liberty session logs how far that
 register lies from its own corner's mean. The means here are without the
 input drivers, which the model sessions leave out::
 
-    views_sdc: func half_clk reference u_engine_port.eng_pred_data[31]$_DFFE_PP_/CLK, mean arrival 240.4 ps, pin 240.4 ps
-    views_sdc: func core_clk reference u_rank_state.snap_rfms[9]$_DFFE_PP_/CLK, mean arrival 237.3 ps, pin 237.3 ps
-    views_sdc: scan_shift scan_clk reference u_idle_predictor.queue[626]$_DFFE_PP_/CLK, mean arrival 330.5 ps, pin 330.5 ps
-    views_liberty: TT half_clk reference pin 0.7 ps from the mean arrival (179.5 ps)
-    views_liberty: TT core_clk reference pin -0.0 ps from the mean arrival (180.0 ps)
-    views_liberty: FF half_clk reference pin 1.2 ps from the mean arrival (150.2 ps)
-    views_liberty: FF core_clk reference pin -0.2 ps from the mean arrival (154.0 ps)
+    views_sdc: func half_clk reference u_engine_port.request_fields[1]$_DFFE_PP_/CLK, mean arrival 245.2 ps, pin 245.2 ps
+    views_sdc: func core_clk reference u_bank_tracker_b.data_access[36]$_DFF_P_/CLK, mean arrival 241.1 ps, pin 241.1 ps
+    views_sdc: scan_shift scan_clk reference u_idle_predictor.drops[30]$_DFF_P_/CLK, mean arrival 355.8 ps, pin 355.8 ps
+    views_liberty: TT half_clk reference pin -0.2 ps from the mean arrival (183.0 ps)
+    views_liberty: TT core_clk reference pin -0.0 ps from the mean arrival (179.9 ps)
+    views_liberty: FF half_clk reference pin -0.3 ps from the mean arrival (153.4 ps)
+    views_liberty: FF core_clk reference pin -0.0 ps from the mean arrival (152.0 ps)
 
 4. Read-back
 ============
@@ -92,32 +91,34 @@ fails on any warning or error while the SDC is read. The supply netlist is
 linked against the kit's LEF. The database is read by the router and the
 DEF by OpenROAD. The make rule also reads the GDS in KLayout::
 
-    views_check: LEF typhoon_cst 225.828 x 150.604 um, 340 pins
-    views_check: LEF M7 reserved tracks 1177, blocked 0, obstructions 1344, supply pin shapes 84, covered 1.0000 of the rest
-    views_check: SS model, core_clk pin to eng_rsp_valid rising 435.8 to 532.5 ps
-    views_check: TT model, core_clk pin to eng_rsp_valid rising 316.4 to 381.5 ps
-    views_check: FF model, core_clk pin to eng_rsp_valid rising 249.7 to 296.8 ps
-    views_check: netlist 90209 instances, 92370 nets
-    views_check: func worst slack max 23.9
-    views_check: func worst slack min 29.4
-    views_check: scan_shift worst slack max 4711.5
-    views_check: scan_shift worst slack min 29.4
-    views_check: supply netlist 152404 instances, 304808 supply pins on VDD or VSS, 0 not
-    views_check: odb typhoon_cst, 197487 instances, 92372 nets, 1177 M7 obstructions
-    views_check: def typhoon_cst, 197487 instances, 92372 nets, 1177 M7 obstructions
-    views_check: gds top typhoon_cst, 281 cells, 225.828 x 150.604 um, empty cells fakeram_256x64 fakeregfile_64x64
+    views_check: LEF typhoon_cst 225.666 x 150.412 um, 340 pins
+    views_check: LEF M7 reserved tracks 1176, blocked 0, obstructions 1344, supply pin shapes 84, covered 1.0000 of the rest
+    views_check: SS model, core_clk pin to eng_rsp_valid rising 397.2 to 498.1 ps
+    views_check: TT model, core_clk pin to eng_rsp_valid rising 291.0 to 356.9 ps
+    views_check: FF model, core_clk pin to eng_rsp_valid rising 232.1 to 278.5 ps
+    views_check: netlist 89414 instances, 91566 nets
+    views_check: func worst slack max 25.9
+    views_check: func worst slack min 27.3
+    views_check: scan_shift worst slack max 4743.7
+    views_check: scan_shift worst slack min 27.3
+    views_check: supply netlist 151531 instances, 303062 supply pins on VDD or VSS, 0 not
+    views_check: odb typhoon_cst, 196899 instances, 91568 nets, 1176 M7 obstructions
+    views_check: def typhoon_cst, 196899 instances, 91568 nets, 1176 M7 obstructions
+    views_check: gds top typhoon_cst, 285 cells, 225.666 x 150.412 um, empty cells fakeram_256x64 fakeregfile_64x64
 
 Each model gives its own corner's clock-to-output, so the fast model does
-not carry the slow corner's. The flat setup slack at SS is 23.9 ps against
-the sign-off's 31.6 ps in run ``final-2``, because the view's SPEF is the
-flow's extraction and the sign-off extracts its own. Hold at SS is 29.4 ps
-against the sign-off's 29.2 ps.
+not carry the slow corner's. The flat setup slack at SS is 25.9 ps against
+the sign-off's 34.7 ps in run ``final-3``, because the view's SPEF is the
+flow's extraction and the sign-off extracts its own. Hold at SS is 27.3 ps
+against the sign-off's 26.5 ps.
 
 5. Failures seen
 ================
 
-Three broken views were put in place of good ones once each, and the
-read-back failed on all three.
+Three broken views were put in place of good ones once each in run
+``views-1``, which built the views from the final layout of run ``final-2``.
+The read-back failed on all three, so the figures below are those of that
+layout.
 
 * The abstract writer's own output, with one M7 rectangle over the die, in
   place of the LEF view::
