@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. changes.rst
-.. Change log of the frozen RTL
+.. Changes of the frozen RTL, and releases
 .. ==========================================================================
 
 =================
@@ -27,3 +27,19 @@ ca23c4b     Failing test: reset_ca, reset of a           ``tb5/bench`` fails (FI
             8.3: the FIFO restarts once both sides have
             left reset)
 =========== ============================================ =============================
+
+Releases
+========
+
+The releases of the block are given below.
+
+======= =============== ===================================================
+Release Commit          Contents
+======= =============== ===================================================
+1.0     6db3ae2         RTL of commit ca23c4b (the frozen RTL with the CA
+                        FIFO write pointers cleared asynchronously), scan
+                        chains stitched again by clock leaf after the tree,
+                        hand-off views (``make views``), pin order, outline
+                        goals in the limits. Signed off by run ``final-4``
+                        and run ``release-1.0`` (README, runs/signoff.rst)
+======= =============== ===================================================

@@ -66,7 +66,7 @@ clocks propagated. Port delays count from the arrival of their clock at the
 block's registers. In the views each is written with -reference_pin on the
 register whose arrival is nearest the mean at SS, named in the file's
 header. That register lies within 0.3 ps of the mean at TT and FF (run
-final-3). In flat timing of the top, these pin names take the block's
+final-4). In flat timing of the top, these pin names take the block's
 instance path.
 
 The netlist instantiates fakeregfile_64x64 (16) and fakeram_256x64 (2), whose
@@ -96,7 +96,7 @@ the committed file differs from the layout.
 
 The pin groups are given below. South and north run from west to east and
 west from south to north. The spans are the first and last pin centres in the
-final DEF of run final-3.
+final DEF of run final-4.
 
 ====== ===== ========================================= ================ ===== ========================
 Edge   Layer Ports, in order                           Span (um)        Count Faces
@@ -118,7 +118,7 @@ Each pin is 0.024 um wide and reaches 0.084 um in from the die edge. The south
 pins stand 1.248 um apart and the north pins 0.672 um apart, and further where
 a track under a supply strap is skipped. The west pins stand 1.296 um apart.
 The CA clock pins sit near the middle of their groups (ca_clk_a at x 66.492
-um, ca_clk_b at x 161.676 um). The die is 225.666 x 150.412 um (run final-3).
+um, ca_clk_b at x 161.676 um). The die is 225.666 x 150.412 um (run final-4).
 
 The block is placed in R0. Any other orientation moves the pin edges, and a
 mirror in x also moves the reserved M7 set of section 3.
@@ -143,7 +143,7 @@ reservation as follows.
   its x origin 0.016 um west of an M7 track that the top reserves, so the
   allowed positions repeat every 0.192 um.
 
-The project's layout check, run on the final DEF of run final-3, found all
+The project's layout check, run on the final DEF of run final-4, found all
 1,176 reserved tracks blocked over the die height and all 23,579 M7 shapes of
 the block (signal wires, vias and supply straps) clear of them.
 
@@ -162,7 +162,7 @@ VDD and VSS are brought out as 42 M7 straps each, one track (0.032 um) wide,
 from y 0.531 to 149.859 um. A VSS strap and a VDD strap take the two tracks
 between a pair of reserved tracks, and the pair repeats every 5.376 um. The
 VSS straps lie at x = 1.616 + 5.376 n um and the VDD straps at
-x = 1.680 + 5.376 n um, for n from 0 to 41 (final DEF of run final-3). The
+x = 1.680 + 5.376 n um, for n from 0 to 41 (final DEF of run final-4). The
 pin-order file lists each strap. The top lands on them from M8, with V7 vias
 where its M8 straps cross them.
 
@@ -170,7 +170,7 @@ where its M8 straps cross them.
 ------------------
 
 The block's IR-drop sign-off feeds each rail only at its landing points, 588 a
-rail in run final-3, listed in ``signoff/power_sources.toml``. That file is
+rail in run final-4, listed in ``signoff/power_sources.toml``. That file is
 generated from the final DEF, and ``make power-sources`` writes it again and
 fails if the committed file differs. A landing point lies on each M7 strap
 over every second M6 strap of the same net, 14 points a strap in steps of 10.8
@@ -187,7 +187,7 @@ of the block, from the landing points to every cell, add at the cells. The
 block's own drop must stay within 2% per rail (14 mV at 0.7 V), and the
 sign-off judges it at the workload power of section 4.4. The block's share of
 a 2% budget at the cells, and what it leaves for the top's grid, are given
-below for run final-3.
+below for run final-4.
 
 ==== ================ ================================================= ========================
 Rail Block's drop     Worst point                                       Left for the top's grid
@@ -206,7 +206,7 @@ rests on the macros' power, which is an estimate (section 4.4).
 The block's power is measured by the sign-off's power check on the routed
 netlist with its extracted parasitics, at TT, in mode func and at the
 signed-off period of 1.176 ns. The activity comes from the bench's workload
-run (test=workload), 34.2 us of simulated time. The figures of run final-3 are
+run (test=workload), 34.2 us of simulated time. The figures of run final-4 are
 given below.
 
 =================== ============
@@ -260,7 +260,7 @@ the top's tree is the mean arrival at its port registers, which the sign-off
 reports and from which the port budgets of section 6 count. The earliest, mean
 and latest sink come from the project's skew metric, over all sinks of the
 clock with the macro clock pins, without the constraints' derates. All figures
-are from the routed layout of run final-3 with the sign-off's extracted
+are from the routed layout of run final-4 with the sign-off's extracted
 parasitics.
 
 ========= ====== ============== ========== ========== ==========
@@ -337,7 +337,7 @@ ca_b_rst_n                             bounded at 1,176 ps and has no hold check
 -----------
 
 The worst slack of the paths through each port group in mode func is given
-below, from the sign-off's timing of run final-3. The CA figures are the worse
+below, from the sign-off's timing of run final-4. The CA figures are the worse
 of the two subchannels.
 
 =============== ========== =========== =========== ===========
@@ -364,7 +364,7 @@ No path through a port reaches a macro, so none of the figures of section 6.2
 rests on the macros' typical-only views. The paths inside the block into and
 out of the macros do. The sign-off times them with the typical view and a 10%
 derate at every corner and marks them as estimates. Their worst slack in run
-final-3 is 124.1 ps of setup at SS and 20.7 ps of hold at FF. The block's
+final-4 is 124.1 ps of setup at SS and 20.7 ps of hold at FF. The block's
 power and IR drop are estimates as well, because the macros' power comes from
 the same views (section 4.4).
 
@@ -423,7 +423,7 @@ map, sections 2.5 and 8.2).
 After scan shift, rst_n must be asserted before functional use, because shift
 leaves the flops and the macros with the chains' contents.
 
-In run final-3 the bench's block-reset and subchannel-reset runs
+In run final-4 the bench's block-reset and subchannel-reset runs
 (test=reset_core and test=reset_ca) passed on the RTL and on the routed netlist
 (sign-off bench and gate-level simulation checks). The subchannel-reset run
 includes reset pulses of 0.1 to 0.5 ns, a reset while core_clk is paused and a
@@ -442,7 +442,7 @@ the functional clocks are not used, and it holds the reset synchronizers
 inactive so that a reset input cannot disturb the shift. The macro clock gates
 take their test enable from scan_en, so the macros are written during shift.
 
-The chains of the routed netlist of run final-3 are given below, from the
+The chains of the routed netlist of run final-4 are given below, from the
 project's chain trace. ASAP7's scan flop has only an inverted output, so a
 chain may invert the data that passes through it.
 
@@ -466,7 +466,7 @@ stitched netlist.
 
 Shift is timed in mode scan_shift, in which every data input and output is
 given 40% of the 10 ns period against the mean arrival of scan_clk at the port
-registers (section 5.2). The worst slacks of run final-3 are given below.
+registers (section 5.2). The worst slacks of run final-4 are given below.
 
 =============================== =========== =========== ===========
 Path                            SS (ps)     TT (ps)     FF (ps)
@@ -478,17 +478,17 @@ scan_out, hold                  177.8       117.1       83.1
 =============================== =========== =========== ===========
 
 The project's shift simulation of the routed netlist passed 96 bits through
-each chain in run final-3. The sign-off's equivalence checks compare the
+each chain in run final-4. The sign-off's equivalence checks compare the
 netlist with scan_en at 0 and leave scan_out out. The bench's scan-mode
 capture run (test=scan) passed on the RTL and on the routed netlist in run
-final-3 (sign-off bench and gate-level simulation checks). Capture with
+final-4 (sign-off bench and gate-level simulation checks). Capture with
 scan_mode high is not timed at sign-off.
 
 9. Hold buffers
 ===============
 
 The hold-repair cells of the routed layout are given below by cause, from the
-project's hold metric on the final DEF of run final-3. Release 1.0 restates
+project's hold metric on the final DEF of run final-4. Release 1.0 restates
 them from its own run.
 
 ======================= ======= =========== ==================
@@ -601,26 +601,22 @@ The known limitations of the block are listed below.
 12. Status
 ==========
 
-Every figure in these notes that names a run is from run final-3, the whole
-sign-off of the routed layout, and release 1.0 restates them from its own run.
-The verdict of run final-3 is SIGNOFF PASS. Its 28 sign-off checks that apply
-all passed, the mutant check among them with 26 of 30 mutants caught (86.7%
-against 85%), and frozen, antenna, rebuilt, levels, faults and record do not
-apply. The project's metrics (clock tree, utilization, hold buffers, Vt, scan
-chains, shift and reset simulation) all passed. The netlist synthesizes to
-81,499 standard cells and the 18 macros (sign-off size check). Typhoon-CST
-design plan, section 8.12, corrects the planned size to about 82,000 standard
+Every figure in these notes that names a run is from run final-4, the whole
+sign-off of the routed layout of release 1.0 (README). Run final-4, the same
+command on the commit before, built the same layout and gave the same
+figures. The verdict of run final-4 is SIGNOFF PASS. Its 28 sign-off checks
+that apply all passed, the mutant check among them with 26 of 30 mutants
+caught (86.7% against 85%), and frozen, antenna, rebuilt, levels, faults and
+record do not apply. The project's metrics (clock tree, utilization, hold
+buffers, Vt, scan chains, shift and reset simulation), the landing-point
+check and the pin-order check all passed. The netlist synthesizes to 81,499
+standard cells and the 18 macros (sign-off size check). Typhoon-CST design
+plan, section 8.12, corrects the planned size to about 82,000 standard
 cells, against the specification's estimate of about 50,000 instances. The
 routed layout holds 89,396 placed cells at 54.2% utilization. The testbench
 passes its 12 runs at 4 ranks, with 4.0 CA slots per core cycle on each
 subchannel and a longest uncontended query of 3 half_clk cycles.
 
-The pin-order check of ``make signoff`` failed in run final-3, because the
-pin-order file in the commit that the run built was still the one of the
-earlier layout. The make therefore ended in an error, although the sign-off
-and the metrics passed. The pin-order file has since been generated again from
-the final DEF of run final-3.
-
-Run final-3 built the views of section 1 and read each of them back, and the
-read-back passed. The views have not been checked against the layout in a flat
-run of the top.
+Run final-4 built the views of section 1 and read each of them back, and the
+read-back passed. The views have not been checked against the layout in a
+flat run of the top.

@@ -24,10 +24,13 @@ final-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051
 chains-1  GDS, slack      +58.3      0        +10.8     0          0      13,009       pnr_scan_chains.rst
 fix-1     GDS, slack      +34.7      0        +10.5     0          0      12,954       signoff.rst
 final-3   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
+final-4   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
+rel-1.0   sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
 ========= =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the
 project's hold script where no whole sign-off ran (chains-1). Run fix-1 is
-the layout of final-3, made in the workspace. Global-route and
+the layout of final-3, made in the workspace, and final-4 and rel-1.0
+(release-1.0) judge the same layout again. Global-route and
 clock-tree experiments are in pnr_global_route.rst and pnr_clock_tree.rst,
 and the sizing runs in synth_sizing.rst.

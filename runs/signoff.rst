@@ -213,3 +213,93 @@ before) and the pins moved with the edges. The committed pin order was
 that of the old layout. It was regenerated from this run's DEF in commit
 6db3ae2, with the unit tables and the picture, and run ``final-4`` was
 made on that commit.
+
+7. Runs ``final-4`` and ``release-1.0``
+=======================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 6db3ae2 inside the workspace, with an empty build folder, in 68
+minutes (the last quarter beside the release run below). The make ended
+with exit 0: the landing points and the pin order matched the final DEF,
+the sign-off passed, every project metric passed and the views were built
+and read back. Verdict of the sign-off::
+
+    SIGNOFF PASS typhoon_cst: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The layout, the sign-off figures, the metric logs and the view read-back
+lines are the same as those of ``final-3``. The figures of the README come
+from this run, and it wrote ``runs/signoff.csv``.
+
+Run ``release-1.0`` is ``signoff run signoff/typhoon_cst.toml --release``
+on the same build, in 45 minutes. Every check ran, and record compared the
+run's figures with those that ``final-4`` wrote. Verdict::
+
+    SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Figures (sign-off, run ``final-4``):
+
+=============================== ===================
+Setup slack, func, SS           +34.7 ps
+Hold slack, func, SS / TT / FF  +26.5 / +17.7 / +10.5 ps
+Hold slack, scan_shift,         +26.5 / +17.7 / +10.5 ps
+SS / TT / FF
+Synthesized cells               81,499 and 18 macros
+Placed cells                    89,396
+Standard-cell area              12,954 um2
+Die                             225.666 x 150.412 um (33,943 um2,
+                                aspect 1.500)
+Utilization (routed)            54.2%
+Router violations, DRC          0, 0
+IR drop (static, worst rail)    0.95% (6.6 mV), 588 landing points a rail
+Power, sustained workload       62.6 mW
+Clock skew, clock slew          177.2 ps (scan_clk over four trees),
+                                34.9 ps
+Line and branch coverage        99.2%, 98.0%
+Mutants caught                  86.7% (85% needed), control 90%
+=============================== ===================
+
+Project metrics on the same layout:
+
+=============================== ====================== ==================
+Metric                          Limit                  final-4
+=============================== ====================== ==================
+core_clk insertion SS/TT/FF     350 ps                 264 / 203 / 174 ps
+half_clk insertion SS           420 ps                 257 ps
+ca_clk_a / ca_clk_b insertion   350 ps                 106 / 106 ps
+core_clk skew with macros       80 ps                  29.5 / 25.6 / 24.8
+                                                       ps
+half_clk, CA skew SS            80 ps                  3.0, 1.7, 3.0 ps
+Macro clock lead SS             20 ps                  19.1 ps
+Starting utilization            52%                    52.37%
+Hold buffers                    10% of cell area       1.17%
+SLVT share                      25% of cells           5.7%
+Chains                          16, within 10%         1022 to 1023
+Scan shift, every chain         all bits through       pass
+Four-state reset, RTL/netlist   no unknown control     pass / pass
+=============================== ====================== ==================
+
+The hold-repair cells of the routed layout of ``final-4`` are given below by
+cause, from the project's hold script. A cell is counted once, under the
+first of macro inputs, shift paths, CA inputs and core_clk to half_clk that
+its loads or its source show, and under other if none.
+
+======================= ======= =========== ==================
+Cause                   Cells   Area (um2)  Standard-cell area
+======================= ======= =========== ==================
+CA inputs               256     19.36       0.15%
+core_clk to half_clk    27      1.68        0.01%
+Macro inputs            776     63.77       0.49%
+Shift paths             36      2.62        0.02%
+Other                   826     63.69       0.49%
+Total                   1,921   151.12      1.17%
+======================= ======= =========== ==================
+
+Of the other cells, 592 pad paths that a CA clock and core_clk launch into
+core_clk registers (the FIFO read side), 180 on half_clk paths whose loads are
+no registers (likely the engine outputs with their 40 ps receiver hold,
+which was not traced) and 25 on core_clk paths; the
+script lists only its four largest groups, so 29 cells are not broken down.
+The 36 shift-path cells are 28 behind scan ports, 2 between two flops of one
+clock leaf and 6 on steps between leaves (runs/pnr_scan_chains.rst).

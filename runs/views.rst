@@ -1,14 +1,15 @@
 .. ==========================================================================
 .. views.rst
-.. Hand-off views of the final-3 layout and their read-back
+.. Hand-off views of the final-4 layout and their read-back
 .. ==========================================================================
 
 ===========================
-Hand-off views in final-3
+Hand-off views in final-4
 ===========================
 
-The views in final-3 were built by ``make signoff THREADS=8`` in run
-``final-3``, from the final layout of that run and after its sign-off and
+The views in final-4 were built by ``make signoff THREADS=8`` in run
+``final-4`` (run ``final-3`` built the same views, with the same read-back
+lines), from the final layout of that run and after its sign-off and
 metrics. The build took about 55 s and the read-back of every view about
 20 s, by the times of the files in build/views. The read-back passed.
 
@@ -108,7 +109,7 @@ DEF by OpenROAD. The make rule also reads the GDS in KLayout::
 
 Each model gives its own corner's clock-to-output, so the fast model does
 not carry the slow corner's. The flat setup slack at SS is 25.9 ps against
-the sign-off's 34.7 ps in run ``final-3``, because the view's SPEF is the
+the sign-off's 34.7 ps in run ``final-4``, because the view's SPEF is the
 flow's extraction and the sign-off extracts its own. Hold at SS is 27.3 ps
 against the sign-off's 26.5 ps.
 
