@@ -27,6 +27,7 @@ PLACE_NETLIST := $(PLACE_DIR)/$(TOP).v
 FLOW_INPUTS = flow/config.mk $(sort $(wildcard flow/*.tcl)) $(FUNC_SDC) tools/tools.mk
 
 include tools/tools.mk
+include tools/metrics.mk
 
 # The layout checks read the placed DEF of this build.
 LAYOUT_DEF := $(PLACE_DEF)
@@ -38,11 +39,18 @@ ci-check: $(PLACE_DEF)
 -include scripts/metrics.mk
 -include scripts/pin_order.mk
 -include scripts/views.mk
+-include scripts/macro_check.mk
 
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)
 model:
 	@echo "make model: formal/formal.mk is missing"
+	@exit 1
+endif
+
+ifeq ($(wildcard scripts/macro_check.mk),)
+macro-check:
+	@echo "make macro-check: scripts/macro_check.mk is missing"
 	@exit 1
 endif
 
@@ -265,8 +273,7 @@ picture: $(PICTURE)
 # the final DEF; this regenerates them and fails if the committed file
 # differs (copy the new file over it after a change of the grid).
 power-sources: $(FINAL_DEF)
-	LAYOUT_DEF=$(FINAL_DEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_SOURCES_OUT=$(FINAL_DIR)/power_sources.toml \
-	  openroad -no_splash -exit scripts/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1 \
+	$(call power_sources,$(FINAL_DEF),$(FINAL_DIR)/power_sources.toml,$(FINAL_DIR)/power_sources.log) \
 	  || { tail -20 $(FINAL_DIR)/power_sources.log; exit 1; }
 	@cmp $(FINAL_DIR)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from $(FINAL_DIR)/power_sources.toml"; exit 1; }
@@ -307,7 +314,7 @@ signoff:
 # ----------------------------------------------------------------------------
 
 CI_SERIAL   := synth place
-CI_PARALLEL := bench equivalence early ci-check
+CI_PARALLEL := bench equivalence early ci-check macro-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
 

@@ -483,6 +483,32 @@ time and place of the first macro clock edge that it judges, ``BENCH FAIL``
 for each of the first ten edges without access, and at the end of a failing
 run the number of such edges. A run in which it saw no edge fails.
 
+The check is run with ``make macro-check`` (scripts/macro_check.mk). The
+target builds the bench with the check in the simulator and makes every run
+of design.json with its plusargs, since each run reaches the macros in its
+own pattern and the twelve take about a minute together. A run passes when
+the simulator exits 0 and its log holds the check's first edge, BENCH PASS
+and no BENCH FAIL line, and the target fails unless every run passes. The
+simulator takes a time unit of 1ns/1ps and starts every variable at 0, as the
+Verilator build above does (Typhoon-CST tool settings, section 7). In run
+``macro/rtl``, on the RTL of release 1.0, all twelve runs passed with the
+first judged edge at 1.2 ns.
+
+``MACRO_CHECK_RTL`` points the target at a copy of the RTL. In run
+``macro/mutant`` the copy had the test enable of the write clock gate in
+sram_2p_64x64 held at 1 (tests/cases/macro_gate_test_enable.patch). This is a
+wider form of mutant 10 (section 6.3), which reaches all sixteen bank-table
+and histogram write clocks. All twelve runs failed, and each still printed
+BENCH PASS. The workload run printed these lines, among others::
+
+   BENCH FAIL 90.6 ns: macro clock edge without access in typhoon_cst_tb.dut.u_bank_tracker_a.g_macro[0].u_bank_table.u_macro.u_write_clock_check
+   BENCH PASS
+   BENCH FAIL macro clock check: 425336 of 505846 edges without access
+
+and the target with ``macro-check: 0 of 12 runs passed, 12 failed``.
+``make macro-check-selftest`` makes the same copy in the build folder and
+requires the latency run to fail on edges without access.
+
 Each run stops with BENCH FAIL at its watchdog (90 us of simulated time for
 workload, 160 us for wrap, 120 us for refresh, 60 us for the others), and at once when a request
 has waited 4,000 core cycles for its response, since the engine channel can

@@ -6,7 +6,6 @@
 TOP       ?= typhoon_cst
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD  ?= openroad
 PYTHON    ?= python3
 RTL       ?= rtl/typhoon_pkg.sv $(filter-out rtl/typhoon_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -20,6 +19,12 @@ export PYTHONDONTWRITEBYTECODE := 1
 METRICS_TOOL_MK ?= tools/tools.mk
 ifndef simulate_four_state
 -include $(METRICS_TOOL_MK)
+endif
+
+# The router's command line of the metric sessions
+METRICS_SESSION_MK ?= tools/metrics.mk
+ifndef metrics_session
+-include $(METRICS_SESSION_MK)
 endif
 
 # ------------------------------------------------------------------------------
@@ -50,9 +55,13 @@ METRICS_TARGETS      := metrics-skew metrics-util metrics-hold metrics-vt metric
                         metrics-scan-sim reset-x reset-x-netlist
 
 # Tool chatter is left in the logs; the tables and verdicts are shown.
-metrics_show = grep -v -E '^\[(INFO|WARNING) |^Warning: ' $(1) || true
+metrics_show = grep -v -E '$(METRICS_CHATTER)' $(1) || true
 
-.PHONY: metrics metrics-selftest metrics-simulator metrics-netlist $(METRICS_TARGETS) $(addprefix metrics-skew-,$(METRICS_CORNERS))
+.PHONY: metrics metrics-selftest metrics-simulator metrics-router metrics-netlist $(METRICS_TARGETS) \
+        $(addprefix metrics-skew-,$(METRICS_CORNERS))
+
+metrics-router:
+	@$(if $(value metrics_session),true,{ echo "FAIL metrics: no router command line in $(METRICS_SESSION_MK)"; exit 2; })
 
 # ------------------------------------------------------------------------------
 # All metrics
@@ -78,10 +87,10 @@ metrics:
 # ------------------------------------------------------------------------------
 
 define metrics_skew_corner
-metrics-skew-$(1):
+metrics-skew-$(1): metrics-router
 	@mkdir -p $(METRICS_DIR)
 	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_SDC=$(METRICS_SDC) METRICS_CORNER=$(1) \
-	  METRICS_SPEF=$(METRICS_SPEF_$(1)) $(OPENROAD) -no_splash -exit scripts/metrics/skew.tcl \
+	  METRICS_SPEF=$(METRICS_SPEF_$(1)) $$(call metrics_session,scripts/metrics/skew.tcl) \
 	  > $(METRICS_DIR)/skew_$(1).log 2>&1; \
 	  status=$$$$?; $(call metrics_show,$(METRICS_DIR)/skew_$(1).log); exit $$$$status
 endef
@@ -100,19 +109,19 @@ metrics-skew:
 	cat $(addprefix $(METRICS_DIR)/skew_,$(addsuffix .out,$(METRICS_CORNERS))); \
 	exit $$status
 
-metrics-hold:
+metrics-hold: metrics-router
 	@mkdir -p $(METRICS_DIR)
 	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_SDC=$(METRICS_SDC) \
-	  $(OPENROAD) -no_splash -exit scripts/metrics/hold.tcl > $(METRICS_DIR)/hold.log 2>&1; \
+	  $(call metrics_session,scripts/metrics/hold.tcl) > $(METRICS_DIR)/hold.log 2>&1; \
 	  status=$$?; $(call metrics_show,$(METRICS_DIR)/hold.log); exit $$status
 
 # ------------------------------------------------------------------------------
 # Area and threshold mix
 # ------------------------------------------------------------------------------
 
-metrics-util:
+metrics-util: metrics-router
 	@mkdir -p $(METRICS_DIR)
-	@METRICS_DEF=$(METRICS_UTIL_DEF) $(OPENROAD) -no_splash -exit scripts/metrics/util.tcl \
+	@METRICS_DEF=$(METRICS_UTIL_DEF) $(call metrics_session,scripts/metrics/util.tcl) \
 	  > $(METRICS_DIR)/util.log 2>&1; \
 	  status=$$?; $(call metrics_show,$(METRICS_DIR)/util.log); exit $$status
 
@@ -125,26 +134,40 @@ metrics-vt:
 
 # Netlist of a layout that comes as DEF alone, for the scan and reset runs
 # (METRICS_NETLIST=$(METRICS_DIR)/$(TOP).v)
-metrics-netlist:
+metrics-netlist: metrics-router
 	@mkdir -p $(METRICS_DIR)
 	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_NETLIST=$(METRICS_DIR)/$(TOP).v \
-	  $(OPENROAD) -no_splash -exit scripts/metrics/netlist.tcl > $(METRICS_DIR)/netlist.log 2>&1; \
+	  $(call metrics_session,scripts/metrics/netlist.tcl) > $(METRICS_DIR)/netlist.log 2>&1; \
 	  status=$$?; $(call metrics_show,$(METRICS_DIR)/netlist.log); exit $$status
 
 metrics-chains:
 	@mkdir -p $(METRICS_DIR)
 	@$(PYTHON) scripts/metrics/chains.py $(METRICS_NETLIST) $(METRICS_LIBS)
 
+# File list of a netlist run: $(1) folder of the run-time models, $(2) bench
+define metrics_netlist_files
+{ grep -F '$(METRICS_CELL_MODELS)/' $(1)/models.f | while read model; do \
+    echo "$(call simulator_library,$$model)"; done; \
+  grep -v -F '$(METRICS_CELL_MODELS)/' $(1)/models.f; \
+  printf '%s\n' $(METRICS_MACRO_MODELS) $(2); }
+endef
+
+METRICS_SCAN_DIR := $(METRICS_DIR)/scan_sim
+
 # The shift runs on the traced lengths even where balance fails (exit 1);
 # a chain that cannot be traced (exit 2) stops it.
-metrics-scan-sim:
-	@mkdir -p $(METRICS_DIR)/scan_sim
-	@rm -f $(METRICS_DIR)/scan_sim/chains.mem
+metrics-scan-sim: metrics-simulator
+	@mkdir -p $(METRICS_SCAN_DIR)
+	@rm -f $(METRICS_SCAN_DIR)/chains.mem $(METRICS_SCAN_DIR)/run.log
 	@$(PYTHON) scripts/metrics/chains.py $(METRICS_NETLIST) $(METRICS_LIBS) \
-	  --write $(METRICS_DIR)/scan_sim/chains.mem > $(METRICS_DIR)/scan_sim/chains.log; \
-	  test $$? -le 1 || { cat $(METRICS_DIR)/scan_sim/chains.log; exit 2; }
-	@$(PYTHON) scripts/metrics/scan_sim.py $(METRICS_NETLIST) $(METRICS_DIR)/scan_sim/chains.mem \
-	  $(METRICS_DIR)/scan_sim --models $(METRICS_CELL_MODELS) $(addprefix --macro ,$(METRICS_MACRO_MODELS))
+	  --write $(METRICS_SCAN_DIR)/chains.mem > $(METRICS_SCAN_DIR)/chains.log; \
+	  test $$? -le 1 || { cat $(METRICS_SCAN_DIR)/chains.log; exit 2; }
+	@$(PYTHON) scripts/metrics/sim_models.py $(METRICS_NETLIST) $(METRICS_CELL_MODELS) $(METRICS_SCAN_DIR)/models
+	@$(call metrics_netlist_files,$(METRICS_SCAN_DIR)/models,scripts/metrics/scan_shift_tb.sv) \
+	  > $(METRICS_SCAN_DIR)/scan_shift.f
+	@$(call simulate_netlist_four_state,$(METRICS_SCAN_DIR)/scan_shift.f,scan_shift_tb,$(METRICS_SCAN_DIR)/run.log, \
+	  +chains=$(abspath $(METRICS_SCAN_DIR)/chains.mem)); \
+	  $(PYTHON) scripts/metrics/scan_sim.py $(METRICS_SCAN_DIR)/run.log $$?
 
 # ------------------------------------------------------------------------------
 # Reset
@@ -179,10 +202,7 @@ reset-x: metrics-simulator
 reset-x-netlist: metrics-simulator
 	@mkdir -p $(METRICS_RESET_DIR)
 	@$(PYTHON) scripts/metrics/sim_models.py $(METRICS_NETLIST) $(METRICS_CELL_MODELS) $(METRICS_RESET_DIR)/models
-	@{ grep -F '$(METRICS_CELL_MODELS)/' $(METRICS_RESET_DIR)/models/models.f | while read model; do \
-	     echo "$(call simulator_library,$$model)"; done; \
-	   grep -v -F '$(METRICS_CELL_MODELS)/' $(METRICS_RESET_DIR)/models/models.f; \
-	   printf '%s\n' $(METRICS_MACRO_MODELS) tests/reset_x_tb.sv; } > $(METRICS_RESET_DIR)/netlist.f
+	@$(call metrics_netlist_files,$(METRICS_RESET_DIR)/models,tests/reset_x_tb.sv) > $(METRICS_RESET_DIR)/netlist.f
 	$(call metrics_netlist_reset,$(METRICS_RESET_DIR)/netlist.f,$(METRICS_RESET_DIR)/netlist.log)
 
 # ------------------------------------------------------------------------------
@@ -199,28 +219,33 @@ selftest-$(1):
 	@mkdir -p $(METRICS_SELFTEST_DIR)
 	@if $(2) > $(METRICS_SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "FAIL selftest: $(1) passed"; exit 1; fi
-	@grep -v -E '^\[(INFO|WARNING) |^Warning: ' $(METRICS_SELFTEST_DIR)/$(1).log | grep -E '$(3)' \
+	@grep -v -E '$(METRICS_CHATTER)' $(METRICS_SELFTEST_DIR)/$(1).log | grep -E '$(3)' \
 	  || { echo "FAIL selftest: $(1) did not report '$(3)'"; exit 1; }
 METRICS_SELFTEST_CASES += selftest-$(1)
 endef
 
+# A target run on a bad input, in a folder of its own: $(1) target, $(2) folder, $(3) settings
+metrics_target_on = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) \
+  METRICS_DIR=$(METRICS_SELFTEST_DIR)/$(2) $(3)
+
 METRICS_SKEW_BAD = METRICS_DEF=$(METRICS_CASES)/skew_bad.def METRICS_SDC=$(METRICS_CASES)/skew_bad.sdc METRICS_CORNER=SS \
-  $(OPENROAD) -no_splash -exit scripts/metrics/skew.tcl
+  $(call metrics_session,scripts/metrics/skew.tcl)
 $(eval $(call metrics_bad_case,skew-limits,$(METRICS_SKEW_BAD),^  MISS  (core_clk skew|macro lead)|^FAIL skew: 3 limit))
 $(eval $(call metrics_bad_case,skew-no-layout,METRICS_DEF=$(METRICS_ABSENT).def METRICS_SDC=$(METRICS_SDC) METRICS_CORNER=SS \
-  $(OPENROAD) -no_splash -exit scripts/metrics/skew.tcl,^FAIL skew: METRICS_DEF))
+  $(call metrics_session,scripts/metrics/skew.tcl),^FAIL skew: METRICS_DEF))
 $(eval $(call metrics_bad_case,skew-no-sdc,METRICS_DEF=$(METRICS_CASES)/skew_bad.def METRICS_SDC=$(METRICS_ABSENT).sdc METRICS_CORNER=SS \
-  $(OPENROAD) -no_splash -exit scripts/metrics/skew.tcl,^FAIL skew: METRICS_SDC))
-$(eval $(call metrics_bad_case,skew-no-tool,METRICS_DEF=$(METRICS_CASES)/skew_bad.def METRICS_SDC=$(METRICS_CASES)/skew_bad.sdc METRICS_CORNER=SS \
-  $(METRICS_ABSENT)-openroad -no_splash -exit scripts/metrics/skew.tcl,No such file|not found))
+  $(call metrics_session,scripts/metrics/skew.tcl),^FAIL skew: METRICS_SDC))
+$(eval $(call metrics_bad_case,skew-no-tool,$(call metrics_target_on,metrics-skew-SS,skew_no_tool, \
+  METRICS_TREE_DEF=$(METRICS_CASES)/skew_bad.def METRICS_SDC=$(METRICS_CASES)/skew_bad.sdc \
+  METRICS_LAYOUT_TOOL=$(METRICS_ABSENT)/$(notdir $(METRICS_LAYOUT_TOOL))),$(notdir $(METRICS_LAYOUT_TOOL)): (No such file|not found)))
 
 $(eval $(call metrics_bad_case,util-limit,METRICS_DEF=$(METRICS_CASES)/util_bad.def \
-  $(OPENROAD) -no_splash -exit scripts/metrics/util.tcl,^FAIL util: 1 limit))
+  $(call metrics_session,scripts/metrics/util.tcl),^FAIL util: 1 limit))
 $(eval $(call metrics_bad_case,util-no-layout,METRICS_DEF=$(METRICS_ABSENT).def \
-  $(OPENROAD) -no_splash -exit scripts/metrics/util.tcl,^FAIL util: METRICS_DEF))
+  $(call metrics_session,scripts/metrics/util.tcl),^FAIL util: METRICS_DEF))
 
 METRICS_HOLD_BAD = METRICS_DEF=$(METRICS_CASES)/hold_bad.def METRICS_SDC=$(METRICS_CASES)/hold_bad.sdc \
-  $(OPENROAD) -no_splash -exit scripts/metrics/hold.tcl
+  $(call metrics_session,scripts/metrics/hold.tcl)
 $(eval $(call metrics_bad_case,hold-limit,$(METRICS_HOLD_BAD),^FAIL hold: 1 limit))
 # The planted hold cells must also land in their own classes.
 selftest-hold-causes: selftest-hold-limit
@@ -232,7 +257,7 @@ selftest-hold-causes: selftest-hold-limit
 METRICS_SELFTEST_CASES += selftest-hold-causes
 
 $(eval $(call metrics_bad_case,hold-no-cells,METRICS_DEF=$(METRICS_CASES)/skew_bad.def METRICS_SDC=$(METRICS_CASES)/skew_bad.sdc \
-  $(OPENROAD) -no_splash -exit scripts/metrics/hold.tcl,^FAIL hold: no buffer))
+  $(call metrics_session,scripts/metrics/hold.tcl),^FAIL hold: no buffer))
 
 $(eval $(call metrics_bad_case,vt-limit,$(PYTHON) scripts/metrics/vt.py $(METRICS_CASES)/vt_bad.def,^FAIL vt: SLVT 42.9))
 $(eval $(call metrics_bad_case,vt-unparsed,$(PYTHON) scripts/metrics/vt.py $(METRICS_CASES)/vt_unparsed.def,^FAIL vt: cell AND2x2_ASAP7_75t_X))
@@ -242,13 +267,10 @@ $(eval $(call metrics_bad_case,chains-balance,$(PYTHON) scripts/metrics/chains.p
 $(eval $(call metrics_bad_case,chains-unparsed,$(PYTHON) scripts/metrics/chains.py $(METRICS_CASES)/vt_bad.def $(METRICS_LIBS),^FAIL chains: .*cannot parse))
 $(eval $(call metrics_bad_case,chains-no-liberty,$(PYTHON) scripts/metrics/chains.py $(METRICS_CASES)/chains_bad.v $(METRICS_ABSENT).lib,^FAIL chains: .* cannot be read))
 
-METRICS_SCAN_SIM_BAD = $(PYTHON) scripts/metrics/chains.py $(METRICS_CASES)/scan_sim_bad.v $(METRICS_LIBS) \
-    --write $(METRICS_SELFTEST_DIR)/scan_sim_bad.mem > /dev/null \
-  && $(PYTHON) scripts/metrics/scan_sim.py $(METRICS_CASES)/scan_sim_bad.v $(METRICS_SELFTEST_DIR)/scan_sim_bad.mem \
-    $(METRICS_SELFTEST_DIR)/scan_sim_bad --models $(METRICS_CELL_MODELS)
-$(eval $(call metrics_bad_case,scan-sim-shift,$(METRICS_SCAN_SIM_BAD),^FAIL scan-sim: [0-9]+ of 1536 bits wrong))
-$(eval $(call metrics_bad_case,scan-sim-no-tool,PATH=/usr/bin/nonexistent $(shell $(PYTHON) -c 'import sys; print(sys.executable)') scripts/metrics/scan_sim.py \
-  $(METRICS_CASES)/scan_sim_bad.v $(METRICS_SELFTEST_DIR)/scan_sim_bad.mem $(METRICS_SELFTEST_DIR)/scan_sim_absent --models $(METRICS_CELL_MODELS),^FAIL scan-sim: iverilog))
+$(eval $(call metrics_bad_case,scan-sim-shift,$(call metrics_target_on,metrics-scan-sim,scan_sim_bad, \
+  METRICS_NETLIST=$(METRICS_CASES)/scan_sim_bad.v),^FAIL scan-sim: [0-9]+ of 1536 bits wrong))
+$(eval $(call metrics_bad_case,scan-sim-no-tool,$(call metrics_target_on,metrics-scan-sim,scan_sim_no_tool, \
+  METRICS_NETLIST=$(METRICS_CASES)/scan_sim_bad.v POPPY=$(METRICS_ABSENT)/$(notdir $(POPPY))),^FAIL scan-sim: .*exit 127.*/absent/$(notdir $(POPPY))))
 
 METRICS_RESET_X_BAD = printf '%s\n' $(METRICS_CASES)/reset_x_bad.sv tests/reset_x_tb.sv > $(METRICS_SELFTEST_DIR)/reset_x_bad.f \
   && $(call simulate_four_state,$(METRICS_SELFTEST_DIR)/reset_x_bad.f,reset_x_tb,$(METRICS_SELFTEST_DIR)/reset_x_bad.sim.log) \

@@ -82,7 +82,7 @@ proc corner_libs {check corner} {
   return $libs
 }
 
-# A DEF, or a database that OpenROAD itself wrote
+# A DEF, or a database that the router itself wrote
 proc read_layout {check path} {
   if {[string match *.odb $path]} {
     if {[catch {read_db $path} message]} {
