@@ -505,11 +505,16 @@ Total                   1,921   151.12      1.17%
 The limit is 10% of the standard-cell area (12,954 um2). A cell is counted
 once, under the first of macro inputs, shift paths, CA inputs and core_clk to
 half_clk that its loads or its source show, and under other if none does, so
-a cell that serves two causes adds to the first of them only. The four largest
-groups of other are 345 cells on logic that ca_clk_a and core_clk both launch
-and core_clk registers capture, 247 on the same logic of ca_clk_b, 180 on
-half_clk paths whose loads are no registers and 25 on core_clk paths. The
-metric lists no group for the remaining 29 cells.
+a cell that serves two causes adds to the first of them only. The groups of
+other are 345 cells on logic that ca_clk_a and core_clk both launch and
+core_clk registers capture, 247 on the same logic of ca_clk_b, 180 on the
+engine outputs, 25 on core_clk paths, 27 on the CA write pointer
+synchronizers and 2 on the capture_valid registers. The engine-output cells
+pad the output hold. In func this is the 40 ps receiver hold, and in
+scan_shift the offset between the half_clk tree and the mean scan_clk
+arrival. Without them no engine output misses hold in func (+2.4 ps at FF),
+while in scan_shift 45 of the 62 padded eng_pred_data ports miss by up to
+3.8 ps at FF (run ``hold-trace`` on the layout of ``final-4``).
 
 The shift-path cells are given below by what the chain step that holds them
 joins, summed over the 16 chains, with the number of steps of each kind.

@@ -297,9 +297,11 @@ Total                   1,921   151.12      1.17%
 ======================= ======= =========== ==================
 
 Of the other cells, 592 pad paths that a CA clock and core_clk launch into
-core_clk registers (the FIFO read side), 180 on half_clk paths whose loads are
-no registers (likely the engine outputs with their 40 ps receiver hold,
-which was not traced) and 25 on core_clk paths; the
-script lists only its four largest groups, so 29 cells are not broken down.
+core_clk registers (the FIFO read side), all placed by the shift-mode repair.
+180 pad the hold of the engine outputs (123 on eng_pred_data, 56 on
+eng_rsp_data, 1 on eng_rsp_valid), 27 pad the CA write pointer
+synchronizers, which are held in scan_shift only, 25 are on core_clk paths
+and 2 are on the capture_valid registers. The trace is in Hold-repair cells
+of release 1.0 by endpoint.
 The 36 shift-path cells are 28 behind scan ports, 2 between two flops of one
 clock leaf and 6 on steps between leaves (runs/pnr_scan_chains.rst).

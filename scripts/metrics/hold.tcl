@@ -152,10 +152,10 @@ proc is_sequential {master} {
 # Where a cell feeds logic rather than a register, the shortest timed path
 # through it names the endpoint that it was put in for.
 proc cause_through_logic {output} {
-  global other_kinds macro_masters
+  global macro_masters
   set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
   if {[llength $paths] == 0} {
-    incr other_kinds(untimed)
+    set ::other_group untimed
     return other
   }
   set path [lindex $paths 0]
@@ -180,8 +180,12 @@ proc cause_through_logic {output} {
   if {[lsort $clocks] eq {core_clk half_clk}} {
     return crossing
   }
-  incr other_kinds([join $clocks " to "])
+  set ::other_group [join $clocks " to "]
   return other
+}
+
+proc clock_list {clocks} {
+  return [expr {[llength $clocks] ? [join [lsort -unique $clocks] +] : "none"}]
 }
 
 # A crossing is told by the clocks that launch the signal, so logic may stand
@@ -222,8 +226,7 @@ proc cause_of {inst} {
       }
     }
   }
-  global other_kinds
-  incr other_kinds([join [lsort -unique $launch] +]\ to\ [join [lsort -unique $captures] +])
+  set ::other_group "[clock_list $launch] to [clock_list $captures]"
   return other
 }
 
@@ -232,7 +235,8 @@ foreach cause {ca crossing macro shift other} {
   set area($cause) 0.0
 }
 array set by_master {}
-array set other_kinds {}
+array set other_count {}
+array set other_area {}
 
 foreach entry $hold_cells {
   lassign $entry inst size
@@ -243,6 +247,15 @@ foreach entry $hold_cells {
   set cause [cause_of $inst]
   incr count($cause)
   set area($cause) [expr {$area($cause) + $size}]
+  if {$cause eq "other"} {
+    set group $::other_group
+    if {![info exists other_count($group)]} {
+      set other_count($group) 0
+      set other_area($group) 0.0
+    }
+    incr other_count($group)
+    set other_area($group) [expr {$other_area($group) + $size}]
+  }
   incr by_master($master)
 }
 
@@ -413,9 +426,12 @@ set share [expr {100.0 * $total_area / $cell_area}]
 puts [format "%-28s %7d %10.2f %8.2f" total $total_count $total_area $share]
 puts [format "%-28s %7s %10.2f" "standard cells" "" $cell_area]
 puts "cell types: [join [lmap master [lsort [array names by_master]] {format "%s %d" $master $by_master($master)}] {, }]"
-set kinds [lsort -integer -decreasing -stride 2 -index 1 [array get other_kinds]]
-if {[llength $kinds]} {
-  puts "other, by launching and capturing clock: [join [lmap {kind cells} [lrange $kinds 0 7] {format "%s %d" $kind $cells}] {, }]"
+set groups [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 [array get other_count]]]
+if {[llength $groups]} {
+  puts "other, by launching and capturing clock"
+  foreach {group cells} $groups {
+    puts [format "  %-36s %7d %10.2f" $group $cells $other_area($group)]
+  }
 }
 if {$named_other} {
   puts "  info  $named_other cells named like hold cells are no buffers and are not counted"
