@@ -632,14 +632,65 @@ TT      126.9      18.0      3.7       8.9       7.1        ca_clk_a, core_clk
 FF      104.0      20.2      4.1       5.9       7.4        ca_clk_a, core_clk
 ======= ========== ========= ========= ========= ========== ==================
 
-The buffers ahead of the scan_clk inputs of the half_clk and CA muxes are
-sized at the tree step, on estimated parasitics, to bring each tree's
-registers level with the core_clk tree's in scan_shift. In run ``final-3``
-they balanced the trees within 5 ps there, yet the routed ca_clk_a tree
-comes about 150 ps before the core_clk tree in scan_shift at SS. The cause
-was not traced. Every shift path between the trees passes a lockup latch,
-and shift hold is met at every corner (+10.5 ps at FF). The figure was
-85.3 ps at SS in run ``final-2`` and 81.1 ps in run ``chains-1``.
+The buffers ahead of the scan_clk inputs of the half_clk and CA muxes (the
+scan-branch buffers) are sized at the tree step, on estimated parasitics, to
+bring each tree's registers level with the core_clk tree's in scan_shift. In
+run ``final-3`` the tree step logged the trees within 5 ps of level, yet the
+routed ca_clk_a registers arrive 180 ps before the core_clk registers in
+scan_shift at SS (run ``balance-1``). Every shift path between the trees
+passes a lockup latch, and shift hold is met at every corner (+10.5 ps at
+FF). The figure was 85.3 ps at SS in run ``final-2`` and 81.1 ps in run
+``chains-1``.
+
+The balance was lost at global routing. At the tree step one port buffer
+drove the scan_clk inputs of all four muxes over one long net, with an
+estimated slew of 400 to 540 ps at SS, and the scan-branch buffers were
+sized against the delay of that net. The repair after global routing then
+split the net with two BUFx2 cells, one ahead of the core_clk and half_clk
+muxes and one ahead of the ca_clk_b branch, and left the ca_clk_a branch on
+the port buffer's net. The core_clk side gained a buffer of 91 ps, and the
+ca_clk_a side lost the long wire that its buffers had been sized to follow.
+The scan-branch buffers kept their type, count and place to the final
+layout, the trees below the muxes kept their insertion within 11 ps, and
+hold repair left the scan_clk path alone. The steps of the tree hook that
+follow the sizing had already moved the branches about 31 ps early.
+
+The mean scan_clk arrival of each tree's registers in scan_shift at SS is
+given below for each stage of the 1.0 layout (run ``balance-1``, late
+arrivals in ps, macros and clock gates left out).
+
+============================ ========= ========= ========= ========= ==============
+Stage, parasitics            core_clk  half_clk  ca_clk_a  ca_clk_b  ca_clk_a early
+============================ ========= ========= ========= ========= ==============
+Tree step, estimated         419.5     376.0     381.6     377.7     37.9
+Routed, estimated            450.8     394.8     252.3     368.9     198.5
+Routed, extracted            388.7     342.1     208.9     280.6     179.8
+Final, sign-off extraction   390.1     341.8     210.3     277.4     179.8
+============================ ========= ========= ========= ========= ==============
+
+The 592 hold-repair cells on the FIFO read side are needed in scan_shift
+alone, most at SS. In func, hold between each CA clock and core_clk is left
+to the synchronizers, and the functional repair pass found hold met
+(+10.9 ps) and inserted nothing. In scan_shift the early CA trees launch
+into core_clk registers, and before the shift repair pass the routed layout
+missed hold by 137.4 ps at SS, 101.4 ps at TT and 85.3 ps at FF. The pass
+inserted 670 cells, of which 345 (ca_clk_a) and 247 (ca_clk_b) pad paths
+into the taken_entry flops and 27 pad paths into the write-pointer
+synchronizers.
+
+For the next full implementation, the scan-branch step of
+``flow/post_cts.tcl`` moves to the end of the hook, after the macro clock
+branches and repair. It first repairs the slew of the net from the scan_clk
+port buffer to the muxes, with scan_clk's case analysis released, then
+sizes the buffers, and then marks every cell from the port buffer to the
+mux inputs dont_touch, so that later repair leaves the branches as sized.
+The routed trees are then expected within about 30 ps of level, and the
+spread over all registers at about 50 ps at SS, against 192 ps by the
+measure of run ``balance-1``. The CA launches move about 180 ps (ca_clk_a)
+and 110 ps (ca_clk_b) later at SS, which leaves those shift paths about
++40 ps at SS and +10 ps at FF without padding, so most of the 619 cells
+are expected to go. The derivation is in Scan clock balance of release 1.0,
+section 4. The 1.0 layout stays as released.
 
 6. Floorplan
 ============
