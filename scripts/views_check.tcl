@@ -173,7 +173,7 @@ proc check_netlist {top} {
   foreach lef [need VIEWS_LEFS] { read_lef $lef }
   read_verilog [view $top.v]
   link_design $top
-  read_spef [view $top.spef]
+  read_spef [view ${top}_[need VIEWS_CORNER].spef]
 
   set block [ord::get_db_block]
   puts "views_check: netlist [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
@@ -188,6 +188,55 @@ proc check_netlist {top} {
     puts "views_check: $mode [string trim $text]"
   }
   puts "views_check: netlist pass"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics of each corner
+# ------------------------------------------------------------------------------
+
+proc check_parasitics {top} {
+  set corner [need VIEWS_CORNER]
+  foreach lib [need VIEWS_LIBS] { read_liberty $lib }
+  foreach lef [need VIEWS_LEFS] { read_lef $lef }
+  read_verilog [view $top.v]
+  link_design $top
+
+  puts "views_check: read_spef ${top}_$corner.spef begins"
+  read_spef [view ${top}_$corner.spef]
+  puts "views_check: read_spef ${top}_$corner.spef ends"
+
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "no annotation summary for the $corner SPEF"
+  }
+
+  # A driver without parasitics is allowed only on a net that nothing
+  # loads, such as an unused adder output, because the extraction has no
+  # wire to give it. The report escapes bus brackets, so its names are
+  # looked up as printed, and a name that finds no pin counts as loaded.
+  set listed 0
+  set loaded {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend loaded $name
+      continue
+    }
+    set net   [get_nets -of_objects $pin]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} { lappend loaded $name }
+  }
+  set block [ord::get_db_block]
+  puts "views_check: $corner SPEF on [llength [$block getNets]] nets, $missing drivers without parasitics\
+    ([llength $loaded] of them loaded), $partial in part"
+  if {$listed != $missing} { fail "$listed of $missing unannotated drivers were listed" }
+  if {[llength $loaded]} { fail "the $corner SPEF has no parasitics for the loaded drivers [lrange $loaded 0 4]" }
+  if {$partial} { fail "the $corner SPEF covers $partial drivers in part" }
+  puts "views_check: parasitics pass"
 }
 
 # ------------------------------------------------------------------------------
