@@ -19,8 +19,9 @@ to place, connect, power, clock, reset and test it.
 =================
 
 The views delivered with the block are given below. ``make views`` builds
-them from the final layout in build/final into build/views, and ``make
-signoff`` builds them too. They are not kept in the repository. They are
+them from the final layout in build/final and the sign-off's extraction in
+build/signoff/parasitics into build/views. It needs the sign-off's
+extraction, so ``make signoff`` runs it after the sign-off. They are not kept in the repository. They are
 built with LOGICAL_RANKS at 4, the value set in the RTL (Typhoon-CST design
 plan, section 1).
 
@@ -35,13 +36,15 @@ LEF              typhoon_cst.lef              Abstract with outline, signal pins
                                               pins and obstructions, the reserved M7 tracks
                                               left open (section 3)
 Liberty          typhoon_cst_SS.lib,          Timing model of the block in func mode, one file
-                 typhoon_cst_TT.lib,          a corner
+                 typhoon_cst_TT.lib,          a corner, written from that corner's SPEF
                  typhoon_cst_FF.lib
 Netlist          typhoon_cst.v                Verilog of the routed block, with scan chains,
                                               clock trees and hold buffers
 Supply netlist   typhoon_cst_pg.v             The same with VDD and VSS connections and the
                                               tap and decap cells, for LVS of the top
-SPEF             typhoon_cst.spef             Parasitics of the routed block
+SPEF             typhoon_cst_SS.spef,         Parasitics of the routed block that the sign-off
+                 typhoon_cst_TT.spef,         extracted and timed, one file a corner
+                 typhoon_cst_FF.spef
 SDC              typhoon_cst_func.sdc,        Constraints of each mode, reading no other file
                  typhoon_cst_scan_shift.sdc
 ================ ============================ =================================================
@@ -58,15 +61,17 @@ Each Liberty view is written in a session with its corner alone, because a
 view written with several corners loaded takes the slow clock-to-output and
 hides hold at the top. The views are written without the SDC's input
 drivers, because the model writer adds the clock port's driver to every
-arc. ASAP7 has one set of extraction rules, so one SPEF serves all three
-corners.
+arc. The SPEF views are the sign-off's own extraction of the final layout,
+on which its timing rests. ASAP7 has one set of extraction rules, so the
+three files are identical. They are kept one a corner for flows that read
+parasitics by corner.
 
 The SDC views are the project's constraints for the routed block, with the
 clocks propagated. Port delays count from the arrival of their clock at the
 block's registers. In the views each is written with -reference_pin on the
 register whose arrival is nearest the mean at SS, named in the file's
-header. That register lies within 0.3 ps of the mean at TT and FF (run
-final-4). In flat timing of the top, these pin names take the block's
+header. That register lies within 0.6 ps of the mean at TT and FF (run
+views-2). In flat timing of the top, these pin names take the block's
 instance path.
 
 The netlist instantiates fakeregfile_64x64 (16) and fakeram_256x64 (2), whose
@@ -79,6 +84,23 @@ model of fakeregfile_64x64 has the wrong ports.
 The Liberty model leaves out the paths inside the block. Boundary hold is best
 judged flat, from the netlist and SPEF, because the block's own hold margins
 are measured with the block alone.
+
+A top that times the block through its Liberty views adds the following.
+The engine ports are registered on half_clk, which the model folds into
+core_clk. Every engine input and output therefore takes a two-cycle relation
+on core_clk (set_multicycle_path 2 -setup and 1 -hold), on the edges that
+half_clk_phase marks (section 5.3). The port budgets of section 6.1 count
+from the mean arrival at the block's registers, so the top adds the block's
+insertion of section 5.2. The model's clock-to-output and clock-tree arcs
+carry no derate, while its setup and hold arcs carry the block's, so the
+top's own derates and clock uncertainty must reach the model cell. The CA
+crossing bounds are not applied to the model cell. The only port path they
+touch is scan_in[0] into chain 0, which carries scan data only. With these
+additions the model's arcs lie within 1.3 ps of flat timing at every corner,
+apart from eng_req_valid (4.1 ps pessimistic in setup, 3.6 ps optimistic in
+hold) and scan_in (6.7 ps and 3.5 ps). The model's minimum period leaves out
+paths through latches and the half_clk paths (run views-2, Hand-off views in
+final-4).
 
 The pin order is the generated file ``doc/typhoon_cst_pins.txt``
 (section 2). The hold-buffer area by cause is not a view. The metrics step
