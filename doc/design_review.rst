@@ -11,8 +11,8 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below gives the failing case, its severity, the fix taken
 into the plan and the test or run that covers it. A second set of cases,
 found later by reading the plan against the requirements, follows in section
-2, and section 3 lists architecture changes made since, which were held to
-the same rules. Testbench runs are named by their ``+test`` value (see
+2, section 3 lists architecture changes made since, which were held to the
+same rules, and section 4 the review of the release 1.1 change. Testbench runs are named by their ``+test`` value (see
 Typhoon-CST verification plan). The state of each cover is given for commit
 and run as stated in the project README.
 
@@ -119,4 +119,40 @@ C3   Per-bank state kept for eight     Minor    Per-bank and per-rank state size
      ranks whatever LOGICAL_RANKS               by LOGICAL_RANKS                   lockstep comparison with the
      says, so the parameter could not                                              previous RTL over 100,000 cycles
      size the design
+==== ================================= ======== ================================== ==================================
+
+4. Release 1.1 change review
+============================
+
+The change of release 1.1 (the ERR_RANKS register, made by a functional ECO
+on the release 1.0 layout) was reviewed against the requirements and the
+released design before it was made. The findings are listed below. The
+register and its rules are in Typhoon-CST ports and register map, section
+9.1.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+ECO1 Fill and decap taken out under    Serious  The frozen exceptions name only    Frozen check of the 1.1
+     new cells and listed as frozen             the eight new clock sinks. The     configuration in the whole run;
+     exceptions match no change that            ECO script logs the fill it takes  the ECO record lists the fill
+     the check reports, since cells             out                                taken out
+     without signal pins are left out
+     of the comparison, so a correct
+     layout fails
+ECO2 A combinational summary of        Serious  A flag per logical rank, set only  Run ``err_ranks`` (known and
+     non-zero rank counts is set by             while the rank is known, cleared   unknown rank, saturated count,
+     legal traffic after a reset and            by a write of 1 with a new error   write of 1 with and without a
+     can never be cleared                       in the same cycle winning, and by  new error in the same cycle, each
+                                                rst_n; one core_clk flop per       reset alone, a read in the first
+                                                tracked rank                       cycle after each reset)
+ECO3 Rebuilding the nets of the error  Serious  The ECO only adds loads to         Scan shift run on the 1.1
+     count flops from the patched               released nets, rewires no scan     netlist; the ECO script fails if
+     netlist, which has no scan, can            pin, and compares every scan       any scan input, enable or port
+     move a scan input, and equiv and           connection before and after        moved
+     rtl compare with scan_en at 0
+ECO4 CI runs only lock, design and     Serious  CI runs coverage and mutants of    CI on every landing
+     bench of the ECO configuration,            the patched copy beside those of
+     so a surviving mutant in the new           1.0
+     logic shows only in the whole run
 ==== ================================= ======== ================================== ==================================

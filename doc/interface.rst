@@ -98,7 +98,8 @@ Command  CA0   CA1   CA2   CA3   CA4   CA10   Slots Fields
 ACT      L     L     x     x     x     x      2     row = {S.CA[13:0], F.CA[5:2]}
 (none)   L     H     x     x     x     x      2     reserved, ignored
 WRP      H     L     L     H     H     x      2     column command, auto-precharge S.CA10
-(none)   H     L     L     other             2     reserved, ignored
+(none)   H     L     L     L     x     x      2     reserved, ignored
+(none)   H     L     L     H     L     x      2     reserved, ignored
 MRW      H     L     H     L     L     x      2     MR address F.CA[12:5], value S.CA[7:0]
 MRR      H     L     H     L     H     x      2     ignored
 WR       H     L     H     H     L     x      2     column command, auto-precharge S.CA10
@@ -320,7 +321,9 @@ others   Invalid
 ======== ============== ===============================================
 
 A query to an lrank of LOGICAL_RANKS or more, an access to an unused register
-address and an invalid opcode get the error response, all ones.
+address and an invalid opcode get the error response, all ones. From release
+1.1, address 0x07 is used (ERR_RANKS, section 9.1), and its read and write
+get a normal response.
 
 4.2 Response format
 -------------------
@@ -438,6 +441,9 @@ Query and MRW on one MR macro           The query goes first
 Query and commands to its bank          Section 4.4
 Prediction events beyond eight queued   Oldest dropped and counted (section 5.1)
 Register write and a count in one cycle The write (clear) wins
+Write of 1 to an ERR_RANKS bit and a    The bit stays set, so that no error is lost
+new error on its rank in the core       (from release 1.1, section 9.1)
+cycle of the write
 Predictions of A and B ready together   Order free
 ======================================= ================================================
 
@@ -493,6 +499,9 @@ Address Name           Type Reset   Contents
 0x05    RANK_PRED_LEN  RW   0x0000  Length of rank predictions, cycles
 0x06    STATUS         RO   0x0000  [0] A in sync, [1] B in sync,
                                     [2] sweep done
+0x07    ERR_RANKS      RW1C 0       Error flag of each logical rank, bit
+                                    8s + r for rank r of subchannel s
+                                    (A = 0). From release 1.1 (section 9.1)
 0x08    FIFO_ERR_A     RO   0       FIFO overflows and underflows, A
 0x09    FIFO_ERR_B     RO   0       The same, B
 0x0A    COL_DROP_A     RO   0       Dropped column times, A
@@ -513,3 +522,32 @@ SLOTS counts four for every word with valid high that its decoder takes while
 in sync, and is a 32-bit counter that wraps. A read of SLOTS_x_LO or TIME_LO
 holds the upper half, which the next read of the _HI register returns. Writes
 to read-only registers change nothing and return the value.
+
+9.1 ERR_RANKS (from release 1.1)
+--------------------------------
+
+Before release 1.1, address 0x07 was unused and its read and write got the
+error response. From release 1.1 it holds one error flag per logical rank, so
+that the engine can see a new protocol error without comparing rank counts,
+which only rst_n clears.
+
+The flag of rank r of subchannel s is bit 8s + r. It is set at the end of a
+core cycle in which the rank's error count is raised (section 3.3), when the
+rank's known flag is 1 in that cycle. The count's saturation at 255 does not
+stop it. Counts are raised one core cycle after their command, so a PREab or
+REFab that makes its rank known and is itself counted as an error sets the
+flag. Errors counted while the rank is unknown never set it.
+
+A write of 1 to a bit clears the flag at the end of the first core cycle
+after the half_clk edge that accepts the write. When the rank's count is
+raised in that same core cycle, the flag stays set. Bits written 0 are left as
+they are. Bits of ranks at LOGICAL_RANKS or above read 0 and are never set.
+
+rst_n clears every flag. A subchannel reset leaves its flags as they are,
+because it keeps rank state (section 8.2), and its ranks are unknown after it,
+so errors counted then do not set them. CTRL.clear does not touch the
+register.
+
+A read returns the flags, and a write returns them after the write. Against
+traffic the value is that after some one core cycle between the acceptance of
+the request and the response, as in section 4.4, never a mix of two cycles.
