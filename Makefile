@@ -61,7 +61,7 @@ ci-check:
 endif
 
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
-        cts route eco gds picture power-sources signoff signoff-run ci FORCE
+        cts route eco gds picture power-sources signoff signoff-1.0 signoff-run ci FORCE
 
 all: place
 
@@ -279,6 +279,9 @@ power-sources: $(FINAL_DEF)
 	  || { echo "signoff/power_sources.toml differs from $(FINAL_DIR)/power_sources.toml"; exit 1; }
 	@echo "signoff/power_sources.toml matches the final DEF"
 
+# The ECO of release 1.1 reads the names of the final layout above.
+-include scripts/eco.mk
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -297,7 +300,11 @@ SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/p
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 
-signoff:
+# Release 1.1 is signed off by its ECO configuration on the ECO's layout
+# (scripts/eco.mk). Release 1.0 keeps its own target, on its own layout.
+signoff: signoff-eco
+
+signoff-1.0:
 	@status=0; \
 	  $(MAKE) --no-print-directory power-sources || status=1; \
 	  $(MAKE) --no-print-directory pin-order || status=1; \
@@ -314,7 +321,7 @@ signoff:
 # ----------------------------------------------------------------------------
 
 CI_SERIAL   := synth place
-CI_PARALLEL := bench equivalence early ci-check macro-check
+CI_PARALLEL := bench bench-eco equivalence early ci-check macro-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
 

@@ -31,7 +31,8 @@ tb/typhoon_cst_if.sv        Port bundle shared by the design and the bench
 tb/typhoon_ref_pkg.sv       Reference model, slot decoder, command encoder and
                             the legal traffic generator
 tb/typhoon_macro_check.sv   Check of the macro clock gating, bound to the
-                            macro models and built by hand (section 3)
+                            macro models and run by ``make macro-check``
+                            (section 3)
 doc/verification.rst        This plan
 =========================== ==================================================
 
@@ -621,8 +622,8 @@ The points below are not checked by the runs.
   printed and not checked.
 - The gating of the macro clocks by access in the sign-off runs. The check
   is bound to the macro models, and the sign-off design rule fails a bench
-  that holds a bind (run ``tb5/bench1``), so it is run by hand with the build
-  of section 3 and is not part of the sign-off bench, gate-level or mutant
+  that holds a bind (run ``tb5/bench1``), so it runs in ``make macro-check``
+  and in CI, and is not part of the sign-off bench, gate-level or mutant
   checks.
 
 6. Results
@@ -900,3 +901,169 @@ The RTL was changed for this test (RTL change log, commit ca23c4b): both
 registers now take the CA side's asynchronous synchronizer reset. Run
 ``fix/bench`` on that commit passed 18 of 18 bench items, reset_ca
 included, and no miss is left in the bench.
+
+7. Release 1.1
+==============
+
+Release 1.1 adds the ERR_RANKS register (Typhoon-CST ports and register map,
+section 9.1) by a functional ECO on the release 1.0 layout. The testbench and
+the model of release 1.0 stay as they are in tb/, and their change is the
+patch eco/tb.patch, which make applies with the RTL patch to a copy under
+build/eco1/src. The sign-off of release 1.1 runs the patched bench.
+
+7.1 Reference model
+-------------------
+
+From release 1.1 the model also keeps the ERR_RANKS flag of every logical
+rank (port specification, section 9.1). A command that raises a rank's
+error count marks the rank, and the flag is set in the next cycle when the
+rank is known after all commands of the command's cycle. A PREab or REFab
+that makes its rank known and counts an error therefore sets the flag. The
+mark is made at saturation too. rst_n clears every flag, and a subchannel
+reset and CTRL.clear leave them. A write of 1s is taken at its acceptance.
+The model knows its clear cycle only within the bounds of K, widened by
+two cycles, so a flag raised inside that span before its end is held as
+unsure. An unsure bit is not compared until the test reads it in a quiet
+bus and gives the model the value. Reads and writes of 0x07 are compared
+like bank and rank queries, with the window of section 4.4 of the port
+specification. The window of an ERR_RANKS answer starts no earlier than
+the earliest clear cycle of the last write. Before TIME is learned (at
+bring-up and after rst_n) the caller checks the answer itself.
+
+ERR_RANKS is read in every rank sweep, at random among the register reads
+of the traffic, with the reset values, and with the register map of the
+latency run, which now writes 0x1234 to it instead of expecting the error
+response.
+
+7.2 Run err_ranks
+-----------------
+
+The sign-off takes at most twelve bench runs, so err_ranks runs after
+latency in the same simulation (``+test=latency +then=err_ranks``). It first
+clears the flags that latency left with a write of ones, which must answer
+0. ``+test=err_ranks`` alone runs it straight after bring-up, where the
+flags must read 0.
+
+One protocol error on each tracked rank of both subchannels, each
+followed by a read. Every bit must appear alone in its place 8s + r.
+Each kind of protocol error of section 3.3 of the port specification is
+then made alone on a rank whose flag was cleared just before: refused
+ACT, fifth ACT inside TFAW, REFab, RFMab, REFsb and RFMsb with an open
+bank, ACT to an open bank and RD to a closed bank. Writes of 0 must leave
+every bit, writes of 1 must clear only their bits, and the write answer
+must be the value after the write. Errors on every untracked lrank must
+set nothing, and a write of 1s to the untracked bits must read back 0
+and leave the rest. A write of CTRL.clear must leave the flags. A rank
+driven to 256 errors reads a count of 255, is cleared, and must be
+flagged by its next error.
+
+The same-cycle rule is tried by a sweep on lrank 1 of A and lrank 2 of B.
+The flag is set, and a write of 1 to it is then accepted at a planned
+half_clk edge while an error on the rank is moved one core cycle a
+step. With g the TIME of the count raise minus the core cycle of the
+accepting edge, the clear cycle lies at g = -K. The sweep covers g from
+-K_high - 3 to -K_low + 3 with every point reached. The flag after each
+point must be clear up to one point and set from it on, the write must
+answer 0 before that point and 1 at it, and -g at that point must lie in
+K_low - 1 to K_high. The run prints each point and the point found. The
+two subchannels must find the same g.
+
+ca_a_rst_n and ca_b_rst_n are then each pulled low alone, with flags set
+on both subchannels. ERR_RANKS is read during the reset and by a read
+accepted at the first half_clk edge after the release, and must be
+unchanged. Errors on the ranks of the reset subchannel, now unknown, must
+not set their flags, and an error on the other subchannel must. A REFab
+counted as an error on a rank with a bank kept open across the reset, and
+an RD in the word of the PREab that makes its rank known, must set their
+flags. An RD one word before the PREab that makes its rank known must not.
+rst_n is then pulled low alone, with a read queued that the engine port
+takes at its first opportunity after the sweep. It must read 0, errors on
+the unknown ranks after it must leave the flags at 0, and an error after
+the ranks are known again must set its flag. Every case prints a line
+starting with ``err_ranks case``.
+
+7.3 Readings of the specification
+---------------------------------
+
+The readings that the release 1.1 bench takes are given below.
+
+======================================= ======================================
+Question                                Reading
+======================================= ======================================
+Cycle of the count raise against the    The TIME of the command plus one. The
+clear of an ERR_RANKS write             clear cycle is found from the sweep as
+                                        the first error that stays set, and
+                                        must lie within the bounds of K
+Known flag that an error raise sees     The one left by every command of the
+                                        command's cycle, so an error in the
+                                        word of the PREab that makes its rank
+                                        known sets the flag, one a word
+                                        earlier does not
+ERR_RANKS write answer                  The value after the clear cycle at
+                                        the earliest
+======================================= ======================================
+
+7.4 Limits
+----------
+
+- The clear cycle of an ERR_RANKS write. TIME is known to the bench only
+  within a window of four or five cycles, so the sweep finds the clear cycle
+  from its own outcome. A design that clears one cycle late and honours
+  the same-cycle rule would give the same flags. It is caught only through
+  the write answer, which must show an error raised in the clear cycle.
+- Errors that meet the known change of a subchannel reset. The model clears
+  the known flags at the bench's reset time, and the runs keep errors away
+  from that point.
+- A sweep error in another lrank than 1 of A and 2 of B, and a write that
+  clears several bits with errors in its clear cycle.
+- The untracked cases of err_ranks at LOGICAL_RANKS 8, where there are no
+  untracked ranks. The run prints that they were not reached.
+
+7.5 Results
+-----------
+
+The runs below were made by hand with the build of section 3, on the RTL
+with the release 1.1 change applied. They are not sign-off runs. All
+thirteen runs of the bench plusargs printed BENCH PASS at LOGICAL_RANKS 4,
+and again at 8 with the default changed in a copy of rtl/typhoon_cst.sv
+(section 3). The err_ranks run took about 1 s of wall time and 10 us of
+simulated time, inside its 60 us watchdog. On the release 1.0 RTL it
+fails from its first read of 0x07, which gets the error response
+(``register 00000007 read gives ffffffffffffffff``).
+
+The same-cycle sweep found the clear cycle at g = -11 (K = 11, with TIME
+reads giving 10 to 14) on both subchannels. The write answered 1 only at
+that point, and the flag was clear before it and set from it on. The same
+point was found at five other pairs of CA phases, three with wander, at
+periods of 1.0 and 1.5 ns, and at eight other seeds.
+
+The mutants of the release 1.1 logic below were each made in a copy of the
+RTL and run with every entry of the bench plusargs. Every one was caught.
+The first run of the table was made before the kinds of error were tried
+alone in err_ranks, and mutant E10 was then caught only by the rank sweeps
+of other runs.
+
+===== ===================================== ======================================
+No.   Change                                Caught by
+===== ===================================== ======================================
+E1    Flag set without the known qualifier  err_ranks (errors on unknown ranks
+                                            after ca_a_rst_n)
+E2    Clear wins over an error in the same  err_ranks (the write answers 0 at the
+      cycle                                 first kept point)
+E3    Clear without the half_first          err_ranks (the write answers 1 before
+      qualifier                             the first kept point)
+E4    Clear bit index 4s + r                err_ranks
+E5    Subchannel halves swapped in the read err_ranks and 8 other runs
+E6    Untracked bits echo tracked ranks     err_ranks and 10 other runs
+E7    Flags cleared by CTRL.clear           err_ranks
+E8    Flags cleared while out of sync       err_ranks, reset_ca, drift
+E9    No flag at a saturated count          err_ranks
+E10   Refused-ACT and tFAW errors ignored   err_ranks (since the kind cases) and
+                                            8 other runs
+E11   Bank-tracker errors ignored           err_ranks and 6 other runs
+E12   Known flag of the other subchannel    err_ranks, reset_ca
+E13   Write of 0 clears                     err_ranks
+E14   Flags not reset by rst_n              err_ranks, reset_core
+E15   0x07 write answered on the release    err_ranks, latency
+      1.0 path
+===== ===================================== ======================================
