@@ -391,5 +391,30 @@ note [format "setup %.2f ps, hold %.2f ps (estimate of this session)" \
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# Paths of the change
+# The new registers and the rewired inputs are timed in this session. A
+# miss stops the ECO, because a repair here would reach beyond the change.
+set endpoints {}
+foreach entry $eco_clocks {
+  lappend endpoints [get_pins -quiet "[string map {[ \\[ ] \\]} [lindex $entry 0]]/D"]
+}
+foreach entry $eco_rewired {
+  lappend endpoints [get_pins -quiet "[string map {[ \\[ ] \\]} [lindex $entry 0]]/[lindex $entry 1]"]
+}
+set endpoints [concat {*}$endpoints]
+if {[llength $endpoints] != [llength $eco_clocks] + [llength $eco_rewired]} {
+  error "eco: [llength $endpoints] endpoints of the change found, [expr {[llength $eco_clocks] + [llength $eco_rewired]}] expected"
+}
+foreach kind {max min} label {setup hold} {
+  set path [lindex [find_timing_paths -path_delay $kind -to $endpoints -group_path_count 1] 0]
+  set change_slack($label) [get_property $path slack]
+  note [format "%s of the change %.2f ps, at %s" $label $change_slack($label) \
+    [get_full_name [get_property $path endpoint]]]
+}
+if {$change_slack(setup) < 0 || $change_slack(hold) < 0} {
+  close $log
+  error "eco: the paths of the change miss timing"
+}
+
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
 close $log

@@ -30,7 +30,7 @@ ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_FINAL_V   := $(ECO_FINAL_DIR)/$(TOP).v
 ECO_FINAL_SPEF := $(ECO_FINAL_DIR)/$(TOP).spef
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds signoff-eco signoff-eco-run bench-eco eco-patch-selftest eco-layout-selftest
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds signoff-eco signoff-eco-run bench-eco eco-patch-selftest eco-layout-selftest eco-paths eco-picture
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -148,6 +148,8 @@ signoff-eco:
 	@status=0; \
 	  $(MAKE) --no-print-directory pin-order PIN_ORDER_DIR=$(ECO_FINAL_DIR) || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	  $(MAKE) --no-print-directory eco-paths || status=1; \
+	  $(MAKE) --no-print-directory eco-picture || status=1; \
 	  $(MAKE) --no-print-directory $(FLOORPLAN_DEF) || status=1; \
 	  $(MAKE) --no-print-directory metrics METRICS_DIR=$(ECO_METRICS_DIR) RTL="$(ECO_RTL)" \
 	    METRICS_DEF=$(ECO_FINAL_DEF) METRICS_TREE_DEF=$(ECO_FINAL_DEF) METRICS_NETLIST=$(ECO_FINAL_V) \
@@ -200,3 +202,25 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/uni
 	  > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 eco-picture: $(ECO_PICTURE)
+	@cmp $(ECO_PICTURE) doc/$(TOP)_$(ECO_NAME).png \
+	  || { echo "doc/$(TOP)_$(ECO_NAME).png differs from $(ECO_PICTURE)"; exit 1; }
+	@echo "doc/$(TOP)_$(ECO_NAME).png matches the ECO's layout"
+
+# ------------------------------------------------------------------------------
+# Paths through the change
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold into and out of the new logic, each mode and corner
+# in a session of its own, on the parasitics of the ECO's sign-off.
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+
+eco-paths: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_PATHS_DIR)
+	@status=0; pids=""; \
+	for mode in func scan_shift; do for corner in SS TT FF; do \
+	  METRICS_DEF=$(ECO_FINAL_DEF) METRICS_SDC=constraints/$$mode.sdc METRICS_CORNER=$$corner \
+	    METRICS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    $(call metrics_session,scripts/eco_paths.tcl) > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^eco-paths\|^FAIL" $(ECO_PATHS_DIR)/*.log; exit $$status
