@@ -477,10 +477,12 @@ Chains                     Scan flops   Lockup latches scan_out against scan_in
 15                         1,023        1              Inverted
 ========================== ============ ============== =========================
 
-The chains hold 16,359 scan flops, 1,022 to 1,023 a chain. The synchronizer
-flops with an asynchronous reset have no scan twin and are not on a chain, and
-neither are the CA FIFOs' write pointers with their Gray copies (six flops a
-FIFO), which the CA side's synchronizer reset clears. The chains are stitched
+The chains hold 16,359 scan flops, 1,022 to 1,023 a chain, in release 1.0
+and in release 1.1. The synchronizer flops with an asynchronous reset have
+no scan twin and are not on a chain, and neither are the CA FIFOs' write
+pointers with their Gray copies (six flops a FIFO), which the CA side's
+synchronizer reset clears, nor the eight ERR_RANKS flops of release 1.1
+(section 12). The chains are stitched
 by location after placement and stitched again by clock leaf once the clock
 trees are built. They cross between clock trees only through the three lockup
 latches. The test program takes each chain's length and polarity from the
@@ -625,7 +627,34 @@ The known limitations of the block are listed below.
   estimates.
 * Only func and scan_shift are timed.
 
-12. Status
+12. Release 1.1
+===============
+
+Release 1.1 adds the ERR_RANKS register at address 0x07, a flag per logical
+rank that a new protocol error sets and the engine clears with a write of 1
+(Typhoon-CST ports and register map, section 9.1). Before it, address 0x07
+answered the error response. Software that polled the rank counts can read
+ERR_RANKS instead, clear the bits it has seen, and read the counts of the
+ranks that it shows. A flag is set only while its rank is known, so the legal
+commands counted as errors just after a reset do not set it.
+
+The change was made as a functional ECO on the routed layout of release 1.0.
+Every cell of 1.0 keeps its place, and the pins, the pin order, the outline,
+the M7 reservation, the supply grid and the landing points are those of 1.0.
+The ECO adds 119 cells, among them eight flops on existing core_clk leaves of
+the rank-state area, and reroutes 298 nets. The new flops are on no scan
+chain, since joining one would move a scan input of 1.0, so they and their
+set logic are not reached by scan test. They are reset by rst_n and can be
+read and cleared through the register.
+
+The hand-off views of release 1.1 are built by ``make signoff`` from the
+ECO's final layout into build/eco1/views, with the same names and contents
+as section 1 gives. The views of release 1.0 are built by ``make
+signoff-1.0`` into build/views. The boundary timing, insertion delay and
+skew of release 1.1 are those of release 1.0 within the figures of the
+README, and the README gives the sign-off of both.
+
+13. Status
 ==========
 
 Every figure in these notes that names a run is from run final-4, the whole

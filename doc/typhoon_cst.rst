@@ -520,6 +520,15 @@ timer also checks each at the same edge for hold (launch and capture at E0),
 where the enabled register cannot change. That check is met with delay at the
 cost given in section 8.4 rather than waived.
 
+From release 1.1, the eight ERR_RANKS flags in ``rank_state`` are read by
+``engine_port`` without a half_first enable. A read must return the flags as
+they stood after one core cycle (Typhoon-CST ports and register map, section
+9.1), which the sample at E2 of a flag that changed at E1 is, so the path is
+an ordinary one-core-cycle path too. The clear follows the first rule. The
+flags are on existing core_clk leaves of the rank-state area and on no scan
+chain, since the functional ECO that added them keeps every scan connection
+of release 1.0 (Release 1.1 functional ECO, in runs/).
+
 5.4 half_clk_phase
 ------------------
 

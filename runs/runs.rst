@@ -26,6 +26,7 @@ fix-1     GDS, slack      +34.7      0        +10.5     0          0      12,954
 final-3   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
 final-4   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
 rel-1.0   sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
+eco1-w2   ECO, timing     +34.7      0        +10.5     0          0      12,967       eco1.rst
 ========= =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the
@@ -34,3 +35,27 @@ the layout of final-3, made in the workspace, and final-4 and rel-1.0
 (release-1.0) judge the same layout again. Global-route and
 clock-tree experiments are in pnr_global_route.rst and pnr_clock_tree.rst,
 and the sizing runs in synth_sizing.rst.
+
+Run eco1-w2 is the functional ECO of release 1.1 on the final database of
+release 1.0, made in the workspace and judged by the frozen, slack, clocks,
+electrical and parasitics checks of its own configuration. Run eco1-w1, the
+same ECO with the new registers' names unescaped, was discarded
+(eco1.rst).
+
+The runs below read the release 1.0 layout of final-4 without changing it.
+
+=============== ===================================================== ======================
+Run             What it measured                                      Record
+=============== ===================================================== ======================
+balance-1       scan_clk arrival of each tree by stage, and which     scan_clk_balance.rst
+                mode needs the FIFO read-side hold cells
+hold-trace      the endpoints of the hold cells that the hold script  hold_trace.rst
+                put under other
+views-2         the views with the sign-off's parasitics, and every   views.rst
+                Liberty arc against flat timing
+compare/open,   the project metrics and landing points in the open    tools/README.rst
+compare/new     tools and in the team's tools                         (section 6)
+macro/rtl,      the macro clock check on the RTL and on a copy with   verification.rst
+macro/mutant    a write clock gate's test enable held high            (section 3)
+=============== ===================================================== ======================
+

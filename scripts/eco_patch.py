@@ -4,20 +4,7 @@
 # Functional patch from a resynthesized netlist
 # ==============================================================================
 
-"""Compare the resynthesized netlist with the final netlist of the released
-layout, register by register, and write the cells that the change needs.
-
-Both netlists are simulated on random words. Every register output, macro
-output and input port gets the same word in both, keyed by its name, and
-scan_en is held at 0. The registers that the change alters are listed by
-the caller, because random words miss a difference under a narrow condition
-(one register address, say). A register outside the list whose input word
-differs stops the script. The cone of each listed register and each new
-register is copied backwards from the new netlist, and stops at a net that
-an SMT solver proves equal to a net of the released netlist, which then
-drives the copy. The whole result is proved again by the sign-off's
-equivalence check.
-"""
+"""Cells that a functional change needs, from its resynthesized netlist."""
 
 import argparse
 import gzip
@@ -555,6 +542,13 @@ def input_pins(model, name):
     return [(pin, connections.get(pin)) for pin in library.inputs]
 
 
+# Both netlists are simulated on random words, and every register output,
+# macro output and input port gets the same word in both. Random words miss
+# a difference under a narrow condition (one register address, say), so the
+# registers that the change alters are listed by the caller, and any other
+# register whose word differs stops the patch. Each net of the released
+# netlist that the copy takes in place of a new net is proved equal by the
+# SMT solver first. The sign-off's equivalence check proves the whole result.
 def build_patch(new, old, prover, listed):
     changed = []
     added = []
@@ -743,7 +737,7 @@ def write_patch(path, added, changed, cells, order, rewired, clocks):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("new_netlist")
     parser.add_argument("old_netlist")
     parser.add_argument("output")
