@@ -31,6 +31,11 @@ ca23c4b     Failing test: reset_ca, reset of a           ``tb5/bench`` fails (FI
 Releases
 ========
 
+Release 1.1 leaves ``rtl/`` as it is. Its RTL change is eco/rtl.patch,
+made for the ERR_RANKS register (Typhoon-CST ports and register map,
+section 9.1) and applied by make to a copy, and its layout is a functional
+ECO on that of release 1.0 (Release 1.1 functional ECO, in runs/).
+
 The releases of the block are given below.
 
 ======= =============== ===================================================
@@ -42,4 +47,10 @@ Release Commit          Contents
                         hand-off views (``make views``), pin order, outline
                         goals in the limits. Signed off by run ``final-4``
                         and run ``release-1.0`` (README, runs/signoff.rst)
+1.1     421b64a         ERR_RANKS at 0x07 (eco/rtl.patch, eco/tb.patch), by
+                        a functional ECO of 119 cells on the routed
+                        database of 1.0 (eco/functional_eco.tcl), signed
+                        off by its own configuration
+                        (signoff/typhoon_cst_eco1.toml) in run ``final-5``
+                        (README, runs/signoff.rst)
 ======= =============== ===================================================

@@ -657,6 +657,14 @@ README, and the README gives the sign-off of both.
 13. Status
 ==========
 
+Release 1.1 is signed off by run final-5, the whole sign-off of its own
+configuration on the ECO layout, made by ``make signoff`` from a clean
+checkout: SIGNOFF PASS with 29 checks passed, the frozen check among them,
+and every project metric passed on the 1.1 netlist, DEF and parasitics.
+Its figures equal those given in these notes for release 1.0 within 0.1 ps
+of skew and 0.5 ps of setup, apart from the cell counts of the README. The
+rest of this section is the status of release 1.0.
+
 Every figure in these notes that names a run is from run final-4, the whole
 sign-off of the routed layout of release 1.0 (README). Run final-4, the same
 command on the commit before, built the same layout and gave the same

@@ -1022,6 +1022,13 @@ ERR_RANKS write answer                  The value after the clear cycle at
 7.5 Results
 -----------
 
+In run ``final-5`` the sign-off of release 1.1 ran the patched bench: its
+twelve runs passed on the patched RTL and in gate-level simulation of the
+1.1 netlist, coverage was 99.2% of lines and 98.0% of branches, and 26 of
+30 mutants were caught, the survivors being mutants 2, 3, 5 and 10 of
+section 6.3. None of the 30 lies in the logic of the change. The
+``bench-eco`` target, which CI runs, gave the same in the workspace.
+
 The runs below were made by hand with the build of section 3, on the RTL
 with the release 1.1 change applied. They are not sign-off runs. All
 thirteen runs of the bench plusargs printed BENCH PASS at LOGICAL_RANKS 4,

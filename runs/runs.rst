@@ -27,6 +27,7 @@ final-3   GDS, sign-off   +34.7      0        +10.5     0          0      12,954
 final-4   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
 rel-1.0   sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
 eco1-w2   ECO, timing     +34.7      0        +10.5     0          0      12,967       eco1.rst
+final-5   ECO, sign-off   +34.7      0        +10.5     0          0      12,967       signoff.rst
 ========= =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the
@@ -36,7 +37,9 @@ the layout of final-3, made in the workspace, and final-4 and rel-1.0
 clock-tree experiments are in pnr_global_route.rst and pnr_clock_tree.rst,
 and the sizing runs in synth_sizing.rst.
 
-Run eco1-w2 is the functional ECO of release 1.1 on the final database of
+Run final-5 is the whole sign-off of release 1.1 from a clean clone, on the
+ECO layout of eco1-w2 rebuilt from the 1.0 layout of final-4. Run eco1-w2 is
+the functional ECO of release 1.1 on the final database of
 release 1.0, made in the workspace and judged by the frozen, slack, clocks,
 electrical and parasitics checks of its own configuration. Run eco1-w1, the
 same ECO with the new registers' names unescaped, was discarded

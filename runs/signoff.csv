@@ -15,3 +15,19 @@ typhoon_cst,setup_slack_ns,0.034727
 typhoon_cst,synth_cells,81499
 typhoon_cst,timed_endpoints,69374
 typhoon_cst,wire_length_um,697200
+typhoon_cst-eco1,bench_query_latency,3
+typhoon_cst-eco1,bench_slots_per_cycle,4
+typhoon_cst-eco1,cell_area_um2,12966.9
+typhoon_cst-eco1,core_area_um2,33532.9
+typhoon_cst-eco1,die_area_um2,33942.9
+typhoon_cst-eco1,die_aspect,1.50032
+typhoon_cst-eco1,excepted_endpoints,328
+typhoon_cst-eco1,exceptions,15
+typhoon_cst-eco1,hold_slack_ns,0.0105
+typhoon_cst-eco1,max_delays_ns,1.176
+typhoon_cst-eco1,period_ns,1.176
+typhoon_cst-eco1,power_mw,62.6452
+typhoon_cst-eco1,setup_slack_ns,0.034727
+typhoon_cst-eco1,synth_cells,82053
+typhoon_cst-eco1,timed_endpoints,69390
+typhoon_cst-eco1,wire_length_um,699545

@@ -305,3 +305,62 @@ and 2 are on the capture_valid registers. The trace is in Hold-repair cells
 of release 1.0 by endpoint.
 The 36 shift-path cells are 28 behind scan ports, 2 between two flops of one
 clock leaf and 6 on steps between leaves (runs/pnr_scan_chains.rst).
+
+8. Run ``final-5`` (release 1.1)
+================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 421b64a inside the workspace, with an empty build folder. The run
+synthesized and laid out release 1.0 (its final DEF equals that of run
+``final-4`` byte for byte), made the patched copy, synthesized it, computed
+the patch (119 cells, 270 proofs), made the ECO and its GDS, and ran the
+configuration typhoon_cst-eco1 in full on the 1.1 layout. The ECO's final
+DEF equals that of the workspace run ``eco1-w2`` (Release 1.1 functional
+ECO). The end of the sign-off report::
+
+    PASS  frozen       7 of 7 items passed, 1293 s
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  equiv        6 of 6 items passed, 1461 s
+    PASS  slack        42 of 42 items passed, 1613 s
+    PASS  rtl          7 of 7 items passed, 3059 s
+    PASS  mutants      2 of 2 items passed, 3244 s
+    PASS  ir           2 of 2 items passed, 3497 s
+    PASS  goals        21 of 21 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS typhoon_cst-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of run ``final-5`` are given below beside those of run
+``final-4`` (release 1.0).
+
+=============================== ====================== ======================
+Figure                          final-4 (1.0)          final-5 (1.1)
+=============================== ====================== ======================
+Synthesized cells               81,499                 82,053 (patched copy)
+Placed cells                    89,396                 89,515
+Cell area                       12,954 um2             12,967 um2
+Utilization, routed             54.2%                  54.3%
+Setup, func SS                  +34.7 ps               +34.7 ps
+Hold, SS / TT / FF              +26.5 / +17.7 / +10.5  +26.5 / +17.7 / +10.5
+Power at the workload           62.6 mW                62.6 mW
+IR drop                         0.95% (6.6 mV)         0.95% (6.6 mV)
+Coverage, lines / branches      99.2% / 98.0%          99.2% / 98.0%
+Mutants caught                  26 of 30               26 of 30
+Cells added, moved, removed     none                   119, 0, 0
+Nets rerouted                   none                   298
+=============================== ====================== ======================
+
+The same four mutants survive as in release 1.0 (survivors 2, 3, 5 and 10).
+None of the 30 lies in the logic of the change, and the 15 mutants of that
+logic made by hand were all caught (verification plan, section 7.5).
+
+The project's metrics on the 1.1 layout all passed (build/eco1/metrics):
+skew at SS, TT and FF with 16,456 register and macro sinks (core_clk 29.6,
+25.6 and 24.8 ps, half_clk 3.5, 3.7 and 4.2 ps), insertion at SS (core_clk
+264.3 ps, half_clk 257.6 ps), the macro lead (19.1 ps at SS), 1,921 hold
+cells (1.17%), SLVT 5.7% of 89,515 cells, 16 chains of 1,022 to 1,023
+flops, the scan shift of 96 bits through every chain of the 1.1 netlist,
+and the four-state reset runs on the patched RTL and the 1.1 netlist. These
+metrics now run in the team's router and simulator, so the core_clk skew
+reads 29.6 ps against 29.5 ps in the open tools for release 1.0 (Typhoon-CST
+tool settings, section 6). The pin-order check passed on the 1.1 DEF, and
+the 1.1 views were built and read back.
