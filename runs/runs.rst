@@ -11,27 +11,28 @@ One row a run that decided something; the records are in the files named.
 Slack at SS in the functional mode; hold is the worst of every corner and
 both modes. Figures are the sign-off's where it ran, else the flow's.
 
-========= =============== ========== ======== ========= ========== ====== ============ ==============================
-Run       Stage reached   WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC    Area (um2)   Record
-========= =============== ========== ======== ========= ========== ====== ============ ==============================
-w2        GDS             +27.6      0        -140.1    0          0      not kept     pnr_routed.rst
-w5        GDS             +41.0      0        +9.9      0          0      not kept     pnr_routed.rst
-w7        GDS             +14.9      0        +10.0     0          0      not kept     pnr_routed.rst
-final-0   GDS, sign-off   +14.9      0        +10.0     0          0      13,379       signoff.rst
-final-1   GDS, sign-off   +58.1      0        +9.9      0          0      13,394       signoff.rst
-trial-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
-final-2   GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
-chains-1  GDS, slack      +58.3      0        +10.8     0          0      13,009       pnr_scan_chains.rst
-fix-1     GDS, slack      +34.7      0        +10.5     0          0      12,954       signoff.rst
-final-3   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
-final-4   GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
-rel-1.0   sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
-eco1-w2   ECO, timing     +34.7      0        +10.5     0          0      12,967       eco1.rst
-final-5   ECO, sign-off   +34.7      0        +10.5     0          0      12,967       signoff.rst
-========= =============== ========== ======== ========= ========== ====== ============ ==============================
+=========== =============== ========== ======== ========= ========== ====== ============ ==============================
+Run         Stage reached   WNS (ps)   TNS (ps) Hold (ps) Overflow   DRC    Area (um2)   Record
+=========== =============== ========== ======== ========= ========== ====== ============ ==============================
+w2          GDS             +27.6      0        -140.1    0          0      not kept     pnr_routed.rst
+w5          GDS             +41.0      0        +9.9      0          0      not kept     pnr_routed.rst
+w7          GDS             +14.9      0        +10.0     0          0      not kept     pnr_routed.rst
+final-0     GDS, sign-off   +14.9      0        +10.0     0          0      13,379       signoff.rst
+final-1     GDS, sign-off   +58.1      0        +9.9      0          0      13,394       signoff.rst
+trial-2     GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
+final-2     GDS, sign-off   +31.6      0        +9.9      0          0      13,051       signoff.rst
+chains-1    GDS, slack      +58.3      0        +10.8     0          0      13,009       pnr_scan_chains.rst
+fix-1       GDS, slack      +34.7      0        +10.5     0          0      12,954       signoff.rst
+final-3     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
+final-4     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       signoff.rst
+rel-1.0     sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
+eco1-w2     ECO, timing     +34.7      0        +10.5     0          0      12,967       eco1.rst
+final-5     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       signoff.rst
+final-5-1.0 1.0 sign-off    +34.7      0        +10.5     0          0      12,954       signoff.rst
+=========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the
-project's hold script where no whole sign-off ran (chains-1). Run fix-1 is
+project's   hold script where no whole sign-off ran (chains-1). Run fix-1 is
 the layout of final-3, made in the workspace, and final-4 and rel-1.0
 (release-1.0) judge the same layout again. Global-route and
 clock-tree experiments are in pnr_global_route.rst and pnr_clock_tree.rst,

@@ -364,3 +364,23 @@ metrics now run in the team's router and simulator, so the core_clk skew
 reads 29.6 ps against 29.5 ps in the open tools for release 1.0 (Typhoon-CST
 tool settings, section 6). The pin-order check passed on the 1.1 DEF, and
 the 1.1 views were built and read back.
+
+9. Run ``final-5-1.0`` (release 1.0 on the same build)
+======================================================
+
+``make signoff-1.0 THREADS=8`` in the same clone and build folder, after
+run ``final-5``. The 1.0 layout was not rebuilt. The configuration
+typhoon_cst judged it in 44 minutes, with a peak of 33.7 GB of memory in
+use on the machine::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run with the 1.0 rows of runs/signoff.csv
+and passed. The landing-point check, the pin-order check, every project
+metric (skew with 16,448 sinks, 1,921 hold cells, 52.37% starting
+utilization, SLVT 5.7% of 89,396 cells, chains, scan shift and the reset
+runs) and the 1.0 views passed, so release 1.0 still rebuilds and passes as
+released.
+
