@@ -33,3 +33,8 @@ simulate_netlist_four_state = $(POPPY_RUN) -f $(1) --top $(2) --seed 1 -nospecif
 # first core_clk edge, and passes that edge as 0 to X, which the macro clock
 # check counts as an edge without access.
 simulate_bench = $(POPPY_RUN) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --x-initial 0 $(4) > $(3) 2>&1
+
+# The simulator's command name, and a setting that points it at a folder
+# where it is missing, for the selftest that needs the simulator absent
+simulator_name   = $(notdir $(POPPY))
+simulator_absent = POPPY=$(1)/$(notdir $(POPPY))
