@@ -270,7 +270,7 @@ $(eval $(call metrics_bad_case,chains-no-liberty,$(PYTHON) scripts/metrics/chain
 $(eval $(call metrics_bad_case,scan-sim-shift,$(call metrics_target_on,metrics-scan-sim,scan_sim_bad, \
   METRICS_NETLIST=$(METRICS_CASES)/scan_sim_bad.v),^FAIL scan-sim: [0-9]+ of 1536 bits wrong))
 $(eval $(call metrics_bad_case,scan-sim-no-tool,$(call metrics_target_on,metrics-scan-sim,scan_sim_no_tool, \
-  METRICS_NETLIST=$(METRICS_CASES)/scan_sim_bad.v POPPY=$(METRICS_ABSENT)/$(notdir $(POPPY))),^FAIL scan-sim: .*exit 127.*/absent/$(notdir $(POPPY))))
+  METRICS_NETLIST=$(METRICS_CASES)/scan_sim_bad.v $(call simulator_absent,$(METRICS_ABSENT))),^FAIL scan-sim: .*exit 127.*/absent/$(simulator_name)))
 
 METRICS_RESET_X_BAD = printf '%s\n' $(METRICS_CASES)/reset_x_bad.sv tests/reset_x_tb.sv > $(METRICS_SELFTEST_DIR)/reset_x_bad.f \
   && $(call simulate_four_state,$(METRICS_SELFTEST_DIR)/reset_x_bad.f,reset_x_tb,$(METRICS_SELFTEST_DIR)/reset_x_bad.sim.log) \
