@@ -12,8 +12,9 @@ section 9.1) by a functional ECO on the routed database of release 1.0. The
 RTL and testbench changes are eco/rtl.patch and eco/tb.patch, applied to a
 copy under build/eco1/src, and ``make eco-gds`` builds the 1.1 layout from
 that copy and the final database of 1.0. The figures below are from run
-``eco1-w2`` in the workspace, the layout that the clean run of release 1.1
-rebuilt (section 6).
+``eco1-w2`` in the workspace. Run ``final-5``, the sign-off of release 1.1
+from a clean checkout, rebuilt the same ECO layout byte for byte and gave
+the same figures (Whole sign-off runs, section 8).
 
 1. The patch
 ============
@@ -30,9 +31,10 @@ of 1.0. Registers are paired by name. Each net of the patched netlist is
 simulated on 512-bit random words, and a net whose word some net of 1.0 also
 has is proved equal to it by the SMT solver before the patch uses it. The
 registers that the change alters are listed in eco/registers.txt, because
-random words can miss a difference under one register address. The patch
-counted the cells below before the first layout run, and the ECO's goals in
-signoff/typhoon_cst_eco1.toml were set from that count.
+random words can miss a difference under one register address. The ECO's
+goals in signoff/typhoon_cst_eco1.toml were set from the patch's count below
+and the 143 released nets that gain a pin, after the first layout trial
+(``eco1-w1``) and before any sign-off check of the ECO.
 
 =========================== =====
 Cell                        Count
@@ -149,7 +151,8 @@ latency in the same simulation.
 6. Not checked
 ==============
 
-The 1.1 layout of the clean run and its sign-off are recorded in the README
-and runs/signoff.rst. The fill that the ECO took out is logged by name, and
-the frozen check leaves cells without signal pins out of its comparison, so
-nothing outside this script compares the refill with the fill of 1.0.
+The fill that the ECO took out is logged by name, and the frozen check
+leaves cells without signal pins out of its comparison, so nothing outside
+this script compares the refill with the fill of 1.0. The ECO script has
+no repair step: a miss on the paths of the change stops it, because a
+repair there would also reach released paths. No miss occurred.
