@@ -98,3 +98,9 @@ flow_final = $(FLOW_MAKE) $(FLOW_KEEP_CTS) do-6_final.sdc do-6_report do-gds > $
 write_def = WRITE_DEF_ODB=$(1) WRITE_DEF_OUT=$(2) \
   $(LAYPNR) -threads $(THREADS) --no-guess -exit tools/write_def.tcl > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
+
+# Worst setup paths by family: $(1) database, $(2) parasitics (placement or
+# global_routing), $(3) slack limit in ps, $(4) log, $(5) propagated clocks
+path_families = FAMILY_ODB=$(1) FAMILY_PARASITICS=$(2) FAMILY_SLACK_PS=$(3) FAMILY_PROPAGATED=$(5) \
+  FAMILY_SDC=$(abspath $(FUNC_SDC)) FAMILY_LIBS="$(CHECK_LIBS)" FAMILY_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(LAYPNR) -threads $(THREADS) --no-guess -exit scripts/path_families.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
