@@ -9,7 +9,19 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP    := typhoon_cst
-BUILD  := build
+PYTHON ?= python3
+
+# Release 2.0, the DDR5-7200 speed grade, builds with SPEED=7200 in a folder
+# of its own (scripts/speed.mk). Without it the targets build release 1.0,
+# and scripts/eco.mk release 1.1.
+SPEED ?=
+ifeq ($(SPEED),)
+BUILD := build
+else ifeq ($(SPEED),7200)
+BUILD := build/7200
+else
+$(error SPEED is empty or 7200)
+endif
 STAMPS := $(BUILD)/stamps
 
 RTL       := rtl/typhoon_pkg.sv $(filter-out rtl/typhoon_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -28,6 +40,10 @@ FLOW_INPUTS = flow/config.mk $(sort $(wildcard flow/*.tcl)) $(FUNC_SDC) tools/to
 
 include tools/tools.mk
 include tools/metrics.mk
+
+ifeq ($(SPEED),7200)
+include scripts/speed.mk
+endif
 
 # The layout checks read the placed DEF of this build.
 LAYOUT_DEF := $(PLACE_DEF)
@@ -61,7 +77,9 @@ ci-check:
 endif
 
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
-        cts route eco gds picture power-sources signoff signoff-1.0 signoff-run ci FORCE
+        cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-run ci FORCE \
+        manifest-1.0 manifest-1.1 manifest-selftest bench-1.0 7200-synth 7200-place 7200-bench \
+        7200-equivalence 7200-early 7200-ci-check
 
 all: place
 
@@ -279,8 +297,15 @@ power-sources: $(FINAL_DEF)
 	  || { echo "signoff/power_sources.toml differs from $(FINAL_DIR)/power_sources.toml"; exit 1; }
 	@echo "signoff/power_sources.toml matches the final DEF"
 
-# The ECO of release 1.1 reads the names of the final layout above.
+# The ECO of release 1.1 reads the names of the final layout of 1.0. One
+# mutant run serves 1.1 and 2.0 while they have the same source, so CI
+# leaves it out here unless speed/ holds a patch.
+comma := ,
+CI_ECO_CHECKS := lock,design,bench,coverage$(if $(wildcard speed/*.patch),$(comma)mutants)
+
+ifeq ($(SPEED),)
 -include scripts/eco.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -300,12 +325,47 @@ SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/p
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 
-# Release 1.1 is signed off by its ECO configuration on the ECO's layout
-# (scripts/eco.mk). Release 1.0 keeps its own target, on its own layout.
-signoff: signoff-eco
+# Release 2.0 is signed off by its own configuration on its own layout
+# (SPEED=7200). Its [frozen] check starts from the final DEF of release 1.0,
+# which is built first. Releases 1.1 (the ECO configuration, scripts/eco.mk)
+# and 1.0 keep their own targets, which also compare their final netlist,
+# DEF and GDS with the release manifests in runs/.
+ifeq ($(SPEED),)
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory SPEED=7200 signoff-7200 || status=1; \
+	  exit $$status
+
+signoff-1.1:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory manifest-1.1 || status=1; \
+	  $(MAKE) --no-print-directory manifest-selftest || status=1; \
+	  exit $$status
+endif
+
+# Rebuilt files against the manifest of their release. The GDS is compared
+# without the dates that the merge writes (scripts/manifest.py).
+manifest-1.0: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_V)
+	$(PYTHON) scripts/manifest.py check runs/manifest_1.0.txt \
+	  netlist=$(FINAL_V) def=$(FINAL_DEF) gds=$(FINAL_GDS)
+
+manifest-1.1: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_V)
+	$(PYTHON) scripts/manifest.py check runs/manifest_1.1.txt \
+	  netlist=$(ECO_FINAL_V) def=$(ECO_FINAL_DEF) gds=$(ECO_FINAL_GDS)
+
+# The 1.0 manifest must not pass the 1.1 netlist.
+manifest-selftest: $(FINAL_DEF) $(FINAL_GDS) $(ECO_FINAL_V)
+	@if $(PYTHON) scripts/manifest.py check runs/manifest_1.0.txt \
+	    netlist=$(ECO_FINAL_V) def=$(FINAL_DEF) gds=$(FINAL_GDS) > $(BUILD)/manifest_selftest.log 2>&1; then \
+	  echo "FAIL selftest: the 1.0 manifest passed the 1.1 netlist"; exit 1; fi
+	@grep "^FAIL netlist" $(BUILD)/manifest_selftest.log \
+	  || { cat $(BUILD)/manifest_selftest.log; echo "FAIL selftest: the manifest check stopped for another reason"; exit 1; }
 
 signoff-1.0:
 	@status=0; \
+	  $(MAKE) --no-print-directory manifest-1.0 || status=1; \
 	  $(MAKE) --no-print-directory power-sources || status=1; \
 	  $(MAKE) --no-print-directory pin-order || status=1; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
@@ -320,14 +380,32 @@ signoff-1.0:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_SERIAL   := synth place
-CI_PARALLEL := bench bench-eco equivalence early ci-check macro-check
+# The flow of CI is release 2.0's, the design in development: synthesis,
+# placement, the early sign-off, equivalence and the placement checks. The
+# lock, design, bench and coverage checks of 1.0 and 1.1 run beside those of
+# 2.0, and mutants for 1.0 and 2.0 (CI_ECO_CHECKS above says when 1.1 gets
+# its own).
+CI_SERIAL   := 7200-synth 7200-place
+CI_PARALLEL := 7200-bench 7200-equivalence 7200-early 7200-ci-check bench-1.0 bench-eco macro-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
 
 # The steps after placement read its outputs as they stand and run side by
 # side. Every step runs, whatever the others give, and the summary counts them.
-CI_KEEP_PLACE := -o $(PLACE_DEF) -o $(PLACE_NETLIST) -o $(PLACE_RECORD)
+SPEED_PLACE   := build/7200/place/$(TOP)
+CI_KEEP_PLACE := -o $(SPEED_PLACE).def -o $(SPEED_PLACE).v -o $(SPEED_PLACE).run.json
+
+7200-synth 7200-place:
+	@$(MAKE) --no-print-directory SPEED=7200 $(@:7200-%=%)
+
+7200-bench 7200-equivalence 7200-early 7200-ci-check:
+	@$(MAKE) --no-print-directory SPEED=7200 $(CI_KEEP_PLACE) $(@:7200-%=%)
+
+# Release 1.0's checks that need no layout
+CI_CHECKS_1.0 := lock,design,bench,coverage,mutants
+
+bench-1.0:
+	signoff run $(SIGNOFF) --only $(CI_CHECKS_1.0) --out $(BUILD)/signoff_bench_1.0
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -341,7 +419,7 @@ ci:
 	  fi; \
 	done
 	@for step in $(CI_PARALLEL); do \
-	  ( if $(MAKE) --no-print-directory $(CI_KEEP_PLACE) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	  ( if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	      echo "PASS $$step"; \
 	    else \
 	      echo "FAIL $$step"; \

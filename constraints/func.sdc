@@ -23,7 +23,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # core_clk
 # ----------------------------------------------------------------------------
 
+# 1176 ps for releases 1.0 and 1.1. The DDR5-7200 speed grade passes its
+# period in TYPHOON_PERIOD_PS (the mode's vars in its sign-off configuration,
+# the environment in its flow).
 set core_period 1176
+if {[info exists ::env(TYPHOON_PERIOD_PS)]} {
+  set core_period $::env(TYPHOON_PERIOD_PS)
+}
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -43,7 +49,7 @@ create_generated_clock -name half_clk \
 # ca_clk_a and ca_clk_b
 # ----------------------------------------------------------------------------
 
-set ca_period 1176
+set ca_period $core_period
 
 create_clock -name ca_clk_a -period $ca_period [get_ports ca_clk_a]
 create_clock -name ca_clk_b -period $ca_period [get_ports ca_clk_b]

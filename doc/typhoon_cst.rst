@@ -1155,6 +1155,264 @@ four-access pipelines add 20,753 cells. These two parts alone are 43,055
 cells, 86% of the estimate, which is why the block misses it at any
 setting of LOGICAL_RANKS.
 
+9. Speed grade DDR5-7200 (release 2.0)
+======================================
+
+Release 2.0 is the DDR5-7200 speed grade of the block. It has the function
+of release 1.1, ERR_RANKS included, cycle for cycle, with core_clk at
+900 MHz, a quarter of the 3,600 MHz DRAM clock. The block is synthesized and
+laid out anew in the outline and with the pins of release 1.0, so that the
+top takes it in place of release 1.0 or 1.1 without change. The PHY and the
+engine keep their budgets in time, and the block absorbs the shorter period.
+
+The targets of section 7 hold for release 2.0 apart from the clock rates
+(section 9.1), the macro power (section 9.6) and the outline, which is given
+rather than sized (section 9.7). The limits of the grade are locked in its
+sign-off limits. The figures in this section are arithmetic on those limits
+and on the cell figures of section 8.1, and are estimates unless they name a
+run.
+
+9.1 Clocks
+----------
+
+The periods of release 2.0 are given below. Each clock keeps the source,
+insertion target and use of section 5.1.
+
+================== ================= ================= =========
+Clock              Releases 1.0, 1.1 Release 2.0       Frequency
+================== ================= ================= =========
+core_clk           1.176 ns          1.111 ns          900 MHz
+half_clk           2.352 ns          2.222 ns          450 MHz
+ca_clk_a, ca_clk_b 1.176 ns          1.111 ns          900 MHz
+scan_clk           10 ns             10 ns             100 MHz
+================== ================= ================= =========
+
+half_clk is still core_clk divided by two on the block, by the clock gate of
+section 5.2. The uncertainty stays at 35 ps for setup and 8 ps for hold on
+every clock in both modes, and the derate at 5% (10% on the macros).
+
+9.2 Behaviour at the ports
+--------------------------
+
+A user of release 1.1 sees no change at the ports of release 2.0 other than
+the clock rate. The ports, the register map with its reset values, the
+encodings, the ordering rules and the behaviour counted in core and half_clk
+cycles are those of Typhoon-CST ports and register map, ERR_RANKS included
+(section 9.1 there). The block takes four CA slots a core cycle on each
+subchannel without stalling, and answers a query without contention within
+5 half_clk cycles. The sign-off bench judges both at the grade's period.
+
+Every time that the block keeps or reports is counted in core cycles, and
+only its length in nanoseconds changes. The quantities that a user may hold
+in nanoseconds are given below.
+
+===================================== =========== ===========
+Quantity                              Release 1.1 Release 2.0
+===================================== =========== ===========
+One count of TIME (core cycle)        1.176 ns    1.111 ns
+TIME[15:0] wrap, 65,536 cycles        77.1 us     72.8 us
+Sweep after a core reset, 256 cycles  301 ns      284 ns
+Query latency limit, 5 half_clk       11.8 ns     11.1 ns
+===================================== =========== ===========
+
+TFAW, PRED_MIN and RANK_PRED_LEN are counted in core cycles as well, and
+software programs them for the DRAMs' timing at 1.111 ns a count. Their reset
+values are unchanged. The tracker's assumption of tRCD and tRAS of at least
+four core cycles (section 3.6) means 4.4 ns at this grade. The ID register
+reads 0x7C57 in both releases, so software cannot tell the grade from the
+registers.
+
+9.3 CA inputs
+-------------
+
+The CA inputs keep their budget at the pin. The data is valid 620 ps after
+the forwarded ca_clk edge and is held 120 ps after the next. Derived as in
+section 8.2, the window at the pin is 1,111 + 120 - 620 = 611 ps (676 ps in
+release 1.0). Of that, 1,111 - 620 = 491 ps lie before the capturing edge,
+against 556 ps in release 1.0, before uncertainty. With the capture branch at
+about L = 150 ps at SS and 60 ps at FF, and d the pin-to-register delay, the
+budget is given below.
+
+======== ====== ==================================== ============================ ==============
+Check    Corner Arithmetic                           Release 2.0                  Release 1.0
+======== ====== ==================================== ============================ ==============
+Setup    SS     1,111 + 0.95 x 150 - 620 - 30 - 35   d up to 568 ps (derated)     d up to 633 ps
+Hold     SS     1.05 x 150 + 20 + 8 - 120            d at least 66 ps (derated),  The same
+                                                     69 ps before derate
+Hold     FF     1.05 x 60 + 20 + 8 - 120             -29 ps, met by any path      The same
+======== ====== ==================================== ============================ ==============
+
+The hold checks do not depend on the period, so each CA input keeps its
+delay of about 70 ps at SS. The shorter period comes out of the setup slack,
+which falls from about 560 ps to about 500 ps at SS. The capture branch is
+kept short, as in release 1.0.
+
+9.4 Engine ports
+----------------
+
+The engine ports keep their budgets in time on half_clk. Inputs have an
+input delay of 940 ps with 60 ps minimum, and outputs an output delay of
+1,060 ps with 40 ps of receiver hold. All of the 130 ps that the half_clk
+cycle loses is therefore taken from the part inside the block. That part is
+derived below as in section 8.3, first as the period less the outside budget
+and then less setup, uncertainty, the 30 ps register offset and clock-to-Q.
+
+====== ====== ========================================== ============== ================ ================
+Port   Corner Arithmetic                                 Period less    Left inside      Release 1.0
+                                                         outside budget
+====== ====== ========================================== ============== ================ ================
+Input  SS     2,222 - 940 - 30 (setup) - 35 - 30         1,282 ps       1,187 ps, pin    1,412 ps and
+              (offset)                                                  to register      1,317 ps
+Output SS     2,222 - 1,060 - 35 - 30 (offset) - 63      1,162 ps       1,034 ps,        1,292 ps and
+              (clock-to-Q)                                              register to pin  1,164 ps
+Input  FF     60 + d - 20 (hold) - 8 - 30 (offset)                      d >= -2 ps, met  The same
+Output FF     40 + 8 (arrival needed) against                           12 to 42 ps      The same
+              0.95 x (30 + 8) - 30                                      short with one
+                                                                        buffer
+====== ====== ========================================== ============== ================ ================
+
+An input thus leaves about 1,280 ps of the 2,222 ps cycle to the block, and
+1,187 ps from pin to register once the register's own terms are taken off.
+An output leaves about 1,160 ps, and 1,034 ps from register to pin. The hold
+delay of two to five buffers on each of the 131 outputs (section 8.3) costs
+30 to 105 ps at SS and stays well inside the 1,034 ps.
+
+9.5 Core-cycle paths
+--------------------
+
+Paths between core_clk and half_clk registers keep one core cycle for setup,
+now 1,111 ps, under the two rules of section 5.3, and need no exception. The
+core_clk budgets of sections 2.2 and 8.3 to 8.5 are derived again at
+1,111 ps below. Their hold costs do not depend on the period and are
+unchanged.
+
+==================== ===================================== ========================== ===================
+Path (SS)            Arithmetic                            Release 2.0                Release 1.0
+==================== ===================================== ========================== ===================
+Core and half_clk    1,111 - 63 - 30 - 35 - 80             903 ps for logic and hold  968 ps
+                                                           delay
+Rank-state loop      1,111 - 63 - 30 - 35                  983 ps, about 930 ps after 1,048 ps, about
+                                                           the 5% derate              1,000 ps
+Flop to macro        1,111 - 20 - 63 - 55 - 35             938 ps for logic and delay 1,003 ps
+Macro to flop        1,111 + 20 - 240 - 30 - 35            826 ps for wire and logic  891 ps
+half_clk_phase       1,111 - 444 (40%) - 35 - 63           569 ps                     608 ps
+==================== ===================================== ========================== ===================
+
+Every core_clk path loses 65 ps. The routed layout of release 1.0 had
+34.7 ps of setup slack at SS (run ``final-4``), so at 1,111 ps it would miss
+by about 30 ps, and release 2.0 must gain at least that on its worst paths.
+The ten FF hold buffers that a crossing bit may need (about 200 ps at SS) fit
+within the 903 ps.
+
+9.6 Macro power and IR drop
+---------------------------
+
+The macro power that the IR-drop check adds to the workload's power scales
+with frequency from the figures of section 8.11. It is given below.
+
+================= ===== ========== ========== =========
+Master            Count At 850 MHz At 900 MHz Total
+================= ===== ========== ========== =========
+fakeregfile_64x64 16    1.5 mW     1.59 mW    25.44 mW
+fakeram_256x64    2     1.0 mW     1.06 mW    2.12 mW
+Total             18                          27.56 mW
+================= ===== ========== ========== =========
+
+That is 39.4 mA per rail at 0.7 V, against 37 mA for release 1.0. The limit
+stays at 2% per rail (14 mV), measured as in section 8.11, and the grid,
+its supply pins and its landing points are those of release 1.0. Run
+``final-4`` gave 0.95% (6.6 mV) at 62.6 mW, and the same grid with the whole
+load scaled by 900/850 gives about 1.0%.
+
+9.7 Outline and pins
+--------------------
+
+Release 2.0 takes the outline of release 1.0 as it is and does not derive it
+again from its cell area (section 8.10). The rules below make it a drop-in
+for releases 1.0 and 1.1.
+
+============ ==================================================================
+Item         Rule for release 2.0
+============ ==================================================================
+Die          0, 0 to 225.666, 150.412 um (33,943 um^2, width to height 1.500)
+Core         0.540, 0.540 to 225.126, 149.872 um
+Signal pins  The 338 ports of release 1.0, with their names, directions, edges,
+             layers, order and positions (section 6.2, and Typhoon-CST
+             floorplan and power grid, section 4)
+Abstract     Every pin equal to release 1.0's in name, layer and shape, the 84
+             M7 supply pin shapes included (340 pins in the abstract of run
+             ``final-4``)
+M7           Every third track reserved over the block and left open in the
+             abstract, as in section 6.3
+Supply       Straps, supply pins and landing points of release 1.0
+             (Typhoon-CST floorplan and power grid, section 5)
+============ ==================================================================
+
+The pin positions are those of the pin order of release 1.0, and the
+sign-off compares the ports, pins, pin order and outline with the final
+layout of release 1.0. The outline is not sized again from the cell area,
+so the starting utilization is what the 2.0 netlist gives in the fixed core.
+It is still held to the 52% target of section 7 within one point, and is
+given with and without the spare cells.
+
+9.8 Spare cells
+---------------
+
+Release 2.0 carries spare cells for later metal-only changes. They stand in
+groups on a regular grid over the core rows. The grid pitch is halved in
+both directions over the rank state, the two tracker pipelines and the
+engine port. A grid point on a macro, its halo or a pin channel gets no
+group. Each group is one run of 84 sites in a row and holds the cells below,
+all LVT.
+
+============ =========================================== ===== ==========
+Function     Cells                                       Count Width (um)
+============ =========================================== ===== ==========
+Flop         DFFHQNx1_ASAP7_75t_L, without scan          2     2.160
+NAND2        NAND2xp5_ASAP7_75t_L                        1     0.216
+NOR2         NOR2xp67_ASAP7_75t_L                        1     0.324
+Inverter     INVx2_ASAP7_75t_L                           2     0.432
+2:1 mux      AO22x1_ASAP7_75t_L with INVx1_ASAP7_75t_L   2     0.648
+             on the select
+AOI22        AOI22xp5_ASAP7_75t_L                        1     0.324
+Buffer       BUFx2_ASAP7_75t_L                           1     0.270
+Tie-off      TIELOx1_ASAP7_75t_L                         1     0.162
+Total                                                    11    4.536
+============ =========================================== ===== ==========
+
+The kit has no mux cell, so the mux is an AO22 with its own inverter on the
+select, as in ``clock_mux``. Every input, the flops' D and clock pins
+included, is tied low through the group's tie cell, and every output is left
+open. The spare flops therefore load no clock tree, and their unknown state
+in simulation reaches nothing.
+
+A group covers 1.22 um^2. The groups come to about 1% of the standard-cell
+area, and the grid pitch is set to meet that share. At the 12,954 um^2 of
+run ``final-4`` that is about 106 groups and 1,170 cells, which the cell
+ceiling of 100,000 easily takes.
+
+Spare cells are placed by the layout flow and are not in the RTL or the
+synthesized netlist. Their instance names begin with ``spare_``. They are
+marked dont_touch, and the scan swap, the chain stitching and every step that
+removes cells driving nothing must leave them alone, because the swap
+otherwise rebuilds a DFFHQNx1 as a scan flop and a spare cell drives nothing
+by design. They are on no scan chain and are not reached by scan test. The
+hand-off views list every spare cell by instance name, master and placed
+location.
+
+9.9 Scan
+--------
+
+Release 2.0 keeps the 16 chains of section 5.8, balanced within 10% and
+stitched by location and again by clock leaf. The eight ERR_RANKS flops,
+which release 1.1 left off the chains, are scan flops on them in release
+2.0, so the flags and their set logic are reached by scan test. With the
+16,359 scan flops of release 1.0 (run ``final-4``) the chains hold 16,367,
+1,022 or 1,023 a chain. The spare flops and the synchronizer flops with an
+asynchronous reset stay off the chains. The spare flops are also the one
+exception to the rule of section 5.8 that every flop is clocked by scan_clk
+in scan_shift, since their clock pins are tied low.
+
 RTL freeze
 ==========
 

@@ -93,3 +93,16 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export PRE_GLOBAL_ROUTE_TCL    = $(TYPHOON_FLOW)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 150 -congestion_report_iter_step 50 -verbose
+
+# ------------------------------------------------------------------------------
+# Speed grade DDR5-7200 (release 2.0)
+# ------------------------------------------------------------------------------
+
+# The grade is a variant of its own, built with TYPHOON_SPEED = 7200 in a
+# folder of its own. Its period reaches the constraints in
+# TYPHOON_PERIOD_PS. Every setting below is the grade's alone.
+ifeq ($(TYPHOON_SPEED),7200)
+export TYPHOON_DIE_AREA        = 0 0 225.666 150.412
+export TYPHOON_CORE_AREA       = 0.540 0.540 225.126 149.872
+export PRE_FLOORPLAN_TCL       = $(TYPHOON_FLOW)/speed/floorplan.tcl
+endif
