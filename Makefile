@@ -151,6 +151,7 @@ PLACE_RECORD := $(PLACE_DIR)/$(TOP).run.json
 $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_RECORD) &: $(STAMPS)/place
 	@rm -f $(PLACE_DEF) $(PLACE_NETLIST) $(PLACE_RECORD)
 	@mkdir -p $(PLACE_DIR)
+	@rm -f $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/eco
 	$(FLOW_MAKE) clean_place > /dev/null 2>&1
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) place > $(FLOW_WORK)/place.log 2>&1 || { tail -30 $(FLOW_WORK)/place.log; exit 1; }
 	@echo "placement checks in $(PLACE_DIR)/$(TOP).log"

@@ -105,4 +105,11 @@ ifeq ($(TYPHOON_SPEED),7200)
 export TYPHOON_DIE_AREA        = 0 0 225.666 150.412
 export TYPHOON_CORE_AREA       = 0.540 0.540 225.126 149.872
 export PRE_FLOORPLAN_TCL       = $(TYPHOON_FLOW)/speed/floorplan.tcl
+
+# Spare cells for metal-only changes join after the scan stitch.
+export POST_GLOBAL_PLACE_TCL   = $(TYPHOON_FLOW)/speed/post_global_place.tcl
+
+# The scan-branch buffers are built and sized after the repair that follows
+# global routing, and then kept, so that no later step splits their nets.
+export POST_GLOBAL_ROUTE_TCL   = $(TYPHOON_FLOW)/speed/scan_clk_balance.tcl
 endif

@@ -58,7 +58,7 @@ METRICS_TARGETS      := metrics-skew metrics-util metrics-hold metrics-vt metric
 metrics_show = grep -v -E '$(METRICS_CHATTER)' $(1) || true
 
 .PHONY: metrics metrics-selftest metrics-simulator metrics-router metrics-netlist $(METRICS_TARGETS) \
-        $(addprefix metrics-skew-,$(METRICS_CORNERS))
+        $(addprefix metrics-skew-,$(METRICS_CORNERS)) metrics-scan-skew $(addprefix metrics-scan-skew-,$(METRICS_CORNERS))
 
 metrics-router:
 	@$(if $(value metrics_session),true,{ echo "FAIL metrics: no router command line in $(METRICS_SESSION_MK)"; exit 2; })
@@ -107,6 +107,31 @@ metrics-skew:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(addprefix $(METRICS_DIR)/skew_,$(addsuffix .out,$(METRICS_CORNERS))); \
+	exit $$status
+
+# scan_clk spread over the four trees in scan shift, judged at each corner
+METRICS_SHIFT_SDC ?= constraints/scan_shift.sdc
+
+define metrics_scan_skew_corner
+metrics-scan-skew-$(1): metrics-router
+	@mkdir -p $(METRICS_DIR)
+	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_SDC=$(METRICS_SHIFT_SDC) METRICS_CORNER=$(1) METRICS_SCAN_SKEW=1 \
+	  METRICS_SPEF=$(METRICS_SPEF_$(1)) $$(call metrics_session,scripts/metrics/skew.tcl) \
+	  > $(METRICS_DIR)/scan_skew_$(1).log 2>&1; \
+	  status=$$$$?; $(call metrics_show,$(METRICS_DIR)/scan_skew_$(1).log); exit $$$$status
+endef
+
+$(foreach corner,$(METRICS_CORNERS),$(eval $(call metrics_scan_skew_corner,$(corner))))
+
+metrics-scan-skew:
+	@mkdir -p $(METRICS_DIR)
+	@status=0; pids=""; \
+	for corner in $(METRICS_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) metrics-scan-skew-$$corner \
+	    > $(METRICS_DIR)/scan_skew_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(addprefix $(METRICS_DIR)/scan_skew_,$(addsuffix .out,$(METRICS_CORNERS))); \
 	exit $$status
 
 metrics-hold: metrics-router

@@ -9,11 +9,12 @@ foreach library $::env(FAMILY_LIBS) {
   read_liberty $library
 }
 read_db $::env(FAMILY_ODB)
+# After the tree, the constraints set port delays against the built tree.
+if {$::env(FAMILY_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FAMILY_SDC)
 source $::env(FAMILY_RC)
-if {[info exists ::env(FAMILY_PROPAGATED)] && $::env(FAMILY_PROPAGATED)} {
-  set_propagated_clock [all_clocks]
-}
 estimate_parasitics -$::env(FAMILY_PARASITICS)
 
 set slack_limit $::env(FAMILY_SLACK_PS)

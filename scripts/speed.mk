@@ -24,7 +24,11 @@ SIGNOFF := signoff/$(TOP)_7200.toml
 # named before it exists.
 RTL := $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(RTL))
 
-FLOW_INPUTS    += $(sort $(wildcard flow/speed/*.tcl))
+# The grade's hooks, as flow/config.mk names them
+SPEED_FLOW_FILES := flow/speed/floorplan.tcl flow/speed/scan_clk_balance.tcl flow/speed/post_global_place.tcl \
+                    flow/speed/spares.tcl \
+                    scripts/metrics/skew.tcl constraints/scan_shift.sdc
+FLOW_INPUTS      += $(SPEED_FLOW_FILES)
 SYNTH_SETTINGS += speed $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
 FLOW_SETTINGS  += speed $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
 

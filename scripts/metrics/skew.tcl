@@ -9,6 +9,16 @@
 source [file join [file dirname [info script]] common.tcl]
 set check skew
 
+# METRICS_SCAN_SKEW=1 judges the scan_clk spread of the scan_shift
+# constraints in place of the functional tree figures.
+set scan_skew [optional_env METRICS_SCAN_SKEW 0]
+if {$scan_skew ni {0 1}} {
+  abort $check "METRICS_SCAN_SKEW is $scan_skew, not 0 or 1"
+}
+if {$scan_skew} {
+  set check scan-skew
+}
+
 set layout [need_file $check METRICS_DEF]
 set sdc    [need_file $check METRICS_SDC]
 set corner [need_env $check METRICS_CORNER]
@@ -25,6 +35,7 @@ set insertion_limit(ca_clk_a) 350
 set insertion_limit(ca_clk_b) 350
 set insertion_limit(half_clk) 420
 set skew_limit       80
+set scan_skew_limit  80
 set macro_lead_limit 20
 set lead_corner      SS
 
@@ -108,6 +119,10 @@ foreach entry $sink_pins {
     lappend unclocked "$name ([llength $clocks] clocks)"
     continue
   }
+  if {$scan_skew && $kind eq "register" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set kind gate
+  }
+  set sink_kind($name) $kind
   set domain [get_name [lindex $clocks 0]]
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -132,6 +147,110 @@ proc latest {entries} {
 
 proc earliest {entries} {
   return [lindex [lsort -real -index 0 $entries] 0 1]
+}
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# Each sink belongs to the tree whose clock mux it traces back to through
+# buffers, inverters and clock gates.
+proc scan_trees {check} {
+  set trees [dict create]
+  foreach {tree mux} {core_clk core half_clk half ca_clk_a ca_a ca_clk_b ca_b} {
+    set output [get_pins -quiet u_clock_reset.u_${mux}_mux.u_mux/Y]
+    if {[llength $output] != 1} {
+      abort $check "no clock mux output u_clock_reset.u_${mux}_mux.u_mux/Y"
+    }
+    set drivers [list $output]
+    while {[llength $drivers]} {
+      set drivers [lassign $drivers driver]
+      set net [get_nets -quiet -of_objects $driver]
+      if {[llength $net] != 1} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict set trees [get_full_name $load] $tree
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+          lappend drivers {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+  }
+  return $trees
+}
+
+proc tree_of {trees name} {
+  return [expr {[dict exists $trees $name] ? [dict get $trees $name] : "untraced"}]
+}
+
+if {$scan_skew} {
+  if {![info exists arrivals(scan_clk,all)]} {
+    abort $check "no sinks of scan_clk, so $sdc is not the scan_shift constraints"
+  }
+  set trees [scan_trees $check]
+  foreach entry $arrivals(scan_clk,all) {
+    set name [lindex $entry 1]
+    set tree [tree_of $trees $name]
+    lappend scan_arrivals($tree) $entry
+    incr scan_count($tree,$sink_kind($name))
+    if {$sink_kind($name) eq "register"} {
+      lappend scan_registers $entry
+    }
+  }
+
+  puts "scan clock of $layout at $corner"
+  puts "parasitics: $parasitics"
+  puts "macro Liberty is typical at every corner; derates removed"
+  puts ""
+  puts [format "%-10s %7s %7s %7s %9s %9s %9s %7s" tree sinks macros gates "min ps" "mean ps" "max ps" skew]
+  foreach tree {core_clk half_clk ca_clk_a ca_clk_b untraced} {
+    if {![info exists scan_arrivals($tree)]} {
+      if {$tree ne "untraced"} {
+        abort $check "no scan_clk sinks behind the $tree mux"
+      }
+      continue
+    }
+    lassign [stats $scan_arrivals($tree)] least mean most
+    set tree_means($tree) $mean
+    puts [format "%-10s %7d %7d %7d %9.1f %9.1f %9.1f %7.1f" $tree [llength $scan_arrivals($tree)] \
+      [expr {[info exists scan_count($tree,macro)] ? $scan_count($tree,macro) : 0}] \
+      [expr {[info exists scan_count($tree,gate)] ? $scan_count($tree,gate) : 0}] \
+      $least $mean $most [expr {$most - $least}]]
+  }
+  lassign [stats $arrivals(scan_clk,all)] least mean most
+  puts [format "%-10s %7d %7s %7s %9.1f %9.1f %9.1f %7.1f" all [llength $arrivals(scan_clk,all)] "" "" \
+    $least $mean $most [expr {$most - $least}]]
+  foreach name [lsort [array names arrivals *,all]] {
+    if {$name ne "scan_clk,all"} {
+      puts [format "%-10s %7d (not judged)" [lindex [split $name ,] 0] [llength $arrivals($name)]]
+    }
+  }
+  puts ""
+
+  set earliest [earliest $arrivals(scan_clk,all)]
+  set latest [latest $arrivals(scan_clk,all)]
+  judge $check [expr {$most - $least <= $scan_skew_limit}] \
+    [format "scan_clk spread %.1f ps over all sinks, limit %d (%s on %s to %s on %s)" \
+      [expr {$most - $least}] $scan_skew_limit $earliest [tree_of $trees $earliest] \
+      $latest [tree_of $trees $latest]]
+
+  if {![info exists scan_registers]} {
+    abort $check "no scan_clk registers apart from macros and clock gates"
+  }
+  lassign [stats $scan_registers] least mean most
+  set latest_mean [tcl::mathfunc::max {*}[lmap tree {core_clk half_clk ca_clk_a ca_clk_b} {set tree_means($tree)}]]
+  puts [format "  info  registers alone %.1f ps; tree means behind the latest: %s" [expr {$most - $least}] \
+    [join [lmap tree {core_clk half_clk ca_clk_a ca_clk_b} \
+      {format "%s %.1f" $tree [expr {$latest_mean - $tree_means($tree)}]}] ", "]]
+  if {[info exists scan_arrivals(untraced)]} {
+    puts "  info  [llength $scan_arrivals(untraced)] sink(s) behind no clock mux, first: [lindex $scan_arrivals(untraced) 0 1]"
+  }
+  if {[llength $unclocked]} {
+    puts "  info  [llength $unclocked] sink(s) with no single clock, first: [lindex $unclocked 0]"
+  }
+  finish $check "$corner, scan_clk, [llength $arrivals(scan_clk,all)] sinks, parasitics $parasitics"
 }
 
 # ------------------------------------------------------------------------------
