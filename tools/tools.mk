@@ -81,9 +81,13 @@ include tools/poppy.mk
 # Routed database: repair, final views and GDS
 # ----------------------------------------------------------------------------
 
+# The speed grade's hold repair pads only the ends that miss its margin
+# (the router's -hold_missed_only); releases 1.0 and 1.1 keep the default.
+ECO_HOLD_SETTING = $(if $(filter 7200,$(SPEED)),ECO_HOLD_OPTIONS=-hold_missed_only)
+
 # One repair pass: $(1) input stage, $(2) output stage, $(3) SDC of the mode,
 # $(4) further settings of flow/eco.tcl
-flow_eco = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SDC=$(abspath $(3)) $(4) \
+flow_eco = env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_SDC=$(abspath $(3)) $(ECO_HOLD_SETTING) $(4) \
   $(FLOW_MAKE) $(FLOW_KEEP_CTS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(2) \
   > $(FLOW_WORK)/$(2).log 2>&1 || { tail -30 $(FLOW_WORK)/$(2).log; exit 1; }; \
   grep -h "^eco:" $(FLOW_WORK)/$(2).log
