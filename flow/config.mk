@@ -106,6 +106,9 @@ export TYPHOON_DIE_AREA        = 0 0 225.666 150.412
 export TYPHOON_CORE_AREA       = 0.540 0.540 225.126 149.872
 export PRE_FLOORPLAN_TCL       = $(TYPHOON_FLOW)/speed/floorplan.tcl
 
+# Clock buffers left without a load after the tree step are taken out.
+export POST_CTS_TCL            = $(TYPHOON_FLOW)/speed/post_cts.tcl
+
 # Spare cells for metal-only changes join after the scan stitch.
 export POST_GLOBAL_PLACE_TCL   = $(TYPHOON_FLOW)/speed/post_global_place.tcl
 

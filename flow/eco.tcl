@@ -15,6 +15,7 @@ set input [setting ECO_INPUT 5_route]
 set output [setting ECO_OUTPUT 6_1_fill]
 set sdc [setting ECO_SDC $::env(TYPHOON_SDC_FILE)]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
+set hold_options [setting ECO_HOLD_OPTIONS ""]
 set setup_margin [setting ECO_SETUP_MARGIN 0]
 
 # Design
@@ -126,7 +127,7 @@ if {[slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {[slack min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
 }
 detailed_placement
 

@@ -31,7 +31,12 @@ UNIT_STYLE = (
     ("top", "Top level", 0xb5b21e),
     ("support", "Clock tree and scan", 0x808080),
     ("physical", "Fill, taps, decaps", 0xe2e2e2),
+    ("spare", "Spare cells", 0x000000),
 )
+
+# Spare cells for metal-only changes carry this prefix; the legend shows
+# them only where the layout has some.
+SPARE_PREFIX = "spare_"
 
 MACRO_GROUPS = (
     (re.compile(r"^u_bank_tracker_a\.g_macro\[\d+\]\.u_bank_table\."), "Bank tables A"),
@@ -153,7 +158,9 @@ def main():
         if master.kind == "BLOCK":
             top.shapes(macro_layer).insert(box)
             continue
-        if name in result.unit:
+        if name.startswith(SPARE_PREFIX) and name in result.unit:
+            key = "spare"
+        elif name in result.unit:
             key = "support" if result.kind[name] == "support" else result.unit[name]
         elif PHYSICAL_CELL.match(master_name):
             key = "physical"
@@ -196,7 +203,7 @@ def main():
         top.shapes(text_layer).insert(text)
 
     # legend
-    entries = [(layers[key], label) for key, label, _ in UNIT_STYLE]
+    entries = [(layers[key], label) for key, label, _ in UNIT_STYLE if key != "spare" or counts.get(key)]
     entries += [(macro_layer, "Macros"), (strap_layer, "M7 supply straps")]
     legend_x = die[2] + round(0.04 * die_width * units)
     step = (die[3] - die[1]) / len(entries)

@@ -26,7 +26,7 @@ RTL := $(patsubst rtl/%,$(SPEED_SRC)/rtl/%,$(RTL))
 
 # The grade's hooks, as flow/config.mk names them
 SPEED_FLOW_FILES := flow/speed/floorplan.tcl flow/speed/scan_clk_balance.tcl flow/speed/post_global_place.tcl \
-                    flow/speed/spares.tcl \
+                    flow/speed/spares.tcl flow/speed/post_cts.tcl flow/speed/clock_buffers.tcl \
                     scripts/metrics/skew.tcl constraints/scan_shift.sdc
 FLOW_INPUTS      += $(SPEED_FLOW_FILES)
 SYNTH_SETTINGS += speed $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
