@@ -156,3 +156,45 @@ ECO4 CI runs only lock, design and     Serious  CI runs coverage and mutants of 
      so a surviving mutant in the new           1.0
      logic shows only in the whole run
 ==== ================================= ======== ================================== ==================================
+
+5. Speed grade review
+=====================
+
+The findings of the review of the DDR5-7200 speed grade (release 2.0) and of
+release 1.1 as landed are given below with the change and the run or test
+that covers each. The runs are recorded in runs/speed_7200.rst.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+S1   A pending row ``*`` in the lock   Serious  Pending rows name typhoon_cst_7200 Runs ``r20-1.1`` and ``r20-1.0``
+     could cover 1.0 and 1.1                    only                               from commit 99e0cbd: SIGNOFF PASS
+                                                                                   of typhoon_cst-eco1 and typhoon_cst
+S2   The outline goals do not hold     Serious  Die and core set to the 1.0        Frozen check of typhoon_cst_7200
+     the 1.0 outline                            values; [frozen] keeps ports,      (4 of 4 in run ``s7200-r2``), pin
+                                                pins, pin_order and outline        order and LEF pin comparison
+S3   2.0 changes would fall into the   Serious  2.0 is a variant of its own        Release manifests and runs
+     scripts that rebuild 1.0 and 1.1           (SPEED=7200, TYPHOON_SPEED,        ``r20-1.1``, ``r20-1.0``: netlist,
+                                                TYPHOON_PERIOD_PS)                 DEF and undated GDS equal
+S4   Spare cells might fail the        Serious  Tied spares, gates dont_touch,     Logic and timing groups in the
+     structure and constrained checks           flops free                         whole run ``s7200-r2``: all passed
+                                                                                   with no entry
+S5   Cell setting twice the corrected  Minor    cells = 100000 in the lock         Size check of typhoon_cst_7200 in
+     size                                                                          run ``s7200-r2`` (2 of 2)
+S6   The plan's phase port differs     Minor    The released names stand           Locked bench on the 2.0 source
+     from the release                                                              (18 of 18) and pin order in run
+                                                                                   ``s7200-r2``
+7a   Engine input figures of the       Serious  Searched port by port in the       Run ``ports-1``; integration notes
+     integration notes not traced               sign-off's timer                   section 6.2
+7b   Three clock leaf buffers drive    Minor    Empty clock buffers removed after  Run ``s7200-r3`` (3 removed, 0
+     nothing                                    the chain restitch in 2.0          left); check fails on the 1.0
+                                                                                   final database
+7c   The shift repair pads past its    Minor    Pad only ends under the margin in  Replay in run ``ports-1``'s
+     margin                                     2.0                                folder (283 cells for 670); run
+                                                                                   ``s7200-r3`` (363 nets for 713)
+7d   ERR_RANKS flops not on scan       Minor    On the chains in 2.0 (synthesized  16,367 flops at their scan size
+                                                with the design)                   in the 2.0 floorplan
+7e   1.1 ECO goals set after the       Minor    Later ECO goals set from the       runs/eco1.rst
+     first layout trial                         patch count before the first
+                                                layout
+==== ================================= ======== ================================== ==================================

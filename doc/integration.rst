@@ -359,15 +359,17 @@ ca_b_rst_n                             bounded at 1,176 ps and has no hold check
 -----------
 
 The worst slack of the paths through each port group in mode func is given
-below, from the sign-off's timing of run final-4. The CA figures are the worse
-of the two subchannels.
+below, searched port by port in the sign-off's timer on the layout of run
+final-4 with the sign-off's parasitics of each corner (run ports-1). The CA
+figures are the worse of the two subchannels. Releases 1.0 and 1.1 have the
+same figures.
 
 =============== ========== =========== =========== ===========
 Ports           Check      SS (ps)     TT (ps)     FF (ps)
 =============== ========== =========== =========== ===========
 CA inputs       Setup      492.2       512.4       522.5
 CA inputs       Hold       66.3        69.7        70.3
-eng_* inputs    Setup      1,039.4     1,149.6     1,207.9
+eng_* inputs    Setup      956.2       1,092.8     1,162.2
 eng_* inputs    Hold       92.8        77.3        69.4
 eng_* outputs   Setup      895.6       1,018.9     1,086.7
 eng_* outputs   Hold       100.1       54.3        27.4
@@ -378,6 +380,20 @@ Reset inputs    Recovery   893.4       980.2       1,029.6
 
 These figures are measured with the block alone. Hold across the boundary is
 best judged in flat timing of the top (section 1).
+
+An earlier edition gave 1,039.4, 1,149.6 and 1,207.9 ps of engine input
+setup. Those figures came from the sign-off's table of endpoints, which keeps
+each register's own worst path only, so the worst input path, which ends at
+a register whose worst path starts elsewhere, was left out. Flat timing in
+the router reads the engine inputs 18.7 ps worse at SS (937.5 ps of setup,
+74.5 ps of hold, run views-2), because it counts the budget from the
+reference register's late arrival for setup and its early arrival for hold.
+
+In releases 1.0 and 1.1, three clock-tree leaf buffers drive nothing:
+clkbuf_leaf_15__017585_, clkbuf_leaf_16__017584_ and
+clkbuf_leaf_71__017565_. The chain restitch after the tree replaced the
+lockup latches that they clocked. They load their parent nets and use
+power, and they are harmless otherwise. Release 2.0 has none (section 14).
 
 6.3 Estimates
 -------------
@@ -684,3 +700,28 @@ subchannel and a longest uncontended query of 3 half_clk cycles.
 Run final-4 built the views of section 1 and read each of them back, and the
 read-back passed. The views have not been checked against the layout in a
 flat run of the top.
+
+14. Release 2.0
+===============
+
+Release 2.0 (the DDR5-7200 speed grade, specification section 9) takes the
+place of release 1.0 or 1.1 at the top with the same die, core, pins, pin
+order, LEF pin shapes, supply straps and M7 landing points. The top changes
+only its clock rate: core_clk and the CA clocks at 1.111 ns and half_clk at
+2.222 ns, with the port budgets of the speed grade's limits, which keep the
+1.0 budgets in time. The register map, the reset values and the behaviour
+in core and half_clk cycles are those of release 1.1.
+
+The block carries 1,111 spare cells in 101 groups, named ``spare_<group>_<kind>``
+and listed with type and place in ``typhoon_cst_spares.txt`` of the views
+(``make SPEED=7200 spares-list``). Their inputs are tied to a TIELO cell of
+their group and their outputs are open. The spare gates are dont_touch and
+must be released before a metal-only change reconnects them. The eight
+ERR_RANKS flops are on the scan chains, which hold 16,367 flops.
+
+The views of release 2.0 are made by ``make SPEED=7200 views`` in
+build/7200/views, from the sign-off's parasitics, as for 1.0. The figures of
+run ``s7200-r2`` are in the README. That layout is not signed off (README,
+release 2.0), and the port table of section 6.2 has not been made for it.
+No clock buffer drives nothing in the layout that the 2.0 flow now builds
+(run ``s7200-r3``).

@@ -28,6 +28,12 @@ final-4     GDS, sign-off   +34.7      0        +10.5     0          0      12,9
 rel-1.0     sign-off, rel.  +34.7      0        +10.5     0          0      12,954       signoff.rst
 eco1-w2     ECO, timing     +34.7      0        +10.5     0          0      12,967       eco1.rst
 final-5     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       signoff.rst
+s7200-pl1   placement       -15.0      -15.0    +1.1      not run    --     not kept     speed_7200.rst
+s7200-r1    GDS             +9.9       0        +10.4     1          0      not kept     speed_7200.rst
+s7200-r2    GDS, sign-off   +75.3      0        +9.5      2          0      13,177       speed_7200.rst
+s7200-r3    GDS             +26.4      0        +7.4      --         --     not kept     speed_7200.rst
+r20-1.1     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       speed_7200.rst
+r20-1.0     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       speed_7200.rst
 final-5-1.0 1.0 sign-off    +34.7      0        +10.5     0          0      12,954       signoff.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 

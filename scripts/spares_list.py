@@ -14,7 +14,7 @@ from collections import Counter, defaultdict
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "metrics"))
 
 from metriclib import InputError, open_text, read_netlist  # noqa: E402
-from unit_attribution import kit_lef_files, read_lef  # noqa: E402
+from unit_attribution import PHYSICAL_CELL, kit_lef_files, read_lef  # noqa: E402
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z_]+)$")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
@@ -189,7 +189,8 @@ def main():
     # summary
     cell_area = sum(masters[master].width * masters[master].height
                     for name, (master, *_) in components.items()
-                    if name not in spares and master in masters and masters[master].kind != "BLOCK")
+                    if name not in spares and master in masters and masters[master].kind != "BLOCK"
+                    and not PHYSICAL_CELL.match(master))
     unknown = sorted({master for master, *_ in components.values() if master not in masters})
     spare_area = sum(masters[master].width * masters[master].height for _, _, master in spares.values())
     print(f"spares_list: {len(spares)} spare cells in {len(kinds)} groups, {spare_area:.2f} um^2")
@@ -201,7 +202,8 @@ def main():
         print(f"spares_list: share of standard-cell area not given, {len(unknown)} masters outside the LEF files "
               f"(first {unknown[0]})")
     else:
-        print(f"spares_list: {100 * spare_area / cell_area:.2f}% of the {cell_area:.1f} um^2 of the other standard cells")
+        print(f"spares_list: {100 * spare_area / cell_area:.2f}% of the {cell_area:.1f} um^2 of the other standard cells"
+              " (fill, taps and decaps left out)")
     if states:
         used = sum(1 for state in states.values() if state == "used")
         print(f"spares_list: {len(states) - used} free, {used} used")

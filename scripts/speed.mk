@@ -84,7 +84,19 @@ signoff-7200:
 	    METRICS_UTIL_DEF=$(FLOORPLAN_DEF) $(SIGNOFF_SPEF) || status=1; \
 	  $(MAKE) --no-print-directory views || status=1; \
 	  $(MAKE) --no-print-directory lef-pins || status=1; \
+	  $(MAKE) --no-print-directory metrics-scan-skew METRICS_TREE_DEF=$(FINAL_DEF) $(SIGNOFF_SPEF) || status=1; \
+	  $(MAKE) --no-print-directory spares-list || status=1; \
+	  $(MAKE) --no-print-directory picture || status=1; \
 	  exit $$status
+
+# Hand-off list of the spare cells: name, type, place and group
+SPARES_LIST := $(BUILD)/views/$(TOP)_spares.txt
+
+spares-list: $(FINAL_DEF) $(FINAL_V)
+	@mkdir -p $(dir $(SPARES_LIST))
+	$(PYTHON) scripts/spares_list.py $(FINAL_DEF) --netlist $(FINAL_V) --platform $(FLOW_HOME)/platforms/asap7 \
+	  -o $(SPARES_LIST) > $(BUILD)/spares_list.log 2>&1 || { tail -5 $(BUILD)/spares_list.log; exit 1; }
+	@tail -3 $(BUILD)/spares_list.log
 
 # The LEF pins of the 2.0 views against those of release 1.0 (name, layer
 # and shape). The 1.0 abstract is written here from the final database of
@@ -97,7 +109,7 @@ lef-pins: $(VIEWS_LEF)
 	  VIEWS_PG_NETLIST=$(SPEED_PINS_DIR)/$(TOP)_1.0_pg.v VIEWS_M7_PHASE=$(VIEWS_M7_PHASE))
 	$(PYTHON) scripts/lef_pins.py $(SPEED_PINS_DIR)/$(TOP)_1.0.lef $(VIEWS_LEF)
 
-.PHONY: signoff-7200 lef-pins
+.PHONY: signoff-7200 lef-pins spares-list
 
 # ------------------------------------------------------------------------------
 # Path families
