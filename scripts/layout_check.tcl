@@ -467,13 +467,34 @@ proc chain_next {net} {
   return $found
 }
 
+# Spare flops of the speed grade stay off the chains. One counts as a spare
+# only by its name and a clock pin tied to a TIELO cell.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set problems {}
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 set latches {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master]} {
+  if {[regexp {^DFF[HL]Q} $master] && [tied_spare $inst]} {
+    incr spare_flops
+  } elseif {[regexp {^SDF} $master]} {
     incr scan_flops
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
       lappend problems "[$inst getName] has no scan input"
@@ -575,7 +596,7 @@ if {[llength $lengths] == $chains && $chained > 0} {
 }
 result scan [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] :
-    "$scan_flops scan flops in $chains chains of $shortest to $longest, $crossings tree crossings through [llength $latches] lockup latches"}]
+    "$scan_flops scan flops in $chains chains of $shortest to $longest, $crossings tree crossings through [llength $latches] lockup latches, $spare_flops tied spare flops left out"}]
 
 # scan_en reaches every scan enable through buffers only
 set problems {}
