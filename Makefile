@@ -55,6 +55,7 @@ ci-check: $(PLACE_DEF)
 -include scripts/metrics.mk
 -include scripts/pin_order.mk
 -include scripts/views.mk
+-include scripts/ports.mk
 -include scripts/macro_check.mk
 
 # A check whose file is missing fails rather than passing empty.
