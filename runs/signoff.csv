@@ -31,3 +31,19 @@ typhoon_cst-eco1,setup_slack_ns,0.034727
 typhoon_cst-eco1,synth_cells,82053
 typhoon_cst-eco1,timed_endpoints,69390
 typhoon_cst-eco1,wire_length_um,699545
+typhoon_cst_7200,bench_query_latency,3
+typhoon_cst_7200,bench_slots_per_cycle,4
+typhoon_cst_7200,cell_area_um2,13174.7
+typhoon_cst_7200,core_area_um2,33532.9
+typhoon_cst_7200,die_area_um2,33942.9
+typhoon_cst_7200,die_aspect,1.50032
+typhoon_cst_7200,excepted_endpoints,328
+typhoon_cst_7200,exceptions,15
+typhoon_cst_7200,hold_slack_ns,0.003125
+typhoon_cst_7200,max_delays_ns,1.111
+typhoon_cst_7200,period_ns,1.111
+typhoon_cst_7200,power_mw,66.9814
+typhoon_cst_7200,setup_slack_ns,0.033741
+typhoon_cst_7200,synth_cells,82224
+typhoon_cst_7200,timed_endpoints,69406
+typhoon_cst_7200,wire_length_um,698848
