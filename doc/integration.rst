@@ -387,7 +387,9 @@ each register's own worst path only, so the worst input path, which ends at
 a register whose worst path starts elsewhere, was left out. Flat timing in
 the router reads the engine inputs 18.7 ps worse at SS (937.5 ps of setup,
 74.5 ps of hold, run views-2), because it counts the budget from the
-reference register's late arrival for setup and its early arrival for hold.
+reference register's late arrival for setup and its early arrival for hold. The project's port search (``make port-figures``, run ports-3) runs in
+the router and so reads the engine ports and half_clk_phase 5 to 22 ps
+lower than the table above, and the CA inputs and resets within 1.6 ps.
 
 In releases 1.0 and 1.1, three clock-tree leaf buffers drive nothing:
 clkbuf_leaf_15__017585_, clkbuf_leaf_16__017584_ and
@@ -720,8 +722,59 @@ must be released before a metal-only change reconnects them. The eight
 ERR_RANKS flops are on the scan chains, which hold 16,367 flops.
 
 The views of release 2.0 are made by ``make SPEED=7200 views`` in
-build/7200/views, from the sign-off's parasitics, as for 1.0. The figures of
-run ``s7200-r2`` are in the README. That layout is not signed off (README,
-release 2.0), and the port table of section 6.2 has not been made for it.
-No clock buffer drives nothing in the layout that the 2.0 flow now builds
-(run ``s7200-r3``).
+build/7200/views, from the sign-off's parasitics, as for 1.0. The layout of
+run ``r20-2.0-rel`` is signed off (README, release 2.0). No clock buffer in
+it drives nothing.
+
+The worst slack through each port group in mode func is given below, with
+the budgets of section 6.1 kept in time at the grade's periods. It was
+searched port by port in the router (``make SPEED=7200 port-figures``, run
+``ports-2``) on the views of run ``r20-2.0-rel`` with the sign-off's
+parasitics of each corner. The CA figures are the worse of the two
+subchannels. On the 1.0 layout the router reads the engine ports and
+half_clk_phase 5 to 22 ps lower than the sign-off's timer does (section
+6.2). The same comparison was not made on the 2.0 layout.
+
+=============== ========== =========== =========== ===========
+Ports           Check      SS (ps)     TT (ps)     FF (ps)
+=============== ========== =========== =========== ===========
+CA inputs       Setup      377.2       417.1       435.5
+CA inputs       Hold       93.0        85.2        79.7
+eng_* inputs    Setup      713.1       884.1       979.2
+eng_* inputs    Hold       103.4       84.8        73.3
+eng_* outputs   Setup      731.4       852.5       923.7
+eng_* outputs   Hold       90.4        46.3        21.2
+half_clk_phase  Setup      214.8       355.2       428.8
+half_clk_phase  Hold       139.0       90.2        61.4
+Reset inputs    Recovery   909.3       973.2       1,009.9
+=============== ========== =========== =========== ===========
+
+Most setup figures are lower than those of 1.x by more than the 65 ps and
+130 ps taken from the core and half_clk periods. The worst engine input
+path runs from eng_req_valid through eight gates (436 ps at SS) to
+u_engine_port.request_ready. Its path in 1.x was not compared, so the cause
+of the larger drop has not been traced. As for 1.x, hold across the boundary
+is best judged in flat timing of the top.
+
+The hold-repair cells of the 2.0 layout are given below by cause, from the
+project's hold script on run ``r20-2.0-rel`` (1,783 cells, 145.4 um2, 1.10%
+of the standard-cell area, against 1,921 in 1.x). The growth of each group
+from 1.x was traced in run ``hold-trace-2`` (Runs of the DDR5-7200 speed
+grade, section 6).
+
+===================== ======= ======== ======= =================================
+Cause                 Cells   um2      1.x     Why it differs from 1.x
+===================== ======= ======== ======= =================================
+Macro inputs          1,024   84.71    776     One bank table clocked late at
+                                               the tree step, and shorter
+                                               write-data cones from synthesis
+CA inputs             353     28.02    256     scan_clk of the CA trees padded
+                                               to the core trees, so the CA
+                                               inputs need hold in shift
+Other                 360     28.64    826     The 592 shift-only cells on the
+                                               CA to core paths are gone;
+                                               137 core_clk cells pad paths
+                                               near the repair margin
+core_clk to half_clk  12      0.98     27      Not traced
+Scan shift            34      3.03     36      Not traced
+===================== ======= ======== ======= =================================
