@@ -53,10 +53,12 @@ Release Commit          Contents
                         off by its own configuration
                         (signoff/typhoon_cst_eco1.toml) in run ``final-5``
                         (README, runs/signoff.rst)
-2.0     not released    DDR5-7200 speed grade: the 1.1 source unchanged (no
+2.0     565cbd5         DDR5-7200 speed grade: the 1.1 source unchanged (no
                         patch in speed/), laid out anew at 1.111 ns in the
                         1.0 outline and pin order with spare cells, the
                         scan_clk branches built after global routing, the
                         ERR_RANKS flops on the chains
-                        (signoff/typhoon_cst_7200.toml, runs/speed_7200.rst)
+                        (signoff/typhoon_cst_7200.toml). Signed off with
+                        the release bars in run ``r20-2.0-rel`` (README,
+                        runs/speed_7200.rst)
 ======= =============== ===================================================

@@ -167,28 +167,32 @@ that covers each. The runs are recorded in runs/speed_7200.rst.
 ==== ================================= ======== ================================== ==================================
 No.  Failing case                      Severity Fix                                Cover
 ==== ================================= ======== ================================== ==================================
-S1   A pending row ``*`` in the lock   Serious  Pending rows name typhoon_cst_7200 Runs ``r20-1.1`` and ``r20-1.0``
-     could cover 1.0 and 1.1                    only                               from commit 99e0cbd: SIGNOFF PASS
-                                                                                   of typhoon_cst-eco1 and typhoon_cst
+S1   A pending row ``*`` in the lock   Serious  Pending rows name typhoon_cst_7200 Runs ``r20b-1.1`` and ``r20b-1.0``
+     could cover 1.0 and 1.1                    only                               from commit 565cbd5 (and 99e0cbd):
+                                                                                   SIGNOFF PASS of typhoon_cst-eco1
+                                                                                   and typhoon_cst
 S2   The outline goals do not hold     Serious  Die and core set to the 1.0        Frozen check of typhoon_cst_7200
-     the 1.0 outline                            values; [frozen] keeps ports,      (4 of 4 in run ``s7200-r2``), pin
-                                                pins, pin_order and outline        order and LEF pin comparison
+     the 1.0 outline                            values; [frozen] keeps ports,      (4 of 4 in run ``r20-2.0-rel``),
+                                                pins, pin_order and outline        pin order and LEF pin comparison
 S3   2.0 changes would fall into the   Serious  2.0 is a variant of its own        Release manifests and runs
-     scripts that rebuild 1.0 and 1.1           (SPEED=7200, TYPHOON_SPEED,        ``r20-1.1``, ``r20-1.0``: netlist,
-                                                TYPHOON_PERIOD_PS)                 DEF and undated GDS equal
+     scripts that rebuild 1.0 and 1.1           (SPEED=7200, TYPHOON_SPEED,        ``r20b-1.1``, ``r20b-1.0``:
+                                                TYPHOON_PERIOD_PS)                 netlist, DEF and undated GDS equal
 S4   Spare cells might fail the        Serious  Tied spares, gates dont_touch,     Logic and timing groups in the
-     structure and constrained checks           flops free                         whole run ``s7200-r2``: all passed
-                                                                                   with no entry
+     structure and constrained checks           flops free                         whole runs ``s7200-r2`` and
+                                                                                   ``r20-2.0-rel``: all passed with
+                                                                                   no entry
 S5   Cell setting twice the corrected  Minor    cells = 100000 in the lock         Size check of typhoon_cst_7200 in
-     size                                                                          run ``s7200-r2`` (2 of 2)
+     size                                                                          run ``r20-2.0-rel`` (2 of 2)
 S6   The plan's phase port differs     Minor    The released names stand           Locked bench on the 2.0 source
      from the release                                                              (18 of 18) and pin order in run
-                                                                                   ``s7200-r2``
+                                                                                   ``r20-2.0-rel``
 7a   Engine input figures of the       Serious  Searched port by port in the       Run ``ports-1``; integration notes
-     integration notes not traced               sign-off's timer                   section 6.2
+     integration notes not traced               sign-off's timer; ``make           section 6.2; the 2.0 table from
+                                                port-figures`` for 2.0             run ``ports-2`` (section 14)
 7b   Three clock leaf buffers drive    Minor    Empty clock buffers removed after  Run ``s7200-r3`` (3 removed, 0
-     nothing                                    the chain restitch in 2.0          left); check fails on the 1.0
-                                                                                   final database
+     nothing                                    the chain restitch in 2.0          left), the same layout signed off
+                                                                                   in ``r20-2.0-rel``; check fails
+                                                                                   on the 1.0 final database
 7c   The shift repair pads past its    Minor    Pad only ends under the margin in  Replay in run ``ports-1``'s
      margin                                     2.0                                folder (283 cells for 670); run
                                                                                    ``s7200-r3`` (363 nets for 713)

@@ -34,6 +34,11 @@ s7200-r2    GDS, sign-off   +75.3      0        +9.5      2          0      13,1
 s7200-r3    GDS             +26.4      0        +7.4      --         --     not kept     speed_7200.rst
 r20-1.1     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       speed_7200.rst
 r20-1.0     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       speed_7200.rst
+r20-2.0a    GDS             +26.4      0        +7.4      --         --     not judged   speed_7200.rst
+r20-2.0-rec sign-off        +33.7      0        +3.1      --         0      13,175       speed_7200.rst
+r20-2.0-rel sign-off, rel.  +33.7      0        +3.1      --         0      13,175       speed_7200.rst
+r20b-1.1    ECO, sign-off   +34.7      0        +10.5     0          0      12,967       speed_7200.rst
+r20b-1.0    GDS, sign-off   +34.7      0        +10.5     0          0      12,954       speed_7200.rst
 final-5-1.0 1.0 sign-off    +34.7      0        +10.5     0          0      12,954       signoff.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
@@ -69,3 +74,15 @@ macro/rtl,      the macro clock check on the RTL and on a copy with   verificati
 macro/mutant    a write clock gate's test enable held high            (section 3)
 =============== ===================================================== ======================
 
+The runs below read the 1.0 and 2.0 layouts without changing them.
+
+=============== ===================================================== ======================
+Run             What it measured                                      Record
+=============== ===================================================== ======================
+hold-trace-2    the hold cells of 2.0 against 1.0, by the stage that  speed_7200.rst
+                inserted them and by cause                            (section 6)
+ports-2         the worst slack through each port group of 2.0, port  speed_7200.rst
+                by port (``make SPEED=7200 port-figures``)            (section 7)
+ports-3         the same search on 1.0, against the sign-off timer's  speed_7200.rst
+                search of run ports-1                                 (section 7)
+=============== ===================================================== ======================

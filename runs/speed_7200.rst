@@ -182,8 +182,8 @@ repair kept padding ends that already met the margin. Padding only the ends
 under the margin gave 283 cells for 670 and +5.85 ps of hold after
 extraction in that replay.
 
-5. Releases 1.0 and 1.1 from the 2.0 commit (runs ``r20-1.1``, ``r20-1.0``)
-===========================================================================
+5. Releases 1.0 and 1.1 from the 2.0 commit (runs ``r20-1.1``, ``r20-1.0``, ``r20b-1.1``, ``r20b-1.0``)
+========================================================================================================
 
 ``make signoff-1.1 THREADS=8`` and then ``make signoff-1.0 THREADS=8`` ran
 in a clean clone of commit 99e0cbd (the variant, the period setting of the
@@ -204,8 +204,75 @@ repair option that is empty for 1.0), tools/tools.mk (the same, set for
 SPEED=7200 only), the speed grade's block of flow/config.mk and files of
 the grade alone; the 1.0 and 1.1 sign-offs were not run again on them.
 
-6. Port figures of 1.x (run ``ports-1``)
-========================================
+Runs ``r20b-1.1`` and ``r20b-1.0`` repeated both in the clean clone of
+section 8 at commit 565cbd5, after the 2.0 sign-off and one after the other,
+in 51 and 49 minutes, with make exit 0. ``make signoff-1.1`` built the 1.1
+ECO on the 1.0 layout of that clone::
+
+    SIGNOFF PASS typhoon_cst-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    manifest: 3 files checked, 0 failures
+    SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    manifest: 3 files checked, 0 failures
+
+Both record checks passed (18 of 18), so the figures equal those of the
+README tables within the record's bounds. The 1.0 and 1.1 netlists, DEFs and
+undated GDS equal the release manifests, every project metric passed on
+both, and the 1.0 manifest check failed on the 1.1 netlist as it must.
+
+6. Hold cells of 2.0 by cause (run ``hold-trace-2``)
+====================================================
+
+Run ``hold-trace-2`` compared the hold cells of the 1.0 layout (the clean
+build of section 8, equal to the manifest) with those of run ``s7200-r3``
+(the same final DEF as the deciding 2.0 build). Router sessions, one corner
+and one mode each, read each final database with its flow parasitics and
+the stage databases after the tree, global route and the shift repair. The
+cells were sorted as the project's hold script sorts them, which gave its
+counts in both layouts. The trace scripts are not in the repository.
+
+The stage that inserted each cell is given below.
+
+===================== ========================= =========================
+Cells                 1.0, tree / route / shift 2.0, tree / route / shift
+===================== ========================= =========================
+Macro inputs          565 / 205 / 6             912 / 112 / 0
+CA inputs             0 / 256 / 0               64 / 192 / 97
+core_clk to core_clk  8 / 8 / 9                 33 / 104 / 0
+===================== ========================= =========================
+
+The macro-input growth is on the write-data pins of the register files.
+One macro, u_bank_tracker_a.g_macro[1].u_bank_table, went from 8 cells to
+188, and g_macro[3] of the same tracker added 37. Two causes add up there.
+The tree step put no single balancing buffer ahead of the macro clock gates
+in 2.0, where 1.0 had four, so that macro's clock came 50.0 ps after its
+registers at FF on the tree database (21.1 ps in 1.0). Synthesis at the
+shorter period also drives 96 write-data pins of the two macros from the
+register through a single NOR2, where 1.0 has two gates, which shortens
+those paths by about 13 ps. The macros are placed exactly as in 1.0, the
+Vt of these paths is RVT in both, and both repairs use the same 10 ps
+margin. After routing, the macro clock arrives 22 to 37 ps earlier than
+the tree step estimated, so most of these cells are now surplus: without
+them, 8 of 694 macro-input endpoints would miss hold at FF.
+
+The CA-input growth serves scan shift. The scan_clk balance of the grade
+pads the CA trees to the core trees, so the CA capture flops are clocked
+about 72 ps later in shift (212.4 against 140.2 ps at FF) and every one of
+the 128 CA input endpoints needs its cells there (slack +8.3 ps with them,
+-34.5 ps without). This is where the 592 shift-only cells of 1.0 on the CA
+to core paths went, as 97 cells of the shift repair. The core_clk to
+core_clk growth is padding of the repair after global route on paths near
+its margin, mostly in u_ca_capture_b. None of those 104 endpoints would
+miss hold without the cells.
+
+The run did not rebuild the global-route parasitics, so it does not explain
+the counts of the repair after global route. It did not find which
+synthesis step made the NOR2 cones, nor why the tree step's repair leaves
+about 30 ps of slack against a 10 ps margin. No cell was removed to test
+a count.
+
+7. Port figures (runs ``ports-1``, ``ports-2``, ``ports-3``)
+============================================================
 
 Run ``ports-1`` searched the worst path through each port group, port by
 port, in the sign-off's timer on the layout and parasitics of run final-4.
@@ -219,12 +286,130 @@ register's own worst path only; the worst input paths give 956.2 / 1,092.8
 Every other row of the table came out the same. The integration notes
 (section 6.2) carry the corrected figures.
 
-7. Not run
+The search of run ``ports-1`` was not committed. ``make port-figures``
+(scripts/port_figures.tcl, scripts/ports.mk) now does the same search in
+router sessions, one corner each, on the views and the sign-off's
+parasitics, and fails when a port group has no constrained path
+(``make port-figures-selftest``, on constraints with clocks and no port
+budgets). Run ``ports-2`` is ``make SPEED=7200 port-figures`` on the views
+of run ``r20-2.0-rel``, 12 s a corner. Its table is in the integration
+notes, section 14. The worst lines at SS were::
+
+    port_figures: SS ca_inputs      setup       377.2 ps over 130 ports, worst ca_a_word[14] -> u_ca_capture_a.capture_word[14]$_DFF_P_/D
+    port_figures: SS eng_inputs     setup       713.1 ps over  35 ports, worst eng_req_valid -> u_engine_port.request_ready$_DFF_P_/D
+    port_figures: SS eng_outputs    hold         90.4 ps over 131 ports, worst u_engine_port.eng_rsp_data[32]$_DFF_P_/QN -> eng_rsp_data[32]
+
+Run ``ports-3`` is ``make port-figures`` on the 1.0 views of run
+``r20b-1.0`` (the layout of run final-4), to compare the router's search
+with the sign-off timer's search of run ``ports-1``. The two agree within
+1.6 ps on the CA inputs and the resets. On the ports timed from the mean
+arrival of their clock's registers, the router reads 5 to 22 ps less slack
+(engine inputs 18.7 ps at SS, 937.5 against 956.2, as run views-2 found),
+because it counts the budget from the reference register's late arrival
+for setup and its early arrival for hold. The 2.0 table is therefore the
+more pessimistic of the two conventions. The router's figure less the
+sign-off timer's is given below.
+
+======================== ============== ============== ==============
+Ports, check             SS (ps)        TT (ps)        FF (ps)
+======================== ============== ============== ==============
+CA inputs, setup         +1.1           +0.7           +0.5
+CA inputs, hold          +1.6           +0.4           +0.4
+eng inputs, setup        -18.7          -14.0          -11.4
+eng inputs, hold         -18.3          -13.7          -11.2
+eng outputs, setup       -8.6           -3.0           -5.4
+eng outputs, hold        -8.7           -6.0           -5.3
+half_clk_phase, setup    -8.5           -17.1          -14.1
+half_clk_phase, hold     -21.8          -16.9          -14.0
+Reset recovery           +0.2           0.0            0.0
+======================== ============== ============== ==============
+
+8. Sign-off of release 2.0 from a clean checkout (runs ``r20-2.0a``, ``-rec``, ``-rel``)
+=========================================================================================
+
+The three runs were made one after the other in one clean clone, with
+build/ a link to an empty cache folder, at 8 threads.
+
+Run ``r20-2.0a`` was ``make signoff THREADS=8 SIGNOFF_FLAGS="--release
+--record"`` at commit 9f599f1. It synthesized and laid out release 1.0 (the
+[frozen] start, equal to the release manifest) and release 2.0 to GDS in
+20 minutes. The 2.0 final DEF and netlist equal those of run ``s7200-r3``
+byte for byte. The sign-off command refused the two flags together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The project scripts that read the sign-off's parasitics then failed for
+want of them, as they must.
+
+Run ``r20-2.0-rec`` was ``make SPEED=7200 signoff-run SIGNOFF_FLAGS=--record``
+on the same build (42 minutes). It wrote the 16 figures of typhoon_cst_7200
+to runs/signoff.csv and passed 29 checks. Record failed, because the pending
+row for it no longer covered a failure::
+
+    fail pending/*: nothing fails under the pending row typhoon_cst_7200:record: remove the row
+    SIGNOFF FAIL typhoon_cst_7200 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The rows were committed (dda672c) and the pending list emptied (565cbd5).
+Run ``r20-2.0-rel`` was then ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+at commit 565cbd5 (55 minutes, make exit 0). Make found every stage of both
+layouts up to date by content and ran the power sources, the pin order, the
+whole sign-off, the metrics, the views, the LEF pins of 1.0, the scan_clk
+spread and the spare list::
+
+    PASS  frozen       4 of 4 items passed, 639 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst_7200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS hold: 1783 cells, 145.4 um2, 1.10% of standard-cell area
+    PASS vt: SLVT 4.7% of 90623 cells, limit 25%
+    PASS lef-pins: 340 pins with 422 shapes equal in name, direction, use, layer and shape
+    PASS scan-skew: SS, scan_clk, 16456 sinks, parasitics extracted, build/7200/signoff/parasitics/SS.spef
+
+The sign-off's figures are given below (ps unless named).
+
+=============================== ======================= =======================
+Figure                          SS / TT / FF            Run ``s7200-r2``, SS
+=============================== ======================= =======================
+Setup, func                     +33.7 / +354.5 / +406.8 +75.3
+Setup, scan_shift               +4,680.1 / +4,775.2 /   +4,675.5
+                                +4,825.5
+Hold, func                      +27.7 / +16.0 / +9.6    +27.8
+Hold, scan_shift                +17.7 / +10.7 / +3.1    --
+Clock skew (sign-off)           54.4                    58.1
+Cells                           82,224 synthesized,     the same, 90,787
+                                90,623 placed           placed
+Cell area                       13,174.7 um2            13,176.9 um2
+Power                           67.0 mW: macros 36.7,   67.0 mW
+                                internal 28.9,
+                                switching 8.1, leakage
+                                2.4 (clock 8.1)
+IR drop                         0.999% (6.99 mV)        0.999%
+Bench                           4 slots, latency 3      the same
+Mutants                         26 of 30, control 18    the same
+                                of 20
+=============================== ======================= =======================
+
+The project's scripts on the sign-off's parasitics gave skew within each
+domain of 41.3 / 39.8 / 40.2 ps at SS / TT / FF on core_clk (macro clock
+pins in), 3.1 to 3.3 ps on half_clk and at most 2.4 ps on the CA clocks,
+core to half 41.3 / 39.8 / 40.2 ps, insertion 276.9 / 257.3 / 106.6 /
+114.4 ps at SS (core, half, CA a, CA b), macro lead 13.9 ps, and a scan_clk
+spread over all sinks in scan_shift of 41.3 / 39.8 / 40.2 ps. The latest
+core_clk sink is the read clock of u_bank_tracker_a.g_macro[1].u_histogram.
+The core_clk skew is 14 ps above run ``s7200-r2``'s, within the 80 ps
+target, and was not traced further. The worst hold of the sign-off, +3.1 ps
+in scan_shift at FF, runs from u_ca_capture_a.write_gray[1] to the first
+stage of its pointer synchronizer. Chains,
+the scan shift run, the reset runs, utilization (52.63% without spares),
+the landing points and pin order of 1.0, the views and their read-back and
+the spare list (1,111 cells, 1.02%) all passed.
+
+9. Not run
 ==========
 
-* No whole sign-off of typhoon_cst_7200 from a clean checkout with
-  ``--release`` and ``--record``, so release 2.0 is not signed off. The
-  next one builds the layout of run ``s7200-r3``'s flow.
-* Run ``s7200-r3`` has no sign-off, and its hold-cell figure rests on the
-  project's hold script alone.
-* No 2.0 table of port figures was made (integration notes, section 14).
+* The trace scripts of run ``hold-trace-2`` are not in the repository, and
+  that run did not explain the counts of the repair after global route.
+* The surplus hold cells on the macro inputs after routing (section 6) were
+  left in place. No repair step removes hold cells once the routed clock
+  arrivals are known.
+* The 2.0 port table was not taken in the sign-off's timer (section 7).
+* No flat run of a top with the 2.0 views was made.
