@@ -14,7 +14,7 @@ found later by reading the plan against the requirements, follows in section
 2, section 3 lists architecture changes made since, which were held to the
 same rules, and section 4 the review of the release 1.1 change. Testbench runs are named by their ``+test`` value (see
 Typhoon-CST verification plan). The state of each cover is given for commit
-and run as stated in the project README.
+and run as stated in each row.
 
 1. First review
 ===============

@@ -669,8 +669,8 @@ The hand-off views of release 1.1 are built by ``make signoff`` from the
 ECO's final layout into build/eco1/views, with the same names and contents
 as section 1 gives. The views of release 1.0 are built by ``make
 signoff-1.0`` into build/views. The boundary timing, insertion delay and
-skew of release 1.1 are those of release 1.0 within the figures of the
-README, and the README gives the sign-off of both.
+skew of release 1.1 are those of release 1.0 within the figures of
+Release sign-off records, sections 1 and 2, which give the sign-off of both.
 
 13. Status
 ==========
@@ -680,11 +680,13 @@ configuration on the ECO layout, made by ``make signoff`` from a clean
 checkout: SIGNOFF PASS with 29 checks passed, the frozen check among them,
 and every project metric passed on the 1.1 netlist, DEF and parasitics.
 Its figures equal those given in these notes for release 1.0 within 0.1 ps
-of skew and 0.5 ps of setup, apart from the cell counts of the README. The
+of skew and 0.5 ps of setup, apart from the cell counts (Release sign-off
+records, section 2). The
 rest of this section is the status of release 1.0.
 
 Every figure in these notes that names a run is from run final-4, the whole
-sign-off of the routed layout of release 1.0 (README). Run final-4, the same
+sign-off of the routed layout of release 1.0 (Release sign-off records,
+section 1). Run final-4, the same
 command on the commit before, built the same layout and gave the same
 figures. The verdict of run final-4 is SIGNOFF PASS. Its 28 sign-off checks
 that apply all passed, the mutant check among them with 26 of 30 mutants
@@ -723,7 +725,7 @@ ERR_RANKS flops are on the scan chains, which hold 16,367 flops.
 
 The views of release 2.0 are made by ``make SPEED=7200 views`` in
 build/7200/views, from the sign-off's parasitics, as for 1.0. The layout of
-run ``r20-2.0-rel`` is signed off (README, release 2.0). No clock buffer in
+run ``r20-2.0-rel`` is signed off (Release sign-off records, section 3). No clock buffer in
 it drives nothing.
 
 The worst slack through each port group in mode func is given below, with

@@ -228,8 +228,9 @@ and read back. Verdict of the sign-off::
     rebuilt, levels, faults, record
 
 The layout, the sign-off figures, the metric logs and the view read-back
-lines are the same as those of ``final-3``. The figures of the README come
-from this run, and it wrote ``runs/signoff.csv``.
+lines are the same as those of ``final-3``. The figures of release 1.0 in
+Release sign-off records come from this run, and it wrote
+``runs/signoff.csv``.
 
 Run ``release-1.0`` is ``signoff run signoff/typhoon_cst.toml --release``
 on the same build, in 45 minutes. Every check ran, and record compared the
