@@ -701,6 +701,59 @@ and 110 ps (ca_clk_b) later at SS, which leaves those shift paths about
 are expected to go. The derivation is in Scan clock balance of release 1.0,
 section 4. The 1.0 layout stays as released.
 
+5.10 Macro clock balance (next implementation)
+----------------------------------------------
+
+Each macro clock pin is driven by a clock gate of its own, and the gates of
+one macro array (the bank tables, the histograms or the MR image of a unit)
+hang on a branch buffer of their own, fed from the root buffer of the
+core_clk tree. The tree step balances each gate as a register sink and then
+pads a branch or a gate whose macro is early, so that the macro stands about
+12 ps ahead of the mean register of its clock (section 8.5). Both are judged
+on placement estimates, and no step moves a macro that is late.
+
+In release 2.0 the latest core_clk sink after routing is the read clock of
+u_bank_tracker_a.g_macro[1].u_histogram, and the earliest is a write clock
+of tracker B's histograms, 15.0 ps ahead of the register mean. The core_clk
+skew is therefore 40.7 ps at SS with the flow's extraction (41.3 ps by the
+sign-off's parasitics, 27.0 ps in run ``s7200-r2``). The gate and the pin of
+that read clock stand 36 um apart, where release 1.0 has them, but the
+router took the net between them over the array on M7 and M6 for 114 um,
+where 1.0 has 39 um on M6. The arrival of the read clock against the
+register mean at SS is given below for each stage (run ``skew-trace-1``).
+
+========================== ============= ================= ==============
+Stage, parasitics          Gate-to-pin   Read clock after  core_clk
+                           wire (ps)     the mean (ps)     spread (ps)
+========================== ============= ================= ==============
+Tree step, estimated       30.9          3.7               64.7
+Global route, estimated    38.7          17.7              50.6
+Routed, extracted          48.7          25.7              40.8
+========================== ============= ================= ==============
+
+At the tree step the spread came from other macros of the same unit, which
+were late by up to 48.7 ps at SS, one of them with its gate placed 86 um
+from its pin. The hold cells sized against those late clocks are surplus
+once routed (Hold cells, core_clk skew and spare flops of 2.0, section 3).
+
+For the next full implementation the macro clocks are balanced as follows.
+
+* Before the tree step, each macro clock gate is placed in the row nearest
+  its macro's clock pin, at most 10 um from it, and fixed there, so that the
+  gate-to-pin net stays at the pin's edge of the array. The branch buffer
+  then sits among the gates as now.
+* After global routing, the grade's hook that rebuilds the scan_clk branches
+  also times each macro clock pin against the mean register of its clock on
+  global-route estimates at SS. A macro more than 20 ps ahead is padded as
+  at the tree step, and a macro behind the mean stops the step with its
+  name, so that a detour is mended before detailed routing rather than found
+  at sign-off.
+
+With every macro between 0 and 20 ps ahead of its register mean, the
+core_clk skew is the register spread widened by at most 20 ps on the early
+side. On the routed registers of 2.0 (235.3 to 256.6 ps around a mean of
+244.7 ps at SS) that is about 32 ps. The 2.0 layout stays as released.
+
 6. Floorplan
 ============
 
@@ -826,7 +879,8 @@ The figures in this section are arithmetic on the targets and on cell figures
 read from the ASAP7 libraries, and are estimates unless they name a run. The
 areas come from the synthesis of the frozen RTL, 81,931 standard cells and
 18 macros (run ``build/synth`` of run ``final-2``). The measured figures of the whole sign-off runs
-are given in the README and the integration notes, each with its run.
+are given in Release sign-off records and the integration notes, each with
+its run.
 
 8.1 Cell figures
 ----------------
@@ -1362,43 +1416,55 @@ Release 2.0 carries spare cells for later metal-only changes. They stand in
 groups on a regular grid over the core rows. The grid pitch is halved in
 both directions over the rank state, the two tracker pipelines and the
 engine port. A grid point on a macro, its halo or a pin channel gets no
-group. Each group is one run of 84 sites in a row and holds the cells below,
-all LVT.
+group. Each group is one run of 90 sites in a row and holds the cells below,
+as the 2.0 layout has them.
 
 ============ =========================================== ===== ==========
 Function     Cells                                       Count Width (um)
 ============ =========================================== ===== ==========
-Flop         DFFHQNx1_ASAP7_75t_L, without scan          2     2.160
-NAND2        NAND2xp5_ASAP7_75t_L                        1     0.216
-NOR2         NOR2xp67_ASAP7_75t_L                        1     0.324
+Flop         DFFHQNx1_ASAP7_75t_R, without scan          2     2.160
+NAND2        NAND2x1_ASAP7_75t_L                         1     0.324
+NOR2         NOR2x1_ASAP7_75t_L                          1     0.324
 Inverter     INVx2_ASAP7_75t_L                           2     0.432
 2:1 mux      AO22x1_ASAP7_75t_L with INVx1_ASAP7_75t_L   2     0.648
              on the select
-AOI22        AOI22xp5_ASAP7_75t_L                        1     0.324
+AOI22        AOI22x1_ASAP7_75t_L                         1     0.540
 Buffer       BUFx2_ASAP7_75t_L                           1     0.270
 Tie-off      TIELOx1_ASAP7_75t_L                         1     0.162
-Total                                                    11    4.536
+Total                                                    11    4.860
 ============ =========================================== ===== ==========
 
-The kit has no mux cell, so the mux is an AO22 with its own inverter on the
-select, as in ``clock_mux``. Every input, the flops' D and clock pins
-included, is tied low through the group's tie cell, and every output is left
-open. The spare flops therefore load no clock tree, and their unknown state
-in simulation reaches nothing.
+The spare script places the x1 sizes of the NAND2, NOR2 and AOI22 and LVT
+flops. The repair of the tree step then swapped the flops to RVT, so the
+flops of the 2.0 layout are RVT and every other spare is LVT. A metal-only
+change must map its logic to exactly these masters, since a spare given
+another master or Vt counts as a removed and an added cell and changes the
+base layers. Before release 2.1 this table gave NAND2xp5, NOR2xp67 and
+AOI22xp5 and LVT flops, which the layout never had.
 
-A group covers 1.22 um^2. The groups come to about 1% of the standard-cell
+A group covers 1.31 um^2 (132.53 um^2 for the 101 groups of run
+``s7200-r2``). The groups come to about 1% of the standard-cell
 area, and the grid pitch is set to meet that share. At the 12,954 um^2 of
 run ``final-4`` that is about 106 groups and 1,170 cells, which the cell
 ceiling of 100,000 easily takes.
 
 Spare cells are placed by the layout flow and are not in the RTL or the
-synthesized netlist. Their instance names begin with ``spare_``. They are
-marked dont_touch, and the scan swap, the chain stitching and every step that
+synthesized netlist. Their instance names begin with ``spare_``. The
+gates are marked dont_touch and the flops are not (see below), and the scan swap, the chain stitching and every step that
 removes cells driving nothing must leave them alone, because the swap
 otherwise rebuilds a DFFHQNx1 as a scan flop and a spare cell drives nothing
 by design. They are on no scan chain and are not reached by scan test. The
 hand-off views list every spare cell by instance name, master and placed
 location.
+
+In release 2.0 the spare flops are the one kind left free of dont_touch, so
+that the tree builder can pass them, and the repair of the tree step changed
+all 202 of them from LVT to RVT, because that repair resizes every free cell,
+cells on no timed path included (run ``spare-vt-1``). In a later
+implementation the grade's tree-step hook marks the spare flops dont_touch
+as its first command, after the tree is built and before any repair, and
+the spare list fails on a spare whose master differs from the table above.
+A replay of the 2.0 tree step with that change kept all 202 flops LVT.
 
 9.9 Scan
 --------

@@ -85,4 +85,13 @@ ports-2         the worst slack through each port group of 2.0, port  speed_7200
                 by port (``make SPEED=7200 port-figures``)            (section 7)
 ports-3         the same search on 1.0, against the sign-off timer's  speed_7200.rst
                 search of run ports-1                                 (section 7)
+hold-trace-3    the hold cells of 1.0 and 2.0 by cause and step       trace_2.0.rst
+                (``make SPEED=7200 hold-trace``), and the slack that  (section 1)
+                the repair after global route saw
+skew-trace-1    the clock paths of the latest and earliest core_clk   trace_2.0.rst
+                sinks of 2.0 at each stage                            (section 2)
+surplus-hold-1  the macro-input hold cells of 2.0 that routing left   trace_2.0.rst
+                surplus, with their area and power                    (section 3)
+spare-vt-1      the step that changed the spare flops of 2.0 to RVT   trace_2.0.rst
+                                                                      (section 4)
 =============== ===================================================== ======================

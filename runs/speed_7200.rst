@@ -195,11 +195,11 @@ constraints and the new Makefile targets), one after the other, in 53 and
     SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     manifest: 3 files checked, 0 failures
 
-Both record checks passed (18 of 18), so the figures equal those of the
-README tables within the record's bounds, and the 1.0 and 1.1 netlists,
-DEFs and undated GDS equal the release manifests. Every project metric
-passed on both. The 1.0 manifest check failed on the 1.1 netlist as it
-must (make manifest-selftest). The later commits change flow/eco.tcl (a
+Both record checks passed (18 of 18), so the figures equal those of
+Release sign-off records, sections 1 and 2, within the record's bounds, and
+the 1.0 and 1.1 netlists, DEFs and undated GDS equal the release manifests.
+Every project metric passed on both. The 1.0 manifest check failed on the
+1.1 netlist as it must (make manifest-selftest). The later commits change flow/eco.tcl (a
 repair option that is empty for 1.0), tools/tools.mk (the same, set for
 SPEED=7200 only), the speed grade's block of flow/config.mk and files of
 the grade alone; the 1.0 and 1.1 sign-offs were not run again on them.
@@ -215,10 +215,11 @@ ECO on the 1.0 layout of that clone::
     SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     manifest: 3 files checked, 0 failures
 
-Both record checks passed (18 of 18), so the figures equal those of the
-README tables within the record's bounds. The 1.0 and 1.1 netlists, DEFs and
-undated GDS equal the release manifests, every project metric passed on
-both, and the 1.0 manifest check failed on the 1.1 netlist as it must.
+Both record checks passed (18 of 18), so the figures equal those of
+Release sign-off records, sections 1 and 2, within the record's bounds. The
+1.0 and 1.1 netlists, DEFs and undated GDS equal the release manifests,
+every project metric passed on both, and the 1.0 manifest check failed on
+the 1.1 netlist as it must.
 
 6. Hold cells of 2.0 by cause (run ``hold-trace-2``)
 ====================================================
@@ -229,7 +230,9 @@ build of section 8, equal to the manifest) with those of run ``s7200-r3``
 and one mode each, read each final database with its flow parasitics and
 the stage databases after the tree, global route and the shift repair. The
 cells were sorted as the project's hold script sorts them, which gave its
-counts in both layouts. The trace scripts are not in the repository.
+counts in both layouts. ``make SPEED=7200 hold-trace`` (scripts/hold_trace.mk)
+gives the same table from the stage databases of both builds (run
+``hold-trace-3``).
 
 The stage that inserted each cell is given below.
 
@@ -406,8 +409,9 @@ the spare list (1,111 cells, 1.02%) all passed.
 9. Not run
 ==========
 
-* The trace scripts of run ``hold-trace-2`` are not in the repository, and
+* The trace scripts of run ``hold-trace-2`` were not in the repository, and
   that run did not explain the counts of the repair after global route.
+  Both were done later by run ``hold-trace-3`` (Traces of the 2.0 build).
 * The surplus hold cells on the macro inputs after routing (section 6) were
   left in place. No repair step removes hold cells once the routed clock
   arrivals are known.
