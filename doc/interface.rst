@@ -368,8 +368,10 @@ and MRWs still queued count as taken effect.
 
 A bank prediction event comes from each bank closed by PREpb or by
 auto-precharge, and a rank prediction event from each PREab and REFab. Events
-are made only while CTRL.pred_enable is 1 and the rank is known. Each
-subchannel queues up to eight events. An event that arrives at a full queue
+are made only while CTRL.pred_enable is 1 and the rank is known. From
+release 2.1, while CTRL.pred_err_stop is 1, no event of a subchannel is made
+while one of its ERR_RANKS flags is set (section 9.2). Each subchannel queues
+up to eight events. An event that arrives at a full queue
 pushes out the oldest, which is counted in PRED_DROP of the subchannel.
 
 5.2 Predicted length
@@ -492,7 +494,9 @@ is given below.
 Address Name           Type Reset   Contents
 ======= ============== ==== ======= =========================================
 0x00    ID             RO   0x7C57  Block identifier
-0x01    CTRL           RW   0x0001  [0] pred_enable, [1] clear (reads 0)
+0x01    CTRL           RW   0x0001  [0] pred_enable, [1] clear (reads 0),
+                                    [2] pred_err_stop (from release 2.1,
+                                    section 9.2)
 0x02    TFAW           RW   0x000C  [7:0] four-activate window, core cycles
 0x03    RAA_DEC        RW   0x0020  [7:0] RAA decrement per REF or RFM
 0x04    PRED_MIN       RW   0x0040  Minimum predicted length, cycles
@@ -551,3 +555,49 @@ register.
 A read returns the flags, and a write returns them after the write. Against
 traffic the value is that after some one core cycle between the acceptance of
 the request and the response, as in section 4.4, never a mix of two cycles.
+
+9.2 CTRL.pred_err_stop (from release 2.1)
+-----------------------------------------
+
+Before release 2.1, CTRL bit 2 read 0 and a write to it had no effect. From
+release 2.1 it is pred_err_stop, reset 0, read and written like
+pred_enable. While it is 1, a subchannel whose ERR_RANKS flags hold any 1
+makes no prediction event. A protocol error most often means a lost CA word,
+so all of the subchannel's tracked state is suspect until the engine clears
+the flag. The queues, PRED_DROP and ERR_RANKS behave as before, and with the
+bit at 0 the block behaves as release 2.0 in every cycle.
+
+The bit is applied in the event's arrival cycle, which is C4 of the command
+that makes the event (the core pipeline of the design plan, section 2.2). An
+event is not made when, in that core cycle, pred_err_stop holds 1 and any
+ERR_RANKS flag of the event's subchannel holds 1. Both values are taken as
+the registers hold them in that cycle, so the outcome of every case below
+follows from the cycle rules and no order is free.
+
+The rules of the three registers, in the core cycles that follow the
+half_clk edge that accepts a request (cycle 1 is the first), are given below.
+
+==================== ====================================================
+Event                Value seen by arriving events
+==================== ====================================================
+CTRL write           New pred_err_stop from cycle 3, the first core cycle
+                     after the half_clk edge that ends the write
+ERR_RANKS write of 1 Flag 0 from cycle 2, unless the flag is set again in
+                     cycle 1 (section 9.1)
+Flag set             Flag 1 from the cycle after the one in which the
+                     rank's error count is raised
+==================== ====================================================
+
+Error counts are raised in C4 of the command, so the flag holds 1 from C5 of
+that command. Events of commands in the same core cycle as the command whose
+error sets the flag, its own event included, are therefore made, and events
+of commands in any later cycle are not, until the flag is cleared. Once it is
+cleared, events of commands whose C4 falls in cycle 2 of the ERR_RANKS write
+or later are made again. A CTRL write that sets pred_err_stop stops events
+arriving from cycle 3 of the write on, and one that clears it lets them be
+made from that cycle. Where a flag is set in the same core cycle as
+pred_err_stop changes, both new values apply to the events of that cycle.
+
+rst_n clears the bit. A subchannel reset leaves it as it is, and CTRL.clear
+does not touch it. A read of CTRL returns the bit, and a write returns it
+after the write, as for pred_enable.
