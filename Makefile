@@ -43,6 +43,7 @@ include tools/metrics.mk
 
 ifeq ($(SPEED),7200)
 include scripts/speed.mk
+include scripts/spare_eco.mk
 endif
 
 # The layout checks read the placed DEF of this build.
@@ -57,8 +58,8 @@ ci-check: $(PLACE_DEF)
 -include scripts/views.mk
 -include scripts/ports.mk
 -include scripts/macro_check.mk
-
 -include scripts/hold_trace.mk
+
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)
 model:
@@ -79,9 +80,9 @@ ci-check:
 endif
 
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
-        cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-run ci FORCE \
+        cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-run ci FORCE \
         manifest-1.0 manifest-1.1 manifest-selftest bench-1.0 7200-synth 7200-place 7200-bench \
-        7200-equivalence 7200-early 7200-ci-check
+        7200-equivalence 7200-early 7200-ci-check 7200-spare-eco-bench
 
 all: place
 
@@ -328,15 +329,25 @@ SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/p
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 
-# Release 2.0 is signed off by its own configuration on its own layout
-# (SPEED=7200). Its [frozen] check starts from the final DEF of release 1.0,
-# which is built first. Releases 1.1 (the ECO configuration, scripts/eco.mk)
-# and 1.0 keep their own targets, which also compare their final netlist,
-# DEF and GDS with the release manifests in runs/.
+# Release 2.1, the metal-only ECO on release 2.0, is signed off by its own
+# configuration on its own layout (SPEED=7200, scripts/spare_eco.mk). Its
+# [frozen] check starts from the final DEF of 2.0, which is built first and
+# compared with its manifest. Release 2.0 keeps its target, which also
+# builds 1.0 for its [frozen] check. Releases 1.1 (the ECO configuration,
+# scripts/eco.mk) and 1.0 keep their own targets. Each of these compares
+# its final netlist, DEF and GDS with the release manifest in runs/.
 ifeq ($(SPEED),)
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory SPEED=7200 manifest-2.0 || status=1; \
+	  $(MAKE) --no-print-directory SPEED=7200 signoff-spare-eco || status=1; \
+	  exit $$status
+
+signoff-2.0:
+	@status=0; \
+	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory SPEED=7200 manifest-2.0 || status=1; \
 	  $(MAKE) --no-print-directory SPEED=7200 signoff-7200 || status=1; \
 	  exit $$status
 
@@ -383,11 +394,15 @@ signoff-1.0:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow of CI is release 2.0's, the design in development: synthesis,
-# placement, the early sign-off, equivalence and the placement checks. The
-# lock, design, bench and coverage checks of 1.0 and 1.1 run beside those of
-# 2.0, and mutants for 1.0 and 2.0 (CI_ECO_CHECKS above says when 1.1 gets
-# its own).
+# The flow of CI is release 2.0's, on which the ECO of release 2.1 is
+# made: synthesis, placement, the early sign-off, equivalence and the
+# placement checks. The lock, design, bench and coverage checks of 1.0, 1.1
+# and 2.0 run beside those of 2.1. Mutants run in CI only for 2.1, the level
+# in development, and start with CI, since they need no layout and take the
+# longest. The released levels' source and bench can no longer change, and
+# their whole sign-off (make signoff-1.0, signoff-1.1, signoff-2.0) runs
+# their mutants.
+CI_EARLY    := 7200-spare-eco-bench
 CI_SERIAL   := 7200-synth 7200-place
 CI_PARALLEL := 7200-bench 7200-equivalence 7200-early 7200-ci-check bench-1.0 bench-eco macro-check
 CI_DIR      := $(BUILD)/ci
@@ -401,35 +416,39 @@ CI_KEEP_PLACE := -o $(SPEED_PLACE).def -o $(SPEED_PLACE).v -o $(SPEED_PLACE).run
 7200-synth 7200-place:
 	@$(MAKE) --no-print-directory SPEED=7200 $(@:7200-%=%)
 
-7200-bench 7200-equivalence 7200-early 7200-ci-check:
+7200-equivalence 7200-early 7200-ci-check:
 	@$(MAKE) --no-print-directory SPEED=7200 $(CI_KEEP_PLACE) $(@:7200-%=%)
 
+7200-bench:
+	@$(MAKE) --no-print-directory SPEED=7200 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=lock,design,bench,coverage,placement,goals bench
+
+7200-spare-eco-bench:
+	@$(MAKE) --no-print-directory SPEED=7200 spare-eco-bench
+
 # Release 1.0's checks that need no layout
-CI_CHECKS_1.0 := lock,design,bench,coverage,mutants
+CI_CHECKS_1.0 := lock,design,bench,coverage
 
 bench-1.0:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS_1.0) --out $(BUILD)/signoff_bench_1.0
 
+ci_step = ( if $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)"; \
+            else echo "FAIL $(1)"; fi > $(CI_DIR)/$(1).result )
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS) $(CI_DIR)/*.result
-	@for step in $(CI_SERIAL); do \
+	@$(foreach step,$(CI_EARLY),$(call ci_step,$(step)) & ) \
+	for step in $(CI_SERIAL); do \
 	  echo "=== make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "PASS $$step" | tee -a $(CI_RESULTS); \
 	  else \
 	    echo "FAIL $$step" | tee -a $(CI_RESULTS); \
 	  fi; \
-	done
-	@for step in $(CI_PARALLEL); do \
-	  ( if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	      echo "PASS $$step"; \
-	    else \
-	      echo "FAIL $$step"; \
-	    fi > $(CI_DIR)/$$step.result ) & \
 	done; \
+	$(foreach step,$(CI_PARALLEL),$(call ci_step,$(step)) & ) \
 	wait
-	@for step in $(CI_PARALLEL); do \
+	@for step in $(CI_PARALLEL) $(CI_EARLY); do \
 	  echo "=== make $$step"; \
 	  cat $(CI_DIR)/$$step.log; \
 	  if [ -f $(CI_DIR)/$$step.result ]; then cat $(CI_DIR)/$$step.result; else echo "FAIL $$step"; fi | tee -a $(CI_RESULTS); \
