@@ -168,13 +168,14 @@ Plusargs                                                             Findings an
 ``+test=reset_ca +phase_a=0.3 +phase_b=0.7 +seed=4``                 R6, case 4, M1,
                                                                      mutants 2 and 12
                                                                      (section 6.3)
-``+test=drift``                                                      R1
+``+test=drift``, from release 2.1 with ``+then=err_stop``            R1, section 8
 ``+test=starts +seed=5``                                             R2
 ``+test=predict +seed=6``                                            R3, case 1
 ``+test=wrap``                                                       R4
 ``+test=refresh``                                                    R5, case 5, M6
-``+test=mrw +seed=7``                                                R7, M2 to M5,
-                                                                     mutant 3
+``+test=mrw +seed=7``, from release 2.1 with                         R7, M2 to M5,
+``+then=err_stop_load``                                              mutant 3,
+                                                                     section 8
 ``+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8``                     Mutant 13
                                                                      (section 6.3)
 ==================================================================== ==================
@@ -1074,3 +1075,225 @@ E14   Flags not reset by rst_n              err_ranks, reset_core
 E15   0x07 write answered on the release    err_ranks, latency
       1.0 path
 ===== ===================================== ======================================
+
+8. Release 2.1
+==============
+
+Release 2.1 adds CTRL.pred_err_stop (Typhoon-CST ports and register map,
+section 9.2) by a metal-only ECO on the release 2.0 layout. As for release
+1.1, tb/ and eco/tb.patch stay as they are, and the change of the testbench
+and the model is the patch eco/pred_err_stop/tb.patch. make spare-eco-source
+applies it after the RTL patches to the copy under build/7200/eco1/src, whose
+bench the sign-off of release 2.1 runs.
+
+8.1 Reference model
+-------------------
+
+The model keeps pred_err_stop, which rst_n clears. An event is decided in
+the step of its command's TIME t, after the flags and the bit have been
+brought to the values that they hold in the arrival cycle t + 1. It is not
+made when the bit is 1 and a flag of its subchannel is 1, and it is made
+when the bit or every flag of the subchannel is 0. Where one of the values
+is open, the event is made optional, so that its prediction may or may not
+come and PRED_DROP is judged as for other optional events.
+
+A value is open in three cases:
+
+- A CTRL write that changes the bit. The new bit reaches the events of
+  commands from TIME A - K + 1 on, A being the core cycle of the accepting
+  edge. The model knows that TIME within the bounds of K, widened by two
+  cycles, as it knows the clear of an ERR_RANKS write (section 7.1).
+- A flag that was set when an ERR_RANKS clear began, until the clear's
+  span ends.
+- A flag held as unsure under section 7.1, until a read resolves it.
+
+The bench passes every CTRL write that it sees accepted to the model, with
+its bounds. A CTRL write before TIME is learned fails.
+
+8.2 Runs err_stop and err_stop_load
+-----------------------------------
+
+The sign-off takes at most twelve runs, so both tests follow another run:
+``+test=drift +then=err_stop`` and ``+test=mrw +seed=7 +then=err_stop_load``.
+A run with a second test has 60 us more on its watchdog.
+
+The random traffic of the generator counts protocol errors now and then.
+A two-slot command that starts in slot 3 is learned by the generator's
+shadow only when its second half is observed, so the rest of that word can
+break a rule against it (an ACT refused in the same cycle, for example). The
+model counts these errors like the design, so the runs of release 2.0 are
+not affected, but with pred_err_stop set they would flag every subchannel
+at random. The generator therefore has a setting, carry_alone, which leaves
+a word with a carried half empty otherwise. The parts below that run
+traffic with the bit set use it. Protocol errors are made by an RD to BG 6
+BA 1, a bank that no test opens.
+
+err_stop starts by closing every bank with a PREab to each lrank, and then
+runs the parts below. Every line of the run that gives a result starts
+with ``err_stop case``.
+
+- Register. CTRL must read 0001 at the reset check of every run. Writes of
+  0005, 0004, 0000, 0006, 0007 and 0003 must answer 0005, 0004, 0000, 0004,
+  0005 and 0001, and a read after each of them but 0006 must give the same.
+  The write of 0007 shows that CTRL.clear leaves the bit.
+- K. The same-cycle sweep of section 7.2 runs on lrank 1 of A. Its K (-g at
+  the first kept point) is the one against which the planned cases below
+  are judged exactly.
+- Flag edge. With the bit set, an RD error on lrank 1 and a PREab share a
+  word w, and a PREab follows in each of the words w + 1 to w + 3. Only the
+  PREab of w may predict. On B the error is a REFab with an open bank, whose
+  own rank event must predict.
+- Errors in traffic. Both subchannels carry random traffic. After 400
+  cycles an error is sent, and 100 random queries and 400 cycles later its
+  flag is cleared by a write, which is followed by 100 more queries and 400
+  cycles. With the bit set, the error goes to A alone, to B alone and to
+  both. With the bit clear, both get one. The model decides
+  every prediction, PRED_DROP is checked after each part, and the model must
+  have held back events of exactly the subchannels that were flagged with
+  the bit set. Each subchannel must have predicted in each part.
+- Planned cases, on A and on B. Words are planned at TIME offsets from the
+  half_clk edge A that accepts a write, each with a PREab, and the write is
+  placed to be accepted exactly at A. Each event is compared with the rules
+  of section 9.2 of the port specification, worked out in the bench with
+  the K of the sweep. The cases are: an ERR_RANKS clear with the flag set
+  and the bit set (events from A - K - 3 to A - K + 4, made from A - K), a
+  CTRL write that sets the bit with a flag set and one that clears it
+  (events from A - K - 2 to A - K + 5, changing at A - K + 1), and a CTRL
+  write that sets the bit with an error planned at A - K - 1, A - K and
+  A - K + 1, with events from the word before the error to three words
+  after it. At A - K the error's flag and the new bit first hold in the same
+  cycle, so the event of the word after the error must not be made.
+- Two writes. An ERR_RANKS clear and a change of the bit cannot take effect
+  in one core cycle through the engine port, because one request is handled
+  at a time and two acceptances lie an even number of core cycles apart,
+  while the clear acts in cycle 2 and the bit in cycle 3. The nearest case,
+  in which the second write is accepted at the first opportunity after the
+  first, is run both ways on A, with events around both changes. The gap
+  between the two acceptances is measured first and must not change.
+- Subchannel resets. With the bit set and a flag of the subchannel set,
+  ca_a_rst_n and then ca_b_rst_n is pulled low alone while the other
+  subchannel carries traffic. CTRL is read during the reset and by a read
+  accepted at the first half_clk edge after the release, and must read 0005.
+  After the ranks are made known again, PREabs of the reset subchannel must
+  not predict and those of the other must, and once the flag is cleared the
+  PREabs of the reset subchannel must predict.
+- Block reset. With the bit set and flags on both subchannels, rst_n is
+  pulled low in traffic on both, with a CTRL read waiting for the first
+  opportunity after the sweep. It must read 0001. After the ranks are known
+  again, a flag must leave the events of A made, and once the bit is set
+  again they must not be made while those of B are.
+- Close age. On the histograms that rst_n emptied, every bank of the
+  tracked ranks on both subchannels is opened and closed, and reopened
+  4,700 cycles after its close. close_age is then 3 and the sample goes to
+  bin 7, where the gap alone, taken modulo 4,096, would give bin 5. The next
+  close of each bank must predict the length that the model gives, which
+  is 2,048 for every bank but the one that the calibration ACT also
+  sampled. This part is not about the bit. It answers mutant 109 of the
+  sign-off draw (section 8.5).
+
+err_stop_load runs the traffic of the workload run for 8,000 cycles with
+the bit set and carry_alone, with the random queries of section 2.2. Every
+400 cycles an error goes to A, to B or to both in turn, and 400 cycles later
+its flags are cleared. After each random query the bench makes a rank query
+and a CTRL read, which must read 0005. SLOTS must grow by four for every
+word sent, the slots per cycle must be at least 4, and the rank queries,
+CTRL reads and ERR_RANKS writes must be answered within 5 half_clk cycles.
+The model decides every prediction, and events of both subchannels must
+have been held back. The run ends with the state check of the workload run.
+
+8.3 Readings of the specification
+---------------------------------
+
+The readings that the release 2.1 bench takes are given below.
+
+======================================= ======================================
+Question                                Reading
+======================================= ======================================
+TIME of cycle 1 of a write              A - K, with the K that the same-cycle
+                                        sweep of ERR_RANKS finds. The clear
+                                        then reaches events of commands from
+                                        TIME A - K on and the CTRL write
+                                        from A - K + 1
+Event of the command that raises a      Made, as are the other events of its
+flag                                    core cycle
+Bits 15 to 3 of CTRL                    Not written by the runs
+======================================= ======================================
+
+8.4 Limits
+----------
+
+- The timing of the CTRL write and of the ERR_RANKS clear is checked exactly
+  only in the planned cases. Elsewhere the model knows it within the bounds
+  of K, and events in that span are optional.
+- The planned cases and the flag edges use rank events. Bank events meet
+  the bit only in traffic, where the model decides them, and their
+  predictions depend on the histograms that the traffic builds.
+- The subchannel resets are made while the reset subchannel is idle, so no
+  command of that subchannel is lost around them. Only the other subchannel
+  carries traffic.
+- Traffic with the bit set uses carry_alone, so the errors there are the
+  bench's own. Traffic whose errors come from carried commands is run with
+  the bit clear only.
+- The two writes cannot meet in one core cycle (section 8.2), and that case
+  is not reached.
+- err_stop and err_stop_load run at the seeds, phases and period of the runs
+  that they follow only.
+
+8.5 Results
+-----------
+
+The runs below were made by the sign-off command with the configuration of
+release 2.1, on the copy made by make spare-eco-source with the RTL patch
+of release 2.1 applied. Each is one check of a run limited by ``--only``,
+not a whole sign-off run. ``so_mut2`` was made before the close-age part
+was added, and the other three on the patch as it stands.
+
+========== ============ ====================================================
+Run        Check        Result
+========== ============ ====================================================
+so_bench3  design,      14 of 14 and 18 of 18 items passed, rtl_simulation_s
+           bench        19.6 s
+so_cov3    coverage     99.2% of lines (1428 of 1440), 98.0% of branches
+                        (452 of 461)
+so_mut2    mutants      26 of 30 (86.7%) and 18 of 20 (90%) of the control
+                        draw caught
+so_mut3    mutants      26 of 30 (86.7%) and 19 of 20 (95%) of the control
+                        draw caught
+========== ============ ====================================================
+
+In ``so_bench3`` the drift run with err_stop took 2.4 s and the mrw run with
+err_stop_load 1.3 s of wall time. The sweep found K = 11 on A, with TIME
+reads giving 10 to 14, and every planned case matched the rules. In
+err_stop_load the slots per cycle were 4.00, the timed requests were
+answered within 2 half_clk cycles, and the model held back 465 events of A
+and 460 of B. In the close-age part 127 of 128 banks on each subchannel
+predicted 2,048. The branches that ``so_cov3`` left uncovered are seven in
+the bank tracker, the saturation of PRED_DROP in the idle-window predictor
+and one in the mode-register image (coverage/uncovered.txt of that run).
+
+The draw keeps the numbers of section 6.3 for mutants 2, 3, 10, 104 and
+109. The decoder mutant called 5 there is 6 here, and 5 is now a mutant of
+the CTRL write decode, which the latency run catches. The survivors of
+``so_mut3`` are 2, 3, 6 and 10 of the whole draw, which section 6.3
+explains, and 104 of the control draw. Mutant 109, the close_age tick of
+one bank of tracker B, survived ``so_mut2`` and was caught in ``so_mut3``
+by the close-age part of err_stop.
+
+Mutant 104 stops the age of the tFAW history (16-bit ACT times, port
+specification section 3.2) at one place. It can show only when an ACT time
+is held for 65,536 cycles or more in the history entry and rank that it
+hits and is then compared as the fourth-latest. The wrap run makes this on
+one rank only. The ranks could share a wait, but each entry needs one of
+its own, about 290 us of simulated time for the four, which would take
+most of the 20 s left of the 40 s of the bench. This was not tried, and
+104 is left as a survivor.
+
+The checks of err_stop and err_stop_load were each seen to fail on a bad
+input, in copies built by hand outside the repository and discarded
+afterwards. On the RTL of release 1.1 err_stop failed from its first CTRL
+write (``CTRL write of 0005 returns 0000000000000001, expected 0005``) and
+then on every planned case, the flag edges, the resets and 201 predictions
+that the model held back, and err_stop_load failed on every CTRL read in
+traffic. With the hold left out of the model, both tests failed on PRED_DROP
+and on the count of held events. With the rules of the bench moved by one
+cycle, the planned cases failed.
