@@ -1479,6 +1479,100 @@ asynchronous reset stay off the chains. The spare flops are also the one
 exception to the rule of section 5.8 that every flop is clocked by scan_clk
 in scan_shift, since their clock pins are tied low.
 
+10. Metal-only ECO (release 2.1)
+================================
+
+Release 2.1 adds CTRL bit 2, pred_err_stop, to the routed layout of release
+2.0 in metal only. Every cell of 2.0, its master, Vt, place and orientation,
+fill included, stays as it is, and the new logic is built from the spare
+cells of section 9.8. The base layers of 2.0 are therefore reused and only
+metal and via masks change. Releases 1.0, 1.1 and 2.0 stay buildable and
+signed off from the same checkout.
+
+10.1 Function
+-------------
+
+While pred_err_stop is 1, a subchannel with any ERR_RANKS flag set makes no
+prediction event (Typhoon-CST ports and register map, section 9.2). A
+protocol error most often means a lost CA word, so the whole subchannel's
+tracked state is suspect until the engine clears the flag. The subchannel is
+gated as a whole, because a flag select for each rank on each of the eight
+lanes would take about twice the spare cells.
+
+The term is taken in the event's arrival cycle (C4). Each subchannel gets an
+enable of its own, pred_enable and not (pred_err_stop and any flag of the
+subchannel), which replaces pred_enable at that subchannel's lane inputs. No
+gate is put in series on the eight lane D nets, which have the least margin
+of the paths the change touches, and no core_clk register is added, so the
+core_clk tree stays as in 2.0. The bit is a plain synchronous-reset register
+on half_clk, because the spare flops have no reset pin.
+
+10.2 Source
+-----------
+
+The 2.1 source is the 2.0 source with one RTL patch and one testbench patch
+in eco/pred_err_stop/, applied after the 1.1 patches. The 1.1 and 2.0 builds
+never read that folder, so their netlists, DEFs and GDS stay equal to their
+release manifests. The locked testbench and the 1.1 testbench patch are not
+edited. The bit is read back beside the released response path, as ERR_RANKS
+is, so that the response path of 2.0 keeps its gates.
+
+10.3 Implementation
+-------------------
+
+The ECO starts from the final database of 2.0, which must equal its release
+manifest. The patched copy is synthesized whole, and the changed cones are
+taken from it against the final 2.0 netlist. Every net of 2.0 that a cone
+reuses is proved equal by an SMT solver first. For the lanes, the cut is the
+input of the lane gate that takes the new enable, found by simulation of
+both netlists, so the lane gates keep their places on the D nets. The cones
+are mapped by synthesis with every cell but the spare gates set dont_use,
+and each gate takes the nearest free spare of its master. The spare flop
+joins the half_clk net that clocks CTRL's register nearest to it.
+
+A used spare leaves dont_touch and its group's tie, and unused spares stay
+tied. Routing is incremental: global routing is opened on the routed
+database, the touched nets lose their wires, and detailed routing reconnects
+them. No step places, moves, sizes, buffers or removes a cell, and fill is
+not touched. A timing miss is to be mended by another spare or by the route,
+never by a new cell.
+
+10.4 Targets
+------------
+
+Setup and hold must hold at every corner in both modes at the 2.0 clocks.
+The sign-off reports only the worst slack of each mode and corner, so one
+set of goals covers the change's own paths and the rest alike: each worst
+slack is at least that of the 2.0 sign-off less 5 ps, and hold is never
+below 0. The change's own paths are reported by a path script. Skew and
+insertion with the new sink must meet the targets of section 7. Cells added,
+removed, moved and resized are all 0.
+
+The count of rerouted nets is bounded by a goal derived from the patch
+before the first layout: its new nets, the nets of 2.0 that gain or lose a
+pin, one tie net for each spare used (an upper bound on the groups used),
+the half_clk net that gains the flop, and 15% for neighbours that the router
+moves and for untouched nets that lose their wires after a pin-access
+failure. The new flop is on no scan chain, because spare flops have no scan,
+and every scan connection of 2.0 stays.
+
+The sign-off names of release 2.1 are given below.
+
+============== ===============================================================
+Item           Name
+============== ===============================================================
+Configuration  ``signoff/typhoon_cst_7200_eco1.toml``, typhoon_cst_7200-eco1,
+               including the 2.0 limits unchanged
+[frozen]       Start at the final 2.0 DEF; keep base_layers, ports, pins,
+               pin_order, outline and clock_tree; except the spare flop that
+               joins the tree; layers holds every layer the change leaves
+Goals          cells_added, cells_removed, cells_moved, cells_resized at most
+               0; nets_rerouted at most the derived figure; each worst slack
+               at least 2.0's less 5 ps
+Make targets   ``make signoff`` signs off 2.1, building 1.0 and 2.0 first;
+               ``make signoff-2.0``, ``signoff-1.1`` and ``signoff-1.0`` stay
+============== ===============================================================
+
 RTL freeze
 ==========
 

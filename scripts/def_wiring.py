@@ -187,6 +187,15 @@ def main():
     untouched = [layer for layer in LAYER_ORDER if layer in layers and layer not in touched]
     print(f"def_wiring: changed layers: {' '.join(touched) or 'none'}")
     print(f"def_wiring: unchanged layers: {' '.join(untouched) or 'none'}")
+
+    # A via's landings are shapes on the metals above and below its cut.
+    reached = set(layer for layer in touched if layer.startswith("M"))
+    for layer in touched:
+        if layer.startswith("V") and layer[1:].isdigit():
+            reached.update({f"M{layer[1:]}", f"M{int(layer[1:]) + 1}"})
+    reached = [layer for layer in LAYER_ORDER if layer in reached]
+    print(f"def_wiring: metals reached by changed wires or via landings: {' '.join(reached) or 'none'}")
+    touched = [layer for layer in LAYER_ORDER if layer in set(touched) | set(reached)]
     if arguments.nets:
         with open(arguments.nets, "w") as handle:
             for kind, name in changed:

@@ -7,6 +7,8 @@
 # release 2.1 is the copy of release 2.0 with the patches of eco/pred_err_stop/
 # on top, the RTL patch first. The 1.1 and 2.0 builds never read that folder.
 
+include tools/spare_map.mk
+
 SPARE_ECO_NAME    := eco1
 SPARE_ECO_DIR     := $(BUILD)/$(SPARE_ECO_NAME)
 SPARE_ECO_SRC     := $(SPARE_ECO_DIR)/src
@@ -70,13 +72,23 @@ SPARE_ECO_PATCH_DIR := $(SPARE_ECO_DIR)/patch
 SPARE_ECO_PATCH_TCL := $(SPARE_ECO_PATCH_DIR)/$(TOP)_patch.tcl
 SPARE_ECO_LISTS     := eco/pred_err_stop/registers.txt eco/pred_err_stop/lanes.txt
 
-$(SPARE_ECO_PATCH_TCL): $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $(SPARE_ECO_LISTS) scripts/spare_patch.py scripts/eco_patch.py
+SPARE_ECO_CONES := $(SPARE_ECO_PATCH_DIR)/cones.v
+SPARE_ECO_MAPPED := $(SPARE_ECO_PATCH_DIR)/cones_mapped.v
+
+# The cones are written as one module and mapped by synthesis with every
+# cell but the spare gates set dont_use; the patch then names the gates.
+$(SPARE_ECO_PATCH_TCL): $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $(SPARE_ECO_LISTS) scripts/spare_patch.py scripts/eco_patch.py tools/spare_map.mk
 	@mkdir -p $(dir $@)
-	@rm -f $@
-	$(PYTHON) scripts/spare_patch.py $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $@ \
+	@rm -f $@ $(SPARE_ECO_CONES) $(SPARE_ECO_MAPPED)
+	$(PYTHON) scripts/spare_patch.py cones $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) \
+	  --cones $(SPARE_ECO_CONES) --dont-use $(SPARE_ECO_PATCH_DIR)/dont_use.txt --state $(SPARE_ECO_PATCH_DIR)/state.json \
 	  --registers eco/pred_err_stop/registers.txt --lanes eco/pred_err_stop/lanes.txt \
-	  --work $(SPARE_ECO_PATCH_DIR)/work --clock-peers 'u_engine_port.pred_enable$$*' --liberty $(CHECK_LIBS) > $(dir $@)patch.log 2>&1 \
+	  --clock-peers 'u_engine_port.pred_enable$$*' --liberty $(CHECK_LIBS) > $(dir $@)patch.log 2>&1 \
 	  || { tail -20 $(dir $@)patch.log; exit 1; }
+	$(call map_spare_cones,$(SPARE_ECO_CONES),$(SPARE_ECO_PATCH_DIR)/dont_use.txt,$(SPARE_ECO_MAPPED),$(SPARE_ECO_PATCH_DIR)/map.log) \
+	  || { tail -20 $(SPARE_ECO_PATCH_DIR)/map.log; exit 1; }
+	$(PYTHON) scripts/spare_patch.py patch $(SPARE_ECO_PATCH_DIR)/state.json $(SPARE_ECO_MAPPED) $@ \
+	  --liberty $(CHECK_LIBS) >> $(dir $@)patch.log 2>&1 || { tail -20 $(dir $@)patch.log; exit 1; }
 	@cat $(dir $@)patch.log
 
 spare-eco-patch: $(SPARE_ECO_PATCH_TCL)
@@ -234,12 +246,18 @@ signoff-spare-eco:
 	  $(MAKE) --no-print-directory spare-eco-spares || status=1; \
 	  exit $$status
 
-# The LEF of the 2.1 views against that of the 2.0 views, which are written
-# by make views of 2.0.
-spare-eco-lef:
-	@test -s $(VIEWS_DIR)/$(TOP).lef || $(MAKE) --no-print-directory views
-	$(PYTHON) scripts/lef_pins.py $(VIEWS_DIR)/$(TOP).lef $(SPARE_ECO_DIR)/views/$(TOP).lef
-	@cmp $(VIEWS_DIR)/$(TOP).lef $(SPARE_ECO_DIR)/views/$(TOP).lef && echo "spare-eco-lef: the 2.1 LEF equals the 2.0 LEF"
+# The LEF of the 2.1 views against the abstract of the final 2.0 database,
+# written here by the same script as the views'.
+SPARE_ECO_BASE_LEF_DIR := $(SPARE_ECO_DIR)/lef_2.0
+
+spare-eco-lef: $(FINAL_ODB)
+	@mkdir -p $(SPARE_ECO_BASE_LEF_DIR)
+	$(call views_session,scripts/views/abstract.tcl,$(SPARE_ECO_BASE_LEF_DIR)/abstract.log, \
+	  VIEWS_ODB=$(FINAL_ODB) VIEWS_LEF=$(SPARE_ECO_BASE_LEF_DIR)/$(TOP).lef \
+	  VIEWS_PG_NETLIST=$(SPARE_ECO_BASE_LEF_DIR)/$(TOP)_pg.v VIEWS_M7_PHASE=$(VIEWS_M7_PHASE))
+	$(PYTHON) scripts/lef_pins.py $(SPARE_ECO_BASE_LEF_DIR)/$(TOP).lef $(SPARE_ECO_DIR)/views/$(TOP).lef
+	@cmp $(SPARE_ECO_BASE_LEF_DIR)/$(TOP).lef $(SPARE_ECO_DIR)/views/$(TOP).lef \
+	  && echo "spare-eco-lef: the 2.1 LEF equals the 2.0 abstract byte for byte"
 
 # The supply landing points of signoff/power_sources.toml on the 2.1 DEF
 spare-eco-power-sources: $(SPARE_ECO_FINAL_DEF)
@@ -272,9 +290,10 @@ SPARE_ECO_SELFTEST_VARIANT := $(SPARE_ECO_NAME)_selftest
 
 spare-eco-selftest: $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $(SPARE_ECO_FINAL_DEF) $(SPARE_ECO_FINAL_V)
 	@mkdir -p $(SPARE_ECO_SELFTEST_DIR) $(FLOW_WORK)/results/asap7/$(TOP)/$(SPARE_ECO_SELFTEST_VARIANT)
-	@if $(PYTHON) scripts/spare_patch.py $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $(SPARE_ECO_SELFTEST_DIR)/patch.tcl \
-	    --registers tests/cases/spare_registers_extra.txt --lanes eco/pred_err_stop/lanes.txt \
-	    --work $(SPARE_ECO_SELFTEST_DIR)/work --clock-peers 'u_engine_port.pred_enable$$*' --liberty $(CHECK_LIBS) \
+	@if $(PYTHON) scripts/spare_patch.py cones $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) \
+	    --cones $(SPARE_ECO_SELFTEST_DIR)/cones.v --dont-use $(SPARE_ECO_SELFTEST_DIR)/dont_use.txt \
+	    --state $(SPARE_ECO_SELFTEST_DIR)/state.json --registers tests/cases/spare_registers_extra.txt \
+	    --lanes eco/pred_err_stop/lanes.txt --clock-peers 'u_engine_port.pred_enable$$*' --liberty $(CHECK_LIBS) \
 	    > $(SPARE_ECO_SELFTEST_DIR)/patch.log 2>&1; then \
 	  echo "FAIL selftest: the spare patch took a list with an unchanged register"; exit 1; fi
 	@grep "^FAIL spare-patch: listed registers do not change: u_engine_port.eng_rsp_data\[3\]" $(SPARE_ECO_SELFTEST_DIR)/patch.log \

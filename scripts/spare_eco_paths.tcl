@@ -24,8 +24,15 @@ read_sdc $sdc
 read_spef $spef
 set_propagated_clock [all_clocks]
 
-proc group {label pattern count} {
-  set pins [get_pins -quiet $pattern]
+# $pattern selects, and the optional $exact (a regular expression on the
+# full name) narrows where brackets stand in the name.
+proc group {label pattern count {exact ""}} {
+  set pins {}
+  foreach pin [get_pins -quiet $pattern] {
+    if {$exact eq "" || [regexp $exact [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
   if {[llength $pins] != $count} {
     abort $::check "expected $count pins for $label ($pattern), found [llength $pins]"
   }
@@ -41,7 +48,7 @@ if {!$before} {
   set flop_name [need_env $check METRICS_SPARE_FLOP]
   set flop_in [group "the pred_err_stop flop" "$flop_name/D" 1]
   set flop_out [group "the pred_err_stop flop" "$flop_name/QN" 1]
-  set response [group "the CTRL response bit" {u_engine_port.eng_rsp_data?2?*/D} 1]
+  set response [group "the CTRL response bit" {u_engine_port.eng_rsp_data*/D} 1 {eng_rsp_data\\?\[2\\?\]}]
   lappend groups "into pred_err_stop" [list -to $flop_in] "from pred_err_stop" [list -from $flop_out] \
     "from the flags to the lanes" [list -from $flags -to $lanes] "into the CTRL response bit" [list -to $response]
 }
