@@ -47,3 +47,19 @@ typhoon_cst_7200,setup_slack_ns,0.033741
 typhoon_cst_7200,synth_cells,82224
 typhoon_cst_7200,timed_endpoints,69406
 typhoon_cst_7200,wire_length_um,698848
+typhoon_cst_7200-eco1,bench_query_latency,3
+typhoon_cst_7200-eco1,bench_slots_per_cycle,4
+typhoon_cst_7200-eco1,cell_area_um2,13174.7
+typhoon_cst_7200-eco1,core_area_um2,33532.9
+typhoon_cst_7200-eco1,die_area_um2,33942.9
+typhoon_cst_7200-eco1,die_aspect,1.50032
+typhoon_cst_7200-eco1,excepted_endpoints,328
+typhoon_cst_7200-eco1,exceptions,15
+typhoon_cst_7200-eco1,hold_slack_ns,0.003102
+typhoon_cst_7200-eco1,max_delays_ns,1.111
+typhoon_cst_7200-eco1,period_ns,1.111
+typhoon_cst_7200-eco1,power_mw,66.9846
+typhoon_cst_7200-eco1,setup_slack_ns,0.033836
+typhoon_cst_7200-eco1,synth_cells,81963
+typhoon_cst_7200-eco1,timed_endpoints,69408
+typhoon_cst_7200-eco1,wire_length_um,700525
