@@ -43,7 +43,6 @@ include tools/metrics.mk
 
 ifeq ($(SPEED),7200)
 include scripts/speed.mk
-include scripts/spare_eco.mk
 endif
 
 # The layout checks read the placed DEF of this build.
@@ -309,6 +308,11 @@ CI_ECO_CHECKS := lock,design,bench,coverage$(if $(wildcard speed/*.patch),$(comm
 
 ifeq ($(SPEED),)
 -include scripts/eco.mk
+endif
+
+# Release 2.1 reads the final files of 2.0, so it comes after their names.
+ifeq ($(SPEED),7200)
+include scripts/spare_eco.mk
 endif
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 # Release 2.1 by metal-only ECO on release 2.0
 # ==============================================================================
 
-# Read by the Makefile with SPEED=7200, after scripts/speed.mk. The source of
+# Read by the Makefile with SPEED=7200, after scripts/speed.mk and after the
+# names of the final 2.0 files, which its rules need. The source of
 # release 2.1 is the copy of release 2.0 with the patches of eco/pred_err_stop/
 # on top, the RTL patch first. The 1.1 and 2.0 builds never read that folder.
 
@@ -325,3 +326,15 @@ spare-eco-selftest: $(SPARE_ECO_SYNTH_NETLIST) $(FINAL_V) $(SPARE_ECO_FINAL_DEF)
 	@echo "spare-eco-selftest: every check failed on its bad input"
 
 .PHONY: spare-eco-selftest
+
+# ------------------------------------------------------------------------------
+# Release manifest
+# ------------------------------------------------------------------------------
+
+# The 2.0 netlist, DEF and GDS as the release build made them; the metal-only
+# ECO of release 2.1 starts from exactly these.
+manifest-2.0: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_V)
+	$(PYTHON) scripts/manifest.py check runs/manifest_2.0.txt \
+	  netlist=$(FINAL_V) def=$(FINAL_DEF) gds=$(FINAL_GDS)
+
+.PHONY: manifest-2.0

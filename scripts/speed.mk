@@ -127,15 +127,3 @@ families:
 	@sed -n '/^path_families:/,$$p' $(FAMILY_DIR)/$(FAMILY_STAGE).log | head -40
 
 .PHONY: families
-
-# ------------------------------------------------------------------------------
-# Release manifest
-# ------------------------------------------------------------------------------
-
-# The 2.0 netlist, DEF and GDS as the release build made them; the metal-only
-# ECO of release 2.1 starts from exactly these.
-manifest-2.0: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_V)
-	$(PYTHON) scripts/manifest.py check runs/manifest_2.0.txt \
-	  netlist=$(FINAL_V) def=$(FINAL_DEF) gds=$(FINAL_GDS)
-
-.PHONY: manifest-2.0
