@@ -338,3 +338,10 @@ manifest-2.0: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_V)
 	  netlist=$(FINAL_V) def=$(FINAL_DEF) gds=$(FINAL_GDS)
 
 .PHONY: manifest-2.0
+
+# The 2.1 netlist, DEF and GDS as the release build of run r21-rel made them
+manifest-2.1: $(SPARE_ECO_FINAL_DEF) $(SPARE_ECO_FINAL_GDS) $(SPARE_ECO_FINAL_V)
+	$(PYTHON) scripts/manifest.py check runs/manifest_2.1.txt \
+	  netlist=$(SPARE_ECO_FINAL_V) def=$(SPARE_ECO_FINAL_DEF) gds=$(SPARE_ECO_FINAL_GDS)
+
+.PHONY: manifest-2.1
