@@ -66,10 +66,12 @@ Release Commit          Contents
                         ERR_RANKS flops on the chains
                         (signoff/typhoon_cst_7200.toml). Signed off with
                         the release bars in run ``r20-2.0-rel`` (section 5)
-2.1     not yet         CTRL bit 2, pred_err_stop, by a metal-only ECO on
-        signed off      the routed database of 2.0
-                        (signoff/typhoon_cst_7200_eco1.toml). In
-                        development (section 6)
+2.1     559f75d         CTRL bit 2, pred_err_stop (eco/pred_err_stop/), by
+                        a metal-only ECO of 39 spare cells on the routed
+                        database of 2.0 (eco/spare_eco.tcl), signed off
+                        by its own configuration
+                        (signoff/typhoon_cst_7200_eco1.toml) with the
+                        release bars in run ``r21-rel`` (section 6)
 ======= =============== ===================================================
 
 3. Release 1.0
@@ -176,14 +178,29 @@ that target, and by ``make signoff-2.0`` from then on.
 6. Release 2.1
 ==============
 
-Release 2.1 is in development. It adds CTRL bit 2, pred_err_stop
-(Typhoon-CST ports and register map, section 9.2). While the bit is 1, a
-subchannel whose ERR_RANKS flags hold any 1 makes no prediction event,
-because a protocol error most often means a lost CA word and the
-subchannel's tracked state is suspect until the engine clears the flag. The
-change is a metal-only ECO on the routed database of release 2.0 that uses
-its spare cells, made from the 2.0 source with the patches of
-eco/pred_err_stop/. Its configuration is
-``signoff/typhoon_cst_7200_eco1.toml`` (typhoon_cst_7200-eco1). Once signed
-off it will be built by ``make signoff``. Release 2.1 is not yet signed off,
-and its commit and deciding run will be entered here.
+Release 2.1 adds CTRL bit 2, pred_err_stop (Typhoon-CST ports and register
+map, section 9.2). While the bit is 1, a subchannel whose ERR_RANKS flags
+hold any 1 makes no prediction event, because a protocol error most often
+means a lost CA word and the subchannel's tracked state is suspect until
+the engine clears the flag. The bit resets to 0, and with it at 0 the block
+behaves as release 2.0.
+
+The change is a metal-only ECO on the routed database of release 2.0 from
+its spare cells (design plan, section 10): 38 spare gates and one spare
+flop in 16 groups, 100 rerouted nets, no cell of 2.0 added, removed, moved
+or resized. It is made from the 2.0 source with the RTL and testbench
+patches of eco/pred_err_stop/, which the 1.1 and 2.0 builds do not read.
+Release 2.0 was given a manifest (runs/manifest_2.0.txt) before the change,
+and ``make signoff`` checks the 2.0 files against it before the ECO.
+
+The reason for the change is to keep predictions from a subchannel whose
+command stream has lost a word, without the engine having to stop
+predictions for both subchannels with CTRL.pred_enable. A metal-only change
+was chosen so that the base layers of 2.0 are reused.
+
+Release 2.1 is built from commit 559f75d. The deciding run is ``r21-rel``
+(``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, SIGNOFF PASS of
+typhoon_cst_7200-eco1, 30 passed), after run ``r21-rec`` wrote its rows of
+runs/signoff.csv. Its runs are recorded in Runs of the metal-only ECO
+(release 2.1). From release 2.1 on, ``make signoff`` builds 2.1 and ``make
+signoff-2.0`` builds 2.0.

@@ -202,3 +202,51 @@ S6   The plan's phase port differs     Minor    The released names stand        
      first layout trial                         patch count before the first
                                                 layout
 ==== ================================= ======== ================================== ==================================
+
+6. Metal-only ECO review
+========================
+
+The findings of the review of the release 2.1 plan (T1 to T4) and of
+release 2.0 as landed (8a to 8f) are given below with the change and the
+run or test that covers each. The runs are recorded in Runs of the
+metal-only ECO (release 2.1) and Traces of the 2.0 build.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+T1   The plan's spare kinds are not    Serious  The cones are mapped onto exactly  Frozen check of
+     the masters that 2.0 placed                the spare masters of the 2.0       typhoon_cst_7200-eco1
+                                                database; no spare is renamed or   (base_layers, cells_resized 0) in
+                                                retyped; the flop is timed RVT;    runs ``r21-rec`` and ``r21-rel``;
+                                                the specification's spare table    the 2.1 spare list against
+                                                corrected                          section 9.8 of the design plan
+T2   Slack goals that the sign-off     Serious  One set of worst-slack goals at    Goals of typhoon_cst_7200-eco1
+     cannot tell apart                          2.0's figure less 5 ps for every   (22 of 22 in ``r21-rec``) and the
+                                                mode and corner, hold never below  path report ``make SPEED=7200
+                                                0                                  spare-eco-paths``
+T3   A cycle choice that breaks the    Serious  Arrival-cycle stop term in a       Bench cases of the 2.1 testbench
+     frozen tree or puts a gate in              per-subchannel enable at the lane  patch at the specified cycles;
+     series on the lanes                        gate inputs; no core_clk register  equivalence against the patched
+                                                added                              synthesis; lane setup before and
+                                                                                   after in the path report
+T4   The rerouted-net goal leaves out  Minor    Goal from new nets, nets that      nets_rerouted goal (126, measured
+     tie nets and the clock net                 gain or lose a pin, one tie net a  100) and its derivation in the
+                                                spare, the clock net and 15%       ECO record, section 3
+8a   The specification's spare table   Serious  Table gives NAND2x1, NOR2x1,       Design plan section 9.8; spare
+     names masters the layout lacks             AOI22x1 and RVT flops              list of ``make SPEED=7200
+                                                                                   spare-eco-spares``
+8b   Scripts of run hold-trace-2 not   Serious  ``make SPEED=7200 hold-trace``     Run ``hold-trace-3``: every count
+     in the repository                          from the stage databases, with a   of the earlier table; the repair
+                                                self-test                          after global route explained
+8c   core_clk skew rise not traced     Minor    Traced to a detoured macro clock   Run ``skew-trace-1``; design plan
+                                                net; fix for the next              section 5.10
+                                                implementation in the plan
+8d   Surplus macro-input hold cells    Minor    Area and power recorded, listed    Run ``surplus-hold-1`` (1,020
+                                                open for the next implementation   cells, 84.36 um2, 0.049 mW at the
+                                                                                   sign-off's workload, 0.39 mW with
+                                                                                   the router's default activity)
+8e   The repair swapped the spare      Minor    The tree-step repair found; the    Run ``spare-vt-1`` (replay kept
+     flops to RVT                               plan's fix is dont_touch first     202 flops LVT)
+8f   README long, two pictures,        Minor    README shortened; histories in     Release sign-off records and the
+     histories inside                           the change log and run records     RTL change log
+==== ================================= ======== ================================== ==================================

@@ -780,3 +780,64 @@ Other                 360     28.64    826     The 592 shift-only cells on the
 core_clk to half_clk  12      0.98     27      Not traced
 Scan shift            34      3.03     36      Not traced
 ===================== ======= ======== ======= =================================
+
+15. Release 2.1
+===============
+
+Release 2.1 takes the place of release 2.0 at the top with nothing changed
+but the use of CTRL bit 2, pred_err_stop (Typhoon-CST ports and register
+map, section 9.2). Its reset value is 0, and with the bit at 0 the block
+behaves as release 2.0 in every cycle, so a top that never writes the bit
+sees release 2.0. The die, core, ports, pins, pin order, supply straps,
+landing points and clock periods are those of 2.0, and the LEF of the 2.1
+views equals the abstract of the 2.0 database byte for byte (``make
+SPEED=7200 spare-eco-lef``).
+
+The change was made in metal only from the spare cells of 2.0 (design plan,
+section 10). Every cell of 2.0 keeps its master, Vt and place, so the base
+layers of 2.0 are reused and the masks of M1 to M7 and V1 to V6 change.
+The hand-off views of 2.1 are made by ``make signoff`` in build/7200/eco1/
+views: ODB, DEF, GDS, LEF, Liberty at SS, TT and FF from the sign-off's
+parasitics, netlist and supply netlist, SPEF for each corner, SDC for each
+mode, the pin order and the spare list with each spare marked used or free.
+Of the 1,111 spares, 39 are used (38 gates and one flop) and 1,072 stay
+tied for a later change.
+
+The flop that holds pred_err_stop is the spare flop spare_75_flop_b
+(DFFHQNx1, RVT), clocked from the half_clk leaf of pred_enable, which adds
+one sink to half_clk (272 sinks, skew 3.1 ps at SS). It is on no scan
+chain, because the spare flops have no scan input, so the bit is not
+reached by scan test. The 16 chains and every scan connection of 2.0 are
+unchanged (16,367 flops). The hold-repair cells are those of 2.0 (1,783),
+and the insertion delay and skew equal those of 2.0 within 0.1 ps (Runs of
+the metal-only ECO (release 2.1), section 7).
+
+The Liberty views of 2.1 differ from those of 2.0 where a port path shares
+a net that the change loads or reroutes. The views of both were made in run
+``r21-rel`` and ``r21-2.0`` from their sign-off's parasitics, and a scratch
+script, which is not in the repository, compared them table by table at SS.
+Of 1,939 tables, 1,820 agree within 1 ps and 114 differ by more, all but
+one by under 11 ps. Five tables have another index grid and were compared
+by their worst path in the router instead, for eng_pred_valid only. The
+differences that matter to a top are given below.
+
+================ ============================= ========== ========== ==========
+Port             Arc                           2.0 (ps)   2.1 (ps)   Cause
+================ ============================= ========== ========== ==========
+eng_pred_valid   half reset release to output  620.6      731.0      The ECO
+                 at SS (worst path)                                  loads the
+                                                                     inverted
+                                                                     half reset
+                                                                     net
+eng_req_ready    clock to output, second arc   --         up to      not traced
+                                                          +10.2 ps
+eng_rsp_data[2]  clock to output               --         index grid response
+                                                          changed    bit net
+                                                                     loaded
+================ ============================= ========== ========== ==========
+
+The eng_pred_valid path runs from the half_clk reset synchronizer through
+INVx1 _101769_, whose net the change loads with spare gates (3.2 fF to
+15.5 fF, slew 240 ps at SS). It keeps 656.5 ps of slack against
+the output budget at SS, and is taken only as the block leaves reset. A top
+that times the block from its views should use the 2.1 views.

@@ -40,6 +40,11 @@ r20-2.0-rel sign-off, rel.  +33.7      0        +3.1      --         0      13,1
 r20b-1.1    ECO, sign-off   +34.7      0        +10.5     0          0      12,967       speed_7200.rst
 r20b-1.0    GDS, sign-off   +34.7      0        +10.5     0          0      12,954       speed_7200.rst
 final-5-1.0 1.0 sign-off    +34.7      0        +10.5     0          0      12,954       signoff.rst
+spare-eco-1 ECO, slack      +33.7      0        +3.1      --         0      13,175       spare_eco.rst
+spare-eco-2 ECO, GDS        +33.8      0        +3.1      --         0      13,175       spare_eco.rst
+r21-rec     sign-off        +33.8      0        +3.1      --         0      13,175       spare_eco.rst
+r21-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,175       spare_eco.rst
+r21-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the

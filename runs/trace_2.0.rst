@@ -237,8 +237,17 @@ constraints at 1,111 ps, TT, the flow's final extraction and the router's
 default switching activity, with no workload activity read. It gives
 0.39 mW for the 1,020 cells (0.19 mW internal, 0.20 mW switching, 0.1 uW
 leakage), against 79.0 mW for the whole block in the same session (the
-sign-off's 67.0 mW is on the workload). The cells are given below by the
-macro that they reach.
+sign-off's 67.0 mW is on the workload).
+
+At the workload, the per-instance power that the sign-off wrote for the 2.1
+layout (run ``r21-rec``, power/instances.tsv), in which these 1,020 cells
+are the same instances as in 2.0, sums to 0.049 mW for them: 0.022 mW
+internal, 0.027 mW switching and 0.2 uW leakage, 0.07% of the block's
+66.98 mW. The workload figure is far below the router's, because the
+workload toggles the write data of the macros much less than the router's
+default activity does. The list of the 1,020 cells and the sums were made
+by scratch scripts of this run and are not in the repository. The cells are
+given below by the macro that they reach, with the router's figures.
 
 =========================================== ===== =========== ========= ==========
 Macro reached                               Cells Tree, route Area um2  Power uW
