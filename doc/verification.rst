@@ -840,7 +840,8 @@ Number Change                                Test and outcome
                                              are not taken
 18     ACT of lane 0 to bank 0/0 of lrank 2  Caught (refresh). The second act_age sweep
        on B no longer clears act_age         ends that ACT in slot 0
-104    tFAW history age (control)            None
+104    tFAW history age (control)            None. Not visible at the ports after a
+                                             reset (section 8.5)
 109    close_age tick of tracker B (control) None
 ====== ===================================== ==============================================
 
@@ -1259,6 +1260,11 @@ so_mut2    mutants      26 of 30 (86.7%) and 18 of 20 (90%) of the control
                         draw caught
 so_mut3    mutants      26 of 30 (86.7%) and 19 of 20 (95%) of the control
                         draw caught
+so_mut4    lock,        ``make SPEED=7200 spare-eco-bench`` at commit
+           design,      a53552d: every check passed; mutants 26 of 30
+           bench,       (86.7%) and 19 of 20 (95%) of the control draw
+           coverage,    caught, survivors 2, 3, 6, 10 and 104 (776 s, beside
+           mutants      another run)
 ========== ============ ====================================================
 
 In ``so_bench3`` the drift run with err_stop took 2.4 s and the mrw run with
@@ -1279,14 +1285,33 @@ explains, and 104 of the control draw. Mutant 109, the close_age tick of
 one bank of tracker B, survived ``so_mut2`` and was caught in ``so_mut3``
 by the close-age part of err_stop.
 
-Mutant 104 stops the age of the tFAW history (16-bit ACT times, port
-specification section 3.2) at one place. It can show only when an ACT time
-is held for 65,536 cycles or more in the history entry and rank that it
-hits and is then compared as the fourth-latest. The wrap run makes this on
-one rank only. The ranks could share a wait, but each entry needs one of
-its own, about 290 us of simulated time for the four, which would take
-most of the 20 s left of the 40 s of the bench. This was not tried, and
-104 is left as a survivor.
+Mutant 104 is the age step of one tFAW history entry of one rank (entry 1
+of logical rank 7 of one subchannel, found in the mutated netlist of run
+``so_mut4``): when an ACT of that rank is accepted, the entry's age moves to
+entry 2 without the window tick of that cycle. The RTL keeps each history
+time as TIME[9:0] with a 2-bit age that counts the ticks of TIME[7:0] = 0xFF
+up to 3 (rank state unit, activate history). An earlier text of this
+section described the mutant from the 16-bit times of the port
+specification and planned a wait of 65,536 cycles; that was wrong, and
+that wait would not reach it.
+
+No port can tell this mutant from the design after a reset. The reasoning
+follows. An entry written at cycle t0 is compared at a later ACT at cycle
+t0 + E, with elapsed = E modulo 1024, and counts as an error only when its
+age is not 3 and the elapsed value is below TFAW, which is at most 255.
+The mutant can take at most one tick from an entry, once, at its move from
+entry 1 to entry 2. If E is under 256, the entry has seen at most one tick,
+so both ages are at most 1 and both designs count the error alike. If E is
+from 256 to 1,023, the elapsed value is 256 or more and neither counts. If E
+is 1,024 or more, the entry has seen at least four ticks, so the mutant's
+age, one less at worst, is 3 as well, and neither counts. The history and
+TIME are reset together by the core reset alone, so every entry's age
+follows its time from reset on. Only a state loaded by a scan shift without
+a reset afterwards, which the specification leaves undefined, could tell the
+two apart. The sign-off's proof of the mutant is made from a start of zeros
+and stopped undecided, since the difference needs over 1,024 cycles to
+reach; this reasoning is not a proof run by a tool. No better test exists
+for it, and 104 stays a survivor.
 
 The checks of err_stop and err_stop_load were each seen to fail on a bad
 input, in copies built by hand outside the repository and discarded
