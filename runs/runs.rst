@@ -45,6 +45,8 @@ spare-eco-2 ECO, GDS        +33.8      0        +3.1      --         0      13,1
 r21-rec     sign-off        +33.8      0        +3.1      --         0      13,175       spare_eco.rst
 r21-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,175       spare_eco.rst
 r21-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
+r21-1.1     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       spare_eco.rst
+r21-1.0     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       spare_eco.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the

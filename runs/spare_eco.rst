@@ -273,6 +273,33 @@ power 66.98 mW), and every project script passed: skew 41.3 / 39.8 /
 40.2 ps, half_clk 271 sinks, hold cells 1,783, SLVT 4.7%, 16 chains, the
 shift and reset runs, views, LEF pins against 1.0, spare list and picture.
 
+Runs ``r21-1.1`` and ``r21-1.0`` sign off releases 1.1 and 1.0 again from
+the 2.1 line, because files that their sign-offs read changed after commit
+565cbd5: ``doc/interface.rst`` (the specification that ``design.json``
+names, which gained the 2.1 register bit), ``runs/signoff.csv`` (the 2.1
+rows) and the ``Makefile``. ``make signoff-1.1 THREADS=8`` and then ``make
+signoff-1.0 THREADS=8`` ran in a clean clone of commit e3bd4de with an empty
+build folder, on a machine that had replaced the one of the runs above, in
+26 and 24 minutes, with make exit 0. The first built the 1.0 layout and the
+1.1 ECO on it::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    manifest: 3 files checked, 0 failures
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    manifest: 3 files checked, 0 failures
+
+Both gave setup +34.7 ps and hold +10.5 ps, as runs ``r20b-1.1`` and
+``r20b-1.0``, and power 62.65 and 62.56 mW. The manifest self-test (the 1.0
+manifest against the 1.1 netlist) failed on the netlist as it must, and the
+project's scripts passed (core_clk skew 29.6 / 25.5 / 24.8 ps at SS / TT /
+FF on 1.0). The 1.0 and 1.1 netlists, DEFs and undated GDS that the new
+machine built equal the release manifests, so the layouts rebuild byte for
+byte on it. The mutant draw of run ``r21-1.0`` holds mutant 104 at the same
+expression as the 2.1 draw (rank state unit, the age step of the tFAW
+history), a survivor there too, with 109.
+
 8. Views against 2.0
 ====================
 
