@@ -274,6 +274,12 @@ SPARE_ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
 spare-eco-bench: $(SPARE_ECO_DESIGN)
 	signoff run $(SPARE_ECO_SIGNOFF) --only $(SPARE_ECO_CI_CHECKS) --out $(SPARE_ECO_DIR)/signoff_bench
 
+# The names that release 1.1 gives these reports, for release 2.1:
+# make SPEED=7200 eco-paths and make SPEED=7200 eco-picture.
+eco-paths: spare-eco-paths
+eco-picture: spare-eco-picture
+.PHONY: eco-paths eco-picture
+
 .PHONY: spare-eco-layers spare-eco-spares spare-eco-picture spare-eco-paths spare-eco-signoff-run \
         signoff-spare-eco spare-eco-lef spare-eco-bench spare-eco-power-sources
 
