@@ -58,6 +58,7 @@ ci-check: $(PLACE_DEF)
 -include scripts/ports.mk
 -include scripts/macro_check.mk
 -include scripts/hold_trace.mk
+-include scripts/surplus_hold.mk
 
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)

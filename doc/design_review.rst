@@ -241,10 +241,13 @@ T4   The rerouted-net goal leaves out  Minor    Goal from new nets, nets that   
 8c   core_clk skew rise not traced     Minor    Traced to a detoured macro clock   Run ``skew-trace-1``; design plan
                                                 net; fix for the next              section 5.10
                                                 implementation in the plan
-8d   Surplus macro-input hold cells    Minor    Area and power recorded, listed    Run ``surplus-hold-1`` (1,020
-                                                open for the next implementation   cells, 84.36 um2, 0.049 mW at the
+8d   Surplus macro-input hold cells    Minor    Area and power recorded, listed    Runs ``surplus-hold-1`` and
+                                                open for the next implementation   ``surplus-hold-2`` (``make
+                                                                                   SPEED=7200 surplus-hold``): 1,020
+                                                                                   cells, 84.36 um2, 0.049 mW at the
                                                                                    sign-off's workload, 0.39 mW with
-                                                                                   the router's default activity)
+                                                                                   the router's default activity;
+                                                                                   list in runs/surplus_hold_2.0.txt
 8e   The repair swapped the spare      Minor    The tree-step repair found; the    Run ``spare-vt-1`` (replay kept
      flops to RVT                               plan's fix is dont_touch first     202 flops LVT)
 8f   README long, two pictures,        Minor    README shortened; histories in     Release sign-off records and the

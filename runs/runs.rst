@@ -99,6 +99,8 @@ skew-trace-1    the clock paths of the latest and earliest core_clk   trace_2.0.
                 sinks of 2.0 at each stage                            (section 2)
 surplus-hold-1  the macro-input hold cells of 2.0 that routing left   trace_2.0.rst
                 surplus, with their area and power                    (section 3)
+surplus-hold-2  the same cells and their list, by ``make SPEED=7200   trace_2.0.rst
+                surplus-hold`` on the build of run r22-rel            (section 3)
 spare-vt-1      the step that changed the spare flops of 2.0 to RVT   trace_2.0.rst
                                                                       (section 4)
 =============== ===================================================== ======================

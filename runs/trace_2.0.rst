@@ -9,7 +9,8 @@ Hold cells, core_clk skew and spare flops of 2.0
 
 The runs below read the stage databases of the release 1.0 build
 (``make``, build/flow) and the release 2.0 build (``make SPEED=7200``,
-build/7200/flow) of this workspace and changed neither. Router sessions
+build/7200/flow) of this workspace and changed neither, unless a section
+names another build. Router sessions
 took four threads and wrote only outside the build folders. Unless named
 otherwise a session held one corner's Liberty, one mode's constraints at the
 layout's own period and the derates of the constraints, and read the flow's
@@ -203,17 +204,60 @@ and 4). After routing those three macros stand 16.3, 10.7 and 10.6 ps after
 the mean. The fix for the next implementation is in the Typhoon-CST design
 plan, section 5.10.
 
-3. Surplus macro-input hold cells (run ``surplus-hold-1``)
+3. Surplus macro-input hold cells (run ``surplus-hold-2``)
 ==========================================================
 
-The 1,024 macro-input cells of the 2.0 final database reach 1,449 endpoints
-forward through logic, 911 of them macro pins. With every cell in place the
-least hold slack on these is +21.8 ps at FF. With all 1,024 taken out of the
-session (loads moved onto the input net) one pin misses,
-u_bank_tracker_b.g_macro[0].u_histogram wdata_in[40] by 13.5 ps at FF in
-both modes. With the four cells on that pin alone kept (hold8314, hold8315,
-hold9283, hold9416), every one of the 1,449 endpoints meets hold in both
-modes at every corner.
+``make SPEED=7200 surplus-hold`` (scripts/surplus_hold.mk) makes again the
+figures of run ``surplus-hold-1``. A session runs the project's hold script
+on the 2.0 final database with the func constraints, as ``hold-trace``
+does, and the cells that the script puts under macro inputs are taken. One session for each corner (SS, TT, FF) in
+each mode (func and scan_shift, core period 1,111 ps) then reads the final
+database with the flow's final extraction. It walks forward from each cell
+through combinational logic to the pins of macros and sequential cells,
+reads the hold slack of these endpoints with every cell in place, takes
+every cell out and reads the slack again. A cell is taken out by moving its
+loads onto its input net. The joined net keeps the extracted wire of the
+input net and the loads lose the wire that they had, so the paths come out
+faster, if anything, than after a new route. The cells on the own branch of
+an endpoint that then misses hold (cells whose endpoints all miss) are
+kept, and six more sessions take out the rest, after which every endpoint
+must meet hold. scripts/surplus_hold.py checks each session against its
+closing line and fails on a line that it cannot read and on a surplus cell
+that the power file lacks. It sums the area and the per-instance power of
+the surplus cells and writes their list to runs/surplus_hold_2.0.txt
+(cell, master, area, power at the workload, macro reached).
+
+Run ``surplus-hold-2`` read the final database, the flow's final extraction
+and the 2.1 sign-off's power/instances.tsv of the build of run ``r22-rel``
+(commit 2961748, a clean clone), whose 2.0 netlist, DEF and GDS equal the
+2.0 manifest. Its folders were passed in
+``SURPLUS_HOLD_RESULTS`` and ``SURPLUS_HOLD_POWER``. The 13 sessions ran one
+at a time and the target took about 50 s. Its figures are given below
+against those of run ``surplus-hold-1``.
+
+========================================== ================ ================ =========
+Figure                                     surplus-hold-1   surplus-hold-2   Equal
+========================================== ================ ================ =========
+Macro-input cells                          1,024            1,024            yes
+Endpoints reached (macro pins)             1,449 (911)      1,449 (911)      yes
+Least slack at FF, every cell in place     +21.8            +21.8            yes
+Endpoints missing, all 1,024 taken out     1                1                yes
+Its slack at FF, func and scan_shift       -13.5, -13.5     -13.5, -13.5     yes
+Cells kept                                 4                4                yes
+Surplus cells                              1,020            1,020            yes
+Area of the surplus cells, um2             84.36            84.36            yes
+Share of 13,174.7 um2 of standard cells    0.64%            0.64%            yes
+Power at the workload, mW                  0.049            0.049            yes
+Internal, switching, mW                    0.022, 0.027     0.022, 0.027     yes
+Leakage, uW                                0.2              0.18             rounded
+========================================== ================ ================ =========
+
+The missing pin is u_bank_tracker_b.g_macro[0].u_histogram wdata_in[40],
+and the cells kept are hold8314, hold8315, hold9283 and hold9416, the same
+as in run ``surplus-hold-1``. With only these four in place, every one of
+the 1,449 endpoints meets hold in both modes at every corner. The least
+slack on the macro pins is given below and equals that of run
+``surplus-hold-1`` at every corner.
 
 =========== =========================== ===========================
 Corner      func, least slack on macro  scan_shift
@@ -224,54 +268,76 @@ TT          +27.7                       +27.7
 FF          +0.8 (40 pins under 10 ps)  +0.8 (40 pins under 10 ps)
 =========== =========================== ===========================
 
+Two readings were not spelled out by run ``surplus-hold-1``. The +21.8 ps
+with every cell in place holds in func and on the macro pins in both modes.
+In scan_shift the least slack over the 1,449 endpoints is +12.7 ps at FF
+and +12.4 ps at TT, on u_engine_port.query_data[21]$_DFFE_PP_/D, a register
+that some of the cells reach. Its shift slack moves by less than 0.1 ps
+when the cells are taken out, so its binding path does not pass them.
+Five cells reach the missing pin. The fifth, hold8137, stands on a shared
+branch before 109 endpoints on three histograms of tracker B, and it is
+counted surplus as in run ``surplus-hold-1``. The sessions with the four
+cells kept show that the pin meets hold without it.
+
 Run ``hold-trace-2`` found 8 of 694 endpoints missing at FF without the
 cells. The record does not give its endpoint set nor which of the flow's
-parasitics it read. This run reads the flow's final extraction and takes
-every endpoint reached through logic, so the two figures were not
-reconciled. In either reading about a thousand cells are surplus.
+parasitics it read. The runs of this section read the flow's final
+extraction and take every endpoint reached through logic, so the two
+figures were not reconciled. In either reading about a thousand cells are
+surplus.
 
 The 1,020 cells cover 84.36 um2 (0.64% of the 13,174.7 um2 of standard
-cells). The sign-off's power method could not be read here, so their power
-is the router's ``report_power`` on the final database with the func
-constraints at 1,111 ps, TT, the flow's final extraction and the router's
-default switching activity, with no workload activity read. It gives
-0.39 mW for the 1,020 cells (0.19 mW internal, 0.20 mW switching, 0.1 uW
-leakage), against 79.0 mW for the whole block in the same session (the
-sign-off's 67.0 mW is on the workload).
+cells). At the workload the per-instance power that the 2.1 sign-off wrote,
+in which these cells are the same instances as in 2.0, sums to 0.049 mW
+for them (0.022 mW internal, 0.027 mW switching and 0.18 uW leakage). That
+is 0.07% of the sign-off's 66.98 mW for the block (run ``r21-rec``) and
+0.12% of the 39.42 mW that the file sums to over all its instances. The
+difference of 27.56 mW equals the macro power that the 2.0 power limits
+assume for the 16 register files and 2 RAMs (1.59 and 1.06 mW each).
 
-At the workload, the per-instance power that the sign-off wrote for the 2.1
-layout (run ``r21-rec``, power/instances.tsv), in which these 1,020 cells
-are the same instances as in 2.0, sums to 0.049 mW for them: 0.022 mW
-internal, 0.027 mW switching and 0.2 uW leakage, 0.07% of the block's
-66.98 mW. The workload figure is far below the router's, because the
-workload toggles the write data of the macros much less than the router's
-default activity does. The list of the 1,020 cells and the sums were made
-by scratch scripts of this run and are not in the repository. The cells are
-given below by the macro that they reach, with the router's figures.
+Run ``surplus-hold-1`` also timed the power with the router's
+``report_power`` on the final database with the func constraints at TT,
+the flow's final extraction and the router's default switching activity,
+with no workload activity read. It gave 0.39 mW for the 1,020 cells
+(0.19 mW internal, 0.20 mW switching, 0.1 uW leakage) against 79.0 mW for
+the whole block in the same session. The target does not make this figure.
+The workload figure is far below the router's, because the workload
+toggles the write data of the macros much less than the router's default
+activity does.
 
-=========================================== ===== =========== ========= ==========
-Macro reached                               Cells Tree, route Area um2  Power uW
-=========================================== ===== =========== ========= ==========
-u_bank_tracker_a.g_macro[1].u_bank_table    201   201, 0      17.07     63.6
-u_bank_tracker_a.g_macro[0].u_bank_table    155   155, 0      13.63     38.7
-u_mr_image_b.u_memory                       78    42, 36      6.18      26.6
-u_bank_tracker_b.g_macro[0].u_histogram     69    54, 15      5.35      24.4
-u_bank_tracker_a.g_macro[0].u_histogram     56    56, 0       4.26      22.7
-u_bank_tracker_b.g_macro[1].u_bank_table    54    41, 13      4.46      21.8
-u_bank_tracker_a.g_macro[1].u_histogram     52    52, 0       4.52      26.0
-u_bank_tracker_b.g_macro[1].u_histogram     52    52, 0       4.61      22.4
-u_bank_tracker_b.g_macro[3].u_bank_table    45    29, 16      3.69      10.8
-u_bank_tracker_a.g_macro[3].u_bank_table    40    40, 0       3.70      12.3
-u_mr_image_a.u_memory                       38    38, 0       2.77      32.7
-u_bank_tracker_b.g_macro[0].u_bank_table    33    25, 8       2.61      9.3
-u_bank_tracker_b bank tables, several       33    27, 6       2.61      9.5
-u_bank_tracker_a.g_macro[2].u_histogram     32    32, 0       2.36      28.5
-u_bank_tracker_b.g_macro[2].u_histogram     30    24, 6       2.25      18.3
-u_bank_tracker_b.g_macro[2].u_bank_table    23    18, 5       1.97      8.1
-u_bank_tracker_a.g_macro[2].u_bank_table    16    16, 0       1.31      4.9
-Others (five groups)                        13    8, 5        1.00      7.0
-Total                                       1,020 910, 110    84.36     387.5
-=========================================== ===== =========== ========= ==========
+The cells are given below by the macro that they reach, with the area and
+workload power of run ``surplus-hold-2``, and with the step that inserted
+them and the router's power from run ``surplus-hold-1``. Every row has the
+cells and area of run ``surplus-hold-1``, except that the last group sums
+to 1.006 um2 (1.00 in run ``surplus-hold-1``). Its 13 cells reach six
+different macro groups in the list of the target, where run
+``surplus-hold-1`` counted five. The 33 cells of the row of several
+tracker B bank tables reach all four of them (32 cells) or three (1 cell).
+
+=========================================== ===== =========== ========= ========= ==========
+Macro reached                               Cells Tree, route Area um2  Workload  Router
+                                                                        uW        uW
+=========================================== ===== =========== ========= ========= ==========
+u_bank_tracker_a.g_macro[1].u_bank_table    201   201, 0      17.07     11.0      63.6
+u_bank_tracker_a.g_macro[0].u_bank_table    155   155, 0      13.63     9.3       38.7
+u_mr_image_b.u_memory                       78    42, 36      6.18      0.3       26.6
+u_bank_tracker_b.g_macro[0].u_histogram     69    54, 15      5.35      2.2       24.4
+u_bank_tracker_a.g_macro[0].u_histogram     56    56, 0       4.26      2.4       22.7
+u_bank_tracker_b.g_macro[1].u_bank_table    54    41, 13      4.46      5.0       21.8
+u_bank_tracker_a.g_macro[1].u_histogram     52    52, 0       4.52      1.1       26.0
+u_bank_tracker_b.g_macro[1].u_histogram     52    52, 0       4.61      1.8       22.4
+u_bank_tracker_b.g_macro[3].u_bank_table    45    29, 16      3.69      3.8       10.8
+u_bank_tracker_a.g_macro[3].u_bank_table    40    40, 0       3.70      1.8       12.3
+u_mr_image_a.u_memory                       38    38, 0       2.77      0.7       32.7
+u_bank_tracker_b.g_macro[0].u_bank_table    33    25, 8       2.61      2.7       9.3
+u_bank_tracker_b bank tables, several       33    27, 6       2.61      0.0       9.5
+u_bank_tracker_a.g_macro[2].u_histogram     32    32, 0       2.36      1.5       28.5
+u_bank_tracker_b.g_macro[2].u_histogram     30    24, 6       2.25      1.6       18.3
+u_bank_tracker_b.g_macro[2].u_bank_table    23    18, 5       1.97      1.6       8.1
+u_bank_tracker_a.g_macro[2].u_bank_table    16    16, 0       1.31      1.0       4.9
+Others (six groups)                         13    8, 5        1.01      0.8       7.0
+Total                                       1,020 910, 110    84.36     48.7      387.5
+=========================================== ===== =========== ========= ========= ==========
 
 The cells stay in 2.0, since taking them out moves cells and wires below
 the metal layers. They are open for the next implementation with two
@@ -323,10 +389,14 @@ plan, section 9.8.
 5. Commands
 ===========
 
-The make targets were run in the workspace::
+The make targets were run in the workspace, the third with the folders of
+the release build named in section 3::
 
     make SPEED=7200 hold-trace
     make SPEED=7200 hold-trace-selftest
+    make SPEED=7200 surplus-hold SURPLUS_HOLD_RESULTS=<build>/7200/flow/results/asap7/typhoon_cst/base \
+      SURPLUS_HOLD_POWER=<build>/7200/eco1/signoff/power/instances.tsv
+    make SPEED=7200 surplus-hold-selftest
 
 The other sessions were scripts outside the repository, run with the
 router at four threads on copies of the stage databases or on the build's
@@ -342,9 +412,10 @@ databases read-only:
   databases and the final DEFs
 * ``scripts/metrics/skew.tcl`` on the 2.0 final database with the flow's
   extraction at SS
-* the hold slack of the endpoints of the macro-input cells with the cells
-  in place and taken out, at SS, TT and FF in both modes, and
-  ``report_power`` at TT
+* for run ``surplus-hold-1``, the hold slack of the endpoints of the
+  macro-input cells with the cells in place and taken out, at SS, TT and FF
+  in both modes, and ``report_power`` at TT (the slack, the list and the
+  workload sums are now made by ``make SPEED=7200 surplus-hold``)
 * the tree step of 2.0 replayed twice from 3_place with the grade's
   configuration and a watching hook, the second with the spare flops marked
   dont_touch
@@ -364,8 +435,12 @@ databases read-only:
 * The skew trace used the flow's extraction, not the sign-off's
   parasitics (40.7 against 41.3 ps). Why the router took the gate-to-pin
   net of the A1 histogram over M7 in 2.0 and not in 1.0 was not traced.
-* The power of the surplus cells is the router's at its default activity,
-  not the sign-off's figure on the workload.
+* The workload power of the surplus cells is that of the 2.1 sign-off,
+  whose instances they are. The per-instance power of the 2.0 sign-off was
+  not read.
+* Taking a cell out keeps the extracted wire of its input net and drops the
+  wire of its loads, with no new route, so the slacks without the cells are
+  an estimate on the fast side, not those of a rerouted layout.
 * Only the tree step was replayed with the spare flops held, so the effect
   of the fix on the later steps and on the hold cell count is not known.
 * A one-corner session in scan_shift at TT on the flow's final extraction
