@@ -813,27 +813,39 @@ and the insertion delay and skew equal those of 2.0 within 0.1 ps (Runs of
 the metal-only ECO (release 2.1), section 7).
 
 The Liberty views of 2.1 differ from those of 2.0 where a port path shares
-a net that the change loads or reroutes. The views of both were made in run
-``r21-rel`` and ``r21-2.0`` from their sign-off's parasitics, and a scratch
-script, which is not in the repository, compared them table by table at SS.
-Of 1,939 tables, 1,820 agree within 1 ps and 114 differ by more, all but
-one by under 11 ps. Five tables have another index grid and were compared
-by their worst path in the router instead, for eng_pred_valid only. The
-differences that matter to a top are given below.
+a net that the change loads or reroutes. ``make SPEED=7200
+spare-eco-views-compare`` compares every table of the two views at each
+corner, and a table on another index grid is compared on the 2.0 grid by
+interpolation. Run ``r22-views`` read the views that runs ``r22-rel`` and
+``r22-2.0`` made from their sign-off's parasitics. Its counts are given
+below.
+
+====== ====== =========== =========== ============ ===============================
+Corner Tables Within 1 ps Differ more Another grid Largest change
+====== ====== =========== =========== ============ ===============================
+SS     1,939  1,866       73          478          +110.6 ps, eng_pred_valid rise
+TT     1,939  1,890       49          477          +67.4 ps, eng_pred_valid rise
+FF     1,939  1,899       40          477          +44.1 ps, eng_pred_valid rise
+====== ====== =========== =========== ============ ===============================
+
+Apart from the two eng_pred_valid arcs, no table moves by more than 10.2 ps
+at any corner. The differences that matter to a top are given below at SS,
+each at the point of its table where the change is largest.
 
 ================ ============================= ========== ========== ==========
 Port             Arc                           2.0 (ps)   2.1 (ps)   Cause
 ================ ============================= ========== ========== ==========
-eng_pred_valid   half reset release to output  620.6      731.0      The ECO
-                 at SS (worst path)                                  loads the
+eng_pred_valid   clock to output, rise         715.6      826.2      The ECO
+                                                                     loads the
                                                                      inverted
                                                                      half reset
                                                                      net
-eng_req_ready    clock to output, second arc   --         up to      not traced
-                                                          +10.2 ps
-eng_rsp_data[2]  clock to output               --         index grid response
-                                                          changed    bit net
-                                                                     loaded
+eng_pred_valid   clock to output, fall         688.8      782.2      as above
+eng_req_ready    clock to output, fall         660.4      670.6      not traced
+eng_rsp_valid    clock to output, fall         795.6      802.8      not traced
+eng_rsp_data[2]  output transition, rise       779.2      771.4      response
+                                                                     bit net
+                                                                     rewired
 ================ ============================= ========== ========== ==========
 
 The eng_pred_valid path runs from the half_clk reset synchronizer through

@@ -47,6 +47,8 @@ r21-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,1
 r21-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
 r21-1.1     ECO, sign-off   +34.7      0        +10.5     0          0      12,967       spare_eco.rst
 r21-1.0     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       spare_eco.rst
+r22-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,175       spare_eco.rst
+r22-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the
@@ -103,4 +105,6 @@ surplus-hold-2  the same cells and their list, by ``make SPEED=7200   trace_2.0.
                 surplus-hold`` on the build of run r22-rel            (section 3)
 spare-vt-1      the step that changed the spare flops of 2.0 to RVT   trace_2.0.rst
                                                                       (section 4)
+r22-views       every Liberty table of the 2.1 views against 2.0's,   spare_eco.rst
+                at each corner (``spare-eco-views-compare``)          (section 8)
 =============== ===================================================== ======================

@@ -300,16 +300,61 @@ byte on it. The mutant draw of run ``r21-1.0`` holds mutant 104 at the same
 expression as the 2.1 draw (rank state unit, the age step of the tFAW
 history), a survivor there too, with 109.
 
+Run ``r22-rel`` repeats the release sign-off of 2.1 at commit 2961748, which
+adds to 559f75d only documents, the report names ``eco-paths`` and
+``eco-picture`` for 2.1 and no stage input. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` ran in a clean clone with an empty build folder on
+the new machine, in 34 minutes, and ``make SPEED=7200 eco-paths
+eco-picture`` and ``make signoff-2.0 THREADS=8`` (run ``r22-2.0``, 22
+minutes) followed in the same clone::
+
+    manifest: 3 files checked, 0 failures
+    PASS  goals        22 of 22 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst_7200-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    doc/typhoon_cst_7200_eco1.png matches the ECO's layout
+    manifest: 3 files checked, 0 failures
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS typhoon_cst_7200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off figures of both equal those of runs ``r21-rel`` and
+``r21-2.0`` (2.1: setup +33.8 ps, hold +3.1 ps, power 66.985 mW; 2.0:
+setup +33.7 ps, hold +3.1 ps), the project's scripts gave the same skew,
+hold cells, chains and views, and ``make SPEED=7200 manifest-2.1`` found
+the 2.1 netlist, DEF and undated GDS equal to runs/manifest_2.1.txt. The
+2.0 and 2.1 layouts therefore rebuild byte for byte on the new machine.
+
 8. Views against 2.0
 ====================
 
 The LEF of the 2.1 views equals the abstract of the 2.0 database byte for
-byte. The Liberty views of runs ``r21-rel`` and ``r21-2.0`` were compared
-table by table at SS by a scratch script, which is not in the repository:
-1,820 of 1,939 tables agree within 1 ps, 114 differ by more (all but one
-under 11 ps) and five have another index grid. The one large difference is
-the half reset release path to eng_pred_valid, which the router timed on
-both layouts with the sign-off's parasitics at SS::
+byte. The Liberty views of runs ``r21-rel`` and ``r21-2.0`` were first
+compared table by table at SS by a scratch script, which is not in the
+repository and which counted 1,820 of 1,939 tables within 1 ps, 114
+differing by more (all but one under 11 ps) and five on another index grid.
+Run ``r22-views`` replaced it with ``make SPEED=7200
+spare-eco-views-compare`` (scripts/liberty_compare.py) on the views of runs
+``r22-rel`` and ``r22-2.0``. The script matches tables by pin, arc and
+condition, compares tables on one grid point by point and others on the 2.0
+grid by interpolation, and fails on a view that it cannot parse (a cut view
+in ``spare-eco-views-compare-selftest``). It gave the counts below.
+
+====== =========== =========== ============ ==================================
+Corner Within 1 ps Differ more Another grid Largest changes
+====== =========== =========== ============ ==================================
+SS     1,866       73          478          eng_pred_valid +110.6 / +93.5 ps,
+                                            then eng_req_ready +10.2 ps
+TT     1,890       49          477          eng_pred_valid +67.4 / +63.2 ps
+FF     1,899       40          477          eng_pred_valid +44.1 / +43.8 ps
+====== =========== =========== ============ ==================================
+
+Its counts differ from the scratch script's. At SS, 478 tables have an
+index that differs from 2.0's by more than 0.1% (by up to 15%, mostly in
+its first point) and four of them have another number of points. The
+script reads all of these by interpolation. How the scratch script compared
+them is not recorded, so the two sets of counts were not reconciled. The
+largest change is the same arc in both. The router timed that
+path on both layouts with the sign-off's parasitics at SS::
 
     2.0:  _101769_/Y (INVx1_ASAP7_75t_R)  load 3.2 fF, slew 52.3 ps   eng_pred_valid arrival 620.6 ps, slack 766.8 ps
     2.1:  _101769_/Y (INVx1_ASAP7_75t_R)  load 15.5 fF, slew 240.2 ps eng_pred_valid arrival 731.0 ps, slack 656.5 ps

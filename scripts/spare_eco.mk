@@ -274,6 +274,30 @@ SPARE_ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
 spare-eco-bench: $(SPARE_ECO_DESIGN)
 	signoff run $(SPARE_ECO_SIGNOFF) --only $(SPARE_ECO_CI_CHECKS) --out $(SPARE_ECO_DIR)/signoff_bench
 
+# Every Liberty table of the 2.1 views against 2.0's, a report a corner.
+# Both views come from their own sign-off (make signoff, make signoff-2.0),
+# so this target only reads them.
+SPARE_ECO_LIB_DIR := $(SPARE_ECO_DIR)/views_compare
+
+spare-eco-views-compare:
+	@mkdir -p $(SPARE_ECO_LIB_DIR)
+	@status=0; for corner in SS TT FF; do \
+	  $(PYTHON) scripts/liberty_compare.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(SPARE_ECO_DIR)/views/$(TOP)_$$corner.lib \
+	    --list 40 > $(SPARE_ECO_LIB_DIR)/$$corner.txt || status=1; \
+	  head -4 $(SPARE_ECO_LIB_DIR)/$$corner.txt; \
+	done; exit $$status
+
+# A good pair must give its one difference, and a cut view must fail.
+spare-eco-views-compare-selftest:
+	@$(PYTHON) scripts/liberty_compare.py tests/cases/liberty_compare_base.lib tests/cases/liberty_compare_new.lib \
+	  | grep -q "0 within 1 ps, 1 differ by more, 1 on another index grid" \
+	  || { echo "FAIL selftest: the good pair did not give its difference"; exit 1; }
+	@if $(PYTHON) scripts/liberty_compare.py tests/cases/liberty_compare_truncated.lib tests/cases/liberty_compare_new.lib; then \
+	  echo "FAIL selftest: a cut view passed"; exit 1; fi
+	@echo "PASS spare-eco-views-compare-selftest"
+
+.PHONY: spare-eco-views-compare spare-eco-views-compare-selftest
+
 # The names that release 1.1 gives these reports, for release 2.1:
 # make SPEED=7200 eco-paths and make SPEED=7200 eco-picture.
 eco-paths: spare-eco-paths
