@@ -49,6 +49,8 @@ r21-1.1     ECO, sign-off   +34.7      0        +10.5     0          0      12,9
 r21-1.0     GDS, sign-off   +34.7      0        +10.5     0          0      12,954       spare_eco.rst
 r22-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,175       spare_eco.rst
 r22-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
+r23-rel     sign-off, rel.  +33.8      0        +3.1      --         0      13,175       spare_eco.rst
+r23-2.0     2.0 sign-off    +33.7      0        +3.1      --         0      13,175       spare_eco.rst
 =========== =============== ========== ======== ========= ========== ====== ============ ==============================
 
 Area is the standard-cell area of the sign-off's report, or of the

@@ -324,6 +324,19 @@ hold cells, chains and views, and ``make SPEED=7200 manifest-2.1`` found
 the 2.1 netlist, DEF and undated GDS equal to runs/manifest_2.1.txt. The
 2.0 and 2.1 layouts therefore rebuild byte for byte on the new machine.
 
+Run ``r23-rel`` is the same sequence at commit ec831cf, which adds the
+report targets ``surplus-hold`` and ``spare-eco-views-compare`` (and their
+self-tests) to 2961748 and changes no stage input. In a clean clone with an
+empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (35
+minutes) gave SIGNOFF PASS typhoon_cst_7200-eco1, 30 passed, record 18 of
+18, and ``make signoff-2.0 THREADS=8`` after it (run ``r23-2.0``, 24
+minutes) SIGNOFF PASS typhoon_cst_7200, 30 passed, record 18 of 18, both
+with the figures of runs ``r22-rel`` and ``r22-2.0`` and the 2.0 and 2.1
+files equal to their manifests. ``make SPEED=7200 surplus-hold
+spare-eco-views-compare`` and both self-tests then passed in the same
+clone. The surplus list that the target wrote left runs/surplus_hold_2.0.txt
+unchanged, and the Liberty counts equal those of run ``r22-views``.
+
 8. Views against 2.0
 ====================
 
