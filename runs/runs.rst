@@ -110,3 +110,14 @@ spare-vt-1      the step that changed the spare flops of 2.0 to RVT   trace_2.0.
 r22-views       every Liberty table of the 2.1 views against 2.0's,   spare_eco.rst
                 at each corner (``spare-eco-views-compare``)          (section 8)
 =============== ===================================================== ======================
+
+The run below reads the output of run r23-rel (release 2.1) without
+changing it.
+
+=============== ===================================================== ======================
+Run             What it measured                                      Record
+=============== ===================================================== ======================
+power-2.1-a     the workload power of 2.1 by unit and group, the      power_2.1.rst
+                enable duty of each register group and the saving of
+                each clock gate (``make SPEED=7200 power-breakdown``)
+=============== ===================================================== ======================
