@@ -14,8 +14,15 @@ PYTHON ?= python3
 # Release 2.0, the DDR5-7200 speed grade, builds with SPEED=7200 in a folder
 # of its own (scripts/speed.mk). Without it the targets build release 1.0,
 # and scripts/eco.mk release 1.1.
-SPEED ?=
-ifeq ($(SPEED),)
+# Release 3.0, the low-power implementation of the grade, builds with
+# RELEASE=3.0 in build/lp (scripts/lp.mk).
+SPEED   ?=
+RELEASE ?=
+ifeq ($(RELEASE),3.0)
+BUILD := build/lp
+else ifneq ($(RELEASE),)
+$(error RELEASE is empty or 3.0)
+else ifeq ($(SPEED),)
 BUILD := build
 else ifeq ($(SPEED),7200)
 BUILD := build/7200
@@ -45,6 +52,10 @@ ifeq ($(SPEED),7200)
 include scripts/speed.mk
 endif
 
+ifeq ($(RELEASE),3.0)
+include scripts/lp.mk
+endif
+
 # The layout checks read the placed DEF of this build.
 LAYOUT_DEF := $(PLACE_DEF)
 
@@ -59,6 +70,7 @@ ci-check: $(PLACE_DEF)
 -include scripts/macro_check.mk
 -include scripts/hold_trace.mk
 -include scripts/surplus_hold.mk
+-include scripts/power_breakdown.mk
 
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)
@@ -80,9 +92,9 @@ ci-check:
 endif
 
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
-        cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-run ci FORCE \
-        manifest-1.0 manifest-1.1 manifest-selftest bench-1.0 7200-synth 7200-place 7200-bench \
-        7200-equivalence 7200-early 7200-ci-check 7200-spare-eco-bench
+        cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-run ci FORCE \
+        manifest-1.0 manifest-1.1 manifest-selftest bench-1.0 bench-2.0 bench-2.1 lp-synth lp-place \
+        lp-equivalence lp-early lp-ci-check lp-gate-check lp-bench lp-design-bench
 
 all: place
 
@@ -301,13 +313,12 @@ power-sources: $(FINAL_DEF)
 	  || { echo "signoff/power_sources.toml differs from $(FINAL_DIR)/power_sources.toml"; exit 1; }
 	@echo "signoff/power_sources.toml matches the final DEF"
 
-# The ECO of release 1.1 reads the names of the final layout of 1.0. One
-# mutant run serves 1.1 and 2.0 while they have the same source, so CI
-# leaves it out here unless speed/ holds a patch.
-comma := ,
-CI_ECO_CHECKS := lock,design,bench,coverage$(if $(wildcard speed/*.patch),$(comma)mutants)
+# The ECO of release 1.1 reads the names of the final layout of 1.0. CI
+# runs its lock, design and bench checks; its mutants run in make
+# signoff-1.1.
+CI_ECO_CHECKS := lock,design,bench
 
-ifeq ($(SPEED),)
+ifeq ($(SPEED)$(RELEASE),)
 -include scripts/eco.mk
 endif
 
@@ -341,12 +352,13 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 # builds 1.0 for its [frozen] check. Releases 1.1 (the ECO configuration,
 # scripts/eco.mk) and 1.0 keep their own targets. Each of these compares
 # its final netlist, DEF and GDS with the release manifest in runs/.
-ifeq ($(SPEED),)
-signoff:
+ifeq ($(SPEED)$(RELEASE),)
+signoff-2.1:
 	@status=0; \
 	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory SPEED=7200 manifest-2.0 || status=1; \
 	  $(MAKE) --no-print-directory SPEED=7200 signoff-spare-eco || status=1; \
+	  $(MAKE) --no-print-directory SPEED=7200 manifest-2.1 || status=1; \
 	  exit $$status
 
 signoff-2.0:
@@ -399,39 +411,49 @@ signoff-1.0:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow of CI is release 2.0's, on which the ECO of release 2.1 is
-# made: synthesis, placement, the early sign-off, equivalence and the
-# placement checks. The lock, design, bench and coverage checks of 1.0, 1.1
-# and 2.0 run beside those of 2.1. Mutants run in CI only for 2.1, the level
-# in development, and start with CI, since they need no layout and take the
-# longest. The released levels' source and bench can no longer change, and
-# their whole sign-off (make signoff-1.0, signoff-1.1, signoff-2.0) runs
-# their mutants.
-CI_EARLY    := 7200-spare-eco-bench
-CI_SERIAL   := 7200-synth 7200-place
-CI_PARALLEL := 7200-bench 7200-equivalence 7200-early 7200-ci-check bench-1.0 bench-eco macro-check
+# CI builds release 3.0, the level in development: its lock, design, bench,
+# coverage and mutant checks (started first, since they need no layout and
+# take the longest), synthesis and placement with the floorplan, scan and
+# gate checks, the early sign-off on the placed DEF and equivalence of the
+# placed netlist. The released levels keep their lock, design and bench
+# checks here; their flows and mutants run in their own sign-off targets
+# (make signoff-1.0, signoff-1.1, signoff-2.0, signoff-2.1).
+CI_EARLY    := lp-design-bench
+CI_SERIAL   := lp-synth lp-place
+CI_PARALLEL := lp-bench lp-equivalence lp-early lp-ci-check lp-gate-check \
+               bench-1.0 bench-eco bench-2.0 bench-2.1 macro-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
 
 # The steps after placement read its outputs as they stand and run side by
 # side. Every step runs, whatever the others give, and the summary counts them.
-SPEED_PLACE   := build/7200/place/$(TOP)
-CI_KEEP_PLACE := -o $(SPEED_PLACE).def -o $(SPEED_PLACE).v -o $(SPEED_PLACE).run.json
+LP_PLACE   := build/lp/place/$(TOP)
+CI_KEEP_PLACE := -o $(LP_PLACE).def -o $(LP_PLACE).v -o $(LP_PLACE).run.json
 
-7200-synth 7200-place:
-	@$(MAKE) --no-print-directory SPEED=7200 $(@:7200-%=%)
+lp-synth lp-place:
+	@$(MAKE) --no-print-directory RELEASE=3.0 $(@:lp-%=%)
 
-7200-equivalence 7200-early 7200-ci-check:
-	@$(MAKE) --no-print-directory SPEED=7200 $(CI_KEEP_PLACE) $(@:7200-%=%)
+lp-equivalence lp-early lp-ci-check lp-gate-check:
+	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) $(@:lp-%=%)
 
-7200-bench:
-	@$(MAKE) --no-print-directory SPEED=7200 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=lock,design,bench,coverage,placement,goals bench
+lp-bench:
+	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement,goals bench
 
-7200-spare-eco-bench:
-	@$(MAKE) --no-print-directory SPEED=7200 spare-eco-bench
+lp-design-bench:
+	@$(MAKE) --no-print-directory RELEASE=3.0 lp-source
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench,coverage,mutants --out build/lp/signoff_design_bench
+
+# Released levels' checks that need no layout
+bench-2.0:
+	@$(MAKE) --no-print-directory SPEED=7200 speed-source
+	signoff run signoff/$(TOP)_7200.toml --only lock,design,bench --out build/7200/signoff_bench_2.0
+
+bench-2.1:
+	@$(MAKE) --no-print-directory SPEED=7200 spare-eco-source
+	signoff run signoff/$(TOP)_7200_eco1.toml --only lock,design,bench --out build/7200/eco1/signoff_bench_2.1
 
 # Release 1.0's checks that need no layout
-CI_CHECKS_1.0 := lock,design,bench,coverage
+CI_CHECKS_1.0 := lock,design,bench
 
 bench-1.0:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS_1.0) --out $(BUILD)/signoff_bench_1.0

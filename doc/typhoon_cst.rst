@@ -1573,6 +1573,101 @@ Make targets   ``make signoff`` signs off 2.1, building 1.0 and 2.0 first;
                ``make signoff-2.0``, ``signoff-1.1`` and ``signoff-1.0`` stay
 ============== ===============================================================
 
+11. Low-power implementation (release 3.0)
+==========================================
+
+Release 3.0 is a new implementation of the release 2.1 function at
+1.111 ns in the outline of release 1.0. Register clock gates are inferred by
+synthesis from the kit's ICG cell (ICGx1 to ICGx5, LVT), with the test
+enable on scan_en. Synthesis can gate only registers that the RTL loads under
+an enable, and about half of the 16,411 registers of 2.1 are assigned in
+every cycle. The 3.0 source therefore gives each large group of such
+registers the load enable that its function implies. The function at the
+ports is that of release 2.1, cycle for cycle, and every register keeps its
+name and width, so that the sign-off and the equivalence check pair the
+registers of both releases.
+
+11.1 Load enables
+-----------------
+
+A register with a synchronous reset in 2.1 keeps it as the first branch, so
+its reset reaches it in the cycle that it did in 2.1 whatever the enable.
+No gated group has a CTRL.clear or subchannel reset term in 2.1. An enable
+is built from decoded command registers, valid bits and timebase bits, so
+that it settles early in the cycle. The valid bits of the pipelines stay
+loaded in every cycle, and the CA capture and FIFO, the decoders, the
+timebase, the synchronizers and reset synchronizers, the clock divider, the
+lockup latches and the spare flops are left as in 2.1.
+
+The groups with an enable and their class are given below. A
+register-equivalent group has the next-state function of 2.1, because it is
+loaded in every cycle in which its 2.1 value could change. A group held while
+unused may keep an old value where 2.1 would load a new one, as section 11.2
+explains. The bank tracker groups are in both trackers and the MRW groups in
+both mode-register images.
+
+=================== ================================ ======================================== ===================
+Group               Registers                        Loaded when                              Class
+=================== ================================ ======================================== ===================
+Per-bank state      bank_open, close_valid,          Reset; an ACT, PREpb or column command   Register-equivalent
+                    close_time, close_age, act_age,  with auto-precharge to the bank, a PREsb
+                    epoch_age of one bank            to its BA, or a PREab or REFab to its
+                                                     rank; TIME[9:0] or TIME[13:0] all ones;
+                                                     the epoch of its rank and BA passing a
+                                                     multiple of 16 in the cycle
+Held ACT            held[m]                          The next held_valid[m] is 1              Held while unused
+C4 access           data_access[m] but kind          held_valid[m], any ACT lane, a pending   Held while unused
+                                                     bank query, a histogram request, or
+                                                     half_first
+C5 operands         modify_access[m] but kind,       data_access[m].kind is not none          Held while unused
+                    modify_bank, modify_hist,
+                    modify_distance,
+                    modify_distance_forward,
+                    modify_forward, modify_bin
+Macro write         write_word, write_bank,          modify_access[m].kind is ACT             Held while unused
+                    write_hist, write_hist_enable
+Last write          last_word, last_bank, last_hist  write_valid[m]                           Held while unused
+MRW queue entry     queue[e] of mr_image             Reset; a pop of entry e; either MRW      Register-equivalent
+                                                     lane valid
+MRW active entry    active of mr_image               Reset; a pop; the macro write; either    Register-equivalent
+                                                     MRW lane valid
+=================== ================================ ======================================== ===================
+
+The per-bank hit is taken from the command decode alone, without the open
+bits, so a bank may load when its value does not change. A query is taken on
+query_valid, which is a half_clk register, and half_first stands in for that
+term in the C4 enable, because synthesis does not gate on an enable from
+half_clk.
+
+11.2 Registers held while unused
+--------------------------------
+
+In 2.1 each pipeline payload of the trackers is loaded in every cycle, with
+zero when its stage is empty. In 3.0 it is loaded only under the valid bit of
+its stage, so it keeps the last payload while that bit is 0. The ports cannot
+see the difference, because every read of such a payload is qualified by its
+valid bit. The held ACT is read only under held_valid, a C4 or C5 access only
+in a cycle whose kind is not none, the C5 operands only under the kind of
+modify_access, the write stage only under write_valid (which also forms the
+macro write enables), and the last write only under last_valid. These
+payloads have no reset in 2.1 either. After a reset they are unknown in a
+four-state simulation until their first load, and no control term or port
+reads them before it.
+
+The equivalence check of the synthesized 2.1 netlist against the 3.0 RTL
+must prove every register but those of the five held groups of the table in
+section 11.1. These registers alone may stay unproved, and their effect at
+the ports is covered by the testbench.
+
+11.3 Source
+-----------
+
+The 3.0 source is the 2.1 source with the power patch power/rtl.patch and
+the testbench patch power/tb.patch applied after the patches of release 2.1.
+The power patch changes only how registers are loaded, in bank_tracker.sv and
+mr_image.sv. The locked testbench and the testbench patches of 1.1 and 2.1
+are not edited.
+
 RTL freeze
 ==========
 

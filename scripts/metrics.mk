@@ -54,10 +54,15 @@ METRICS_LIBS          = $(sort $(wildcard $(METRICS_KIT)/lib/NLDM/asap7sc7p5t_*V
 METRICS_TARGETS      := metrics-skew metrics-util metrics-hold metrics-vt metrics-chains \
                         metrics-scan-sim reset-x reset-x-netlist
 
+# Release 3.0 also counts its register clock gates.
+ifeq ($(RELEASE),3.0)
+METRICS_TARGETS      += metrics-gates
+endif
+
 # Tool chatter is left in the logs; the tables and verdicts are shown.
 metrics_show = grep -v -E '$(METRICS_CHATTER)' $(1) || true
 
-.PHONY: metrics metrics-selftest metrics-simulator metrics-router metrics-netlist $(METRICS_TARGETS) \
+.PHONY: metrics metrics-selftest metrics-simulator metrics-router metrics-netlist metrics-gates $(METRICS_TARGETS) \
         $(addprefix metrics-skew-,$(METRICS_CORNERS)) metrics-scan-skew $(addprefix metrics-scan-skew-,$(METRICS_CORNERS))
 
 metrics-router:
@@ -139,6 +144,13 @@ metrics-hold: metrics-router
 	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_SDC=$(METRICS_SDC) \
 	  $(call metrics_session,scripts/metrics/hold.tcl) > $(METRICS_DIR)/hold.log 2>&1; \
 	  status=$$?; $(call metrics_show,$(METRICS_DIR)/hold.log); exit $$status
+
+# Register clock gates and the registers behind them, by clock and unit
+metrics-gates: metrics-router
+	@mkdir -p $(METRICS_DIR)
+	@METRICS_DEF=$(METRICS_TREE_DEF) METRICS_SDC=$(METRICS_SDC) \
+	  $(call metrics_session,scripts/metrics/clock_gates.tcl) > $(METRICS_DIR)/gates.log 2>&1; \
+	  status=$$?; $(call metrics_show,$(METRICS_DIR)/gates.log); exit $$status
 
 # ------------------------------------------------------------------------------
 # Area and threshold mix
@@ -301,6 +313,14 @@ METRICS_RESET_X_BAD = printf '%s\n' $(METRICS_CASES)/reset_x_bad.sv tests/reset_
   && $(call simulate_four_state,$(METRICS_SELFTEST_DIR)/reset_x_bad.f,reset_x_tb,$(METRICS_SELFTEST_DIR)/reset_x_bad.sim.log) \
   ; status=$$$$?; cat $(METRICS_SELFTEST_DIR)/reset_x_bad.sim.log; exit $$$$status
 $(eval $(call metrics_bad_case,reset-x-unknown,( $(METRICS_RESET_X_BAD) ),FAIL reset-x: eng_rsp_valid unknown))
+
+ifeq ($(RELEASE),3.0)
+METRICS_GATES_BAD = METRICS_DEF=$(METRICS_CASES)/gate_bad.def METRICS_SDC=$(METRICS_CASES)/gate_unclocked.sdc \
+  $(call metrics_session,scripts/metrics/clock_gates.tcl)
+$(eval $(call metrics_bad_case,gates-unclocked,$(METRICS_GATES_BAD),^  MISS  30 gated registers without a single clock))
+$(eval $(call metrics_bad_case,gates-none,METRICS_DEF=$(METRICS_CASES)/gate_none.def METRICS_SDC=$(METRICS_CASES)/gate_none.sdc \
+  $(call metrics_session,scripts/metrics/clock_gates.tcl),^FAIL gates: no register clock gate))
+endif
 
 .PHONY: $(METRICS_SELFTEST_CASES)
 
