@@ -345,6 +345,9 @@ SIGNOFF_SPEF = $(foreach corner,SS TT FF,METRICS_SPEF_$(corner)=$(SIGNOFF_DIR)/p
 signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff.log
 
+# Release 3.0, the clock-gated implementation, is signed off by make signoff
+# (scripts/lp.mk); its [frozen] check starts from the final DEF of 1.0,
+# which is built first.
 # Release 2.1, the metal-only ECO on release 2.0, is signed off by its own
 # configuration on its own layout (SPEED=7200, scripts/spare_eco.mk). Its
 # [frozen] check starts from the final DEF of 2.0, which is built first and
@@ -353,6 +356,12 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 # scripts/eco.mk) and 1.0 keep their own targets. Each of these compares
 # its final netlist, DEF and GDS with the release manifest in runs/.
 ifeq ($(SPEED)$(RELEASE),)
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \
+	  $(MAKE) --no-print-directory RELEASE=3.0 signoff-lp || status=1; \
+	  exit $$status
+
 signoff-2.1:
 	@status=0; \
 	  $(MAKE) --no-print-directory $(FINAL_DEF) || status=1; \

@@ -12,8 +12,9 @@ it. Each finding below gives the failing case, its severity, the fix taken
 into the plan and the test or run that covers it. A second set of cases,
 found later by reading the plan against the requirements, follows in section
 2, section 3 lists architecture changes made since, which were held to the
-same rules, and section 4 the review of the release 1.1 change. Testbench runs are named by their ``+test`` value (see
-Typhoon-CST verification plan). The state of each cover is given for commit
+same rules, and section 4 the review of the release 1.1 change. Sections 5
+to 7 hold the reviews of releases 2.0, 2.1 and 3.0. Testbench runs are named
+by their ``+test`` value (see Typhoon-CST verification plan). The state of each cover is given for commit
 and run as stated in each row.
 
 1. First review
@@ -252,4 +253,73 @@ T4   The rerouted-net goal leaves out  Minor    Goal from new nets, nets that   
      flops to RVT                               plan's fix is dont_touch first     202 flops LVT)
 8f   README long, two pictures,        Minor    README shortened; histories in     Release sign-off records and the
      histories inside                           the change log and run records     RTL change log
+==== ================================= ======== ================================== ==================================
+
+7. Low-power implementation review
+==================================
+
+The findings of the review of the release 3.0 plan (L1 to L6) and of
+release 2.1 as landed (9a to 9c) are given below with the fix as built. A
+cover given as pending names a run of release 3.0 that has not been made
+yet, and the finding stays open until that run is recorded. The
+implementation is described in the Typhoon-CST design plan, section 11.
+
+==== ================================= ======== ================================== ==================================
+No.  Failing case                      Severity Fix                                Cover
+==== ================================= ======== ================================== ==================================
+L1   The power goal counts registers   Serious  The power patch (power/rtl.patch)  Equivalence of the 2.1 netlist
+     that the frozen RTL gives no load          gives each large group of such     against the 3.0 RTL, the bench of
+     enable. About half of the 16,411           registers the enable that its      the 3.0 copy and the gate report
+     registers of 2.1 are loaded in             function implies (design plan,     of the 3.0 layout, pending: run to
+     every cycle, and synthesis can             section 11.1), and the gate rule   be named
+     gate only registers loaded under           of tools/synth_lp.tcl gates groups
+     an enable                                  of 8 or more registers, never the
+                                                CA capture, decoders, timebase,
+                                                clock and reset unit or
+                                                synchronizers
+L2   The flow cannot time gated        Serious  The flow's shift sessions read     Shift hold and skew of the 3.0
+     registers in scan shift. With              constraints/scan_shift_flow.sdc,   layout in the flow and in the
+     scan_en held at 1 on its port,             which holds scan_en at 1 on the    sign-off, pending: run to be named
+     the router's timer passes no               scan flops' SE pins only and
+     clock edge through a gate, so              leaves the gates' test enables
+     hold repair, the scan_clk balance          free. The sign-off keeps
+     and the shift skew miss every              scan_shift.sdc
+     gated register
+L3   The enable screen at placement    Serious  flow/lp/pre_global_place.tcl gives Enable report after the tree and
+     times the gate's enable on an              the gate clock pins 95 ps of       the sign-off's timing of the 3.0
+     ideal clock, so it cannot see the          enable margin at placement, and    layout, pending: run to be named
+     gate's lead over its registers             flow/lp/enable_paths.tcl reads
+     after the tree (up to 80 ps)               every enable again with the tree
+                                                built. A group whose gate misses
+                                                is taken out of gating by the next
+                                                synthesis
+L4   Gated registers sit one cell      Serious  flow/lp/gate_balance.tcl measures  Skew of the project's skew script
+     deeper than the free registers of          the gated and free register        on the sign-off's parasitics of
+     their clock, and balancing the             arrivals of core_clk and half_clk  3.0, pending: run to be named
+     two is left to the tree builder,           at SS after the tree and pads the
+     which does it only coarsely                early leaf nets until the spread
+                                                is within 60 ps
+L5   Synthesis gives one gate to each  Minor    flow/lp/gate_clones.tcl splits     Gate check of the 3.0 layout (load
+     enable wherever its registers              each gate of more than 24          and test enable of every gate),
+     stand, with no split by place, so          registers, or whose registers span pending: run to be named
+     one gate can drive registers               more than 24 um, by bisection of
+     across the block                           their places into copies of at
+                                                least 8 registers, each at its
+                                                registers' centre
+L6   Insertion fails on the plan's own Minor    The gate stands where a leaf       Insertion of the 3.0 layout at SS
+     numbers, because a gate placed in          buffer would, so a gated branch    by the project's skew script,
+     series with the tree adds a stage          has no more stages than a free     pending: run to be named
+     to every gated branch                      one, judged by the insertion
+                                                figures of the skew script
+9a   The README is 19 KB long, and its Minor    This README: the block, one        Every figure and run name of the
+     release section is a history of            targets table, the release table,  earlier README found in the README
+     re-sign-offs                               CI and the tools. The histories    or the release records (checked by
+                                                moved to Release sign-off records  a script, not committed)
+9b   A stage stamp covers              Minor    The flow files of 3.0 live in      A 2.1 build left up to date after
+     ``tools/tools.mk`` and every               flow/lp, tools/lp.mk and           an edit of the 3.0 flow, pending:
+     ``flow/*.tcl``, so any flow edit           tools/synth_lp.tcl, which no stamp run to be named
+     redoes the flow of every release           of releases 1.0 to 2.1 reads
+9c   The pred_err_stop flop of 2.1 is  Minor    3.0 synthesizes pred_err_stop with Scan chains and the shift run on
+     on no scan chain, so scan test             the rest of the design, so it is a the 3.0 netlist, pending: run to
+     does not reach it                          scan flop on a chain               be named
 ==== ================================= ======== ================================== ==================================

@@ -1322,3 +1322,123 @@ that the model held back, and err_stop_load failed on every CTRL read in
 traffic. With the hold left out of the model, both tests failed on PRED_DROP
 and on the count of held events. With the rules of the bench moved by one
 cycle, the planned cases failed.
+
+9. Release 3.0
+==============
+
+Release 3.0 implements the function of release 2.1 again with register
+clock gates, and the power patch changes how the trackers and the
+mode-register images load their registers (Typhoon-CST design plan, section
+11). The ports must behave as in 2.1, cycle for cycle, so every run of
+sections 2, 7 and 8 applies unchanged. tb/, eco/tb.patch and
+eco/pred_err_stop/tb.patch stay as they are, and three tests aimed at the
+new load enables are added by the patch power/tb.patch. make RELEASE=3.0
+lp-source applies it after the RTL patches to the copy under build/lp/src,
+whose bench the sign-off of release 3.0 runs.
+
+9.1 Runs lp_reset, lp_idle and lp_load
+--------------------------------------
+
+The sign-off takes at most twelve runs, so the three tests follow other
+runs, as in section 8.2: ``+test=wrap +then=lp_reset``, ``+test=reset_core
++seed=3 +then=lp_idle`` and ``+test=phases +phase_a=0.9 +phase_b=0.0
++wander_ns=0.3 +seed=2 +then=lp_load``. Each test checks every request
+that it makes against the 5 half_clk cycles of the query latency. Requests
+sent in a batch are queued together, so that each is accepted at the first
+opportunity after the one before. Every line of a run that gives a result
+starts with ``lp_reset case``, ``lp_idle case`` or ``lp_load``.
+
+A register behind a clock gate loads only while its enable is high, and an
+enable that misses one term of the register's next state shows only in a
+cycle where that term alone acts. lp_reset therefore drives the clear and
+reset terms while other loads are busy and while nothing else loads. It runs
+the parts below.
+
+- Clear in loads. A burst of loads runs on both subchannels: ACTs to every
+  rank in turn with an MRW, and a PREpb of the ACT five words back, so that
+  some bank, rank or MRW queue entry is loaded in every core cycle. A CTRL
+  write of 0003 is sent 4 + k cycles after the burst's first word arrives,
+  for k from 0 to 3 in four rounds, and must return 0001. SLOTS of each
+  subchannel must then be a multiple of 4, from 4 (n - 1) to 4 (n + 12) for
+  the n words that arrived after the accepting edge, and PRED_DROP and
+  MRW_DROP must read 0. The banks, MR words and rank that the burst loaded
+  must read as the model gives.
+- Clear with no count. Every counter from 0x08 to 0x13 is made non-zero:
+  PRED_DROP by rank events while the engine takes no prediction, COL_DROP by
+  two column commands a word to the banks of one macro while ACTs take its
+  write port, MRW_DROP by two MRWs a word, and FIFO_ERR by stopping each CA
+  clock for four cycles, after which STATUS must read 0004. SLOTS_A_HI and
+  SLOTS_B_HI may be 0. CTRL.clear is then written while no counter can
+  count, so that only the clear term of each enable loads it, and every
+  counter must read 0 in two reads 200 cycles apart.
+- Reset at a query. rst_n falls at a random point of the cycle that accepts
+  a bank query, with both subchannels out of sync and every act_age that the
+  wrap left alone at 3. Every tracked bank and rank, MR words 196 to 235 and
+  the registers must then read their reset values: the counters 0, CTRL
+  0001, TFAW 000C, RAA_DEC 0020, PRED_MIN 0040, RANK_PRED_LEN 0000 and
+  ERR_RANKS 0.
+- Reset in loads. The state is first moved away from reset: open and closed
+  banks, REFsb and RFMsb counts, an error flag on each subchannel, MR words,
+  and TFAW 20, RAA_DEC 9, PRED_MIN 5 and RANK_PRED_LEN 77. With CTRL at
+  0005, a prediction waiting (eng_pred_valid must be 1) and a response held,
+  rst_n falls 8 to 14 cycles into a burst of loads of 24 words. The state
+  must then read as after reset, with MR words 56 to 67.
+- Close after reset. A close_valid left set by the reset would add a sample
+  to an emptied histogram at the bank's next ACT, and the close after that
+  would predict. The banks closed before the reset are opened once
+  TIME[11:0] is 600 or more (a sample against the reset close time of 0
+  falls in bin 0 before that), and closed four words apart with PRED_MIN at
+  0. No bank prediction may follow.
+
+lp_idle follows reset_core, which leaves the banks of BG 2 to 7 untouched
+after its last reset, so their histograms are empty. With PRED_MIN at 0 and
+RANK_PRED_LEN at 500, both subchannels carry no command and the engine no
+request for 4,100 words, the last 3,000 of them with valid low. Before the
+idle, each rank is closed, one bank of it is opened and closed, four ACTs
+go to another bank group and the rank is closed again. After the idle, each rank's first ACT ends
+in a slot of its own, one MRW follows, and each bank is closed again.
+
+- First hits. The first ACT of each rank comes 4,100 words after the
+  fourth-latest ACT of that rank, which is 4 modulo 1,024 and under TFAW,
+  so only the ages of the tFAW history keep it from counting as an error.
+  Its bank was closed 4,102 words before, so close_age 3 puts the sample in
+  bin 7, where the gap modulo 4,096 would give bin 0. Nine requests sent in
+  a batch are accepted around the first hits. SLOTS must have grown by
+  exactly four for every valid word around the idle. The banks, ranks and
+  MR word 70 must read as the model gives, and every bank closed before the
+  idle must predict 2,048 at its next close.
+- Held outputs. A response and a prediction are held for 3,000 idle cycles
+  with eng_rsp_ready and eng_pred_ready low, and both must be taken once
+  they rise.
+- Requests after the idle. Seven requests are sent in a batch, and ID must
+  read 7C57. PRED_DROP and every rank are checked at the end.
+
+lp_load follows phases and runs the traffic of the workload run in three
+bursts of 2,000 cycles (``+load_cycles`` sets the length), each followed by
+1,500 cycles in which the bus carries words with valid low and the engine
+port rests. The slots per cycle must be at least 4 in every burst and every
+request must be answered within 5 half_clk cycles. PRED_DROP is checked and
+the run ends with the state check of the workload run.
+
+9.2 Limits
+----------
+
+- The bench sees the ports only. Whether a register is gated is judged by
+  the gate report of the layout, not here, and the registers held while
+  unused (design plan, section 11.2) are covered only by their effect at
+  the ports.
+- The three tests run at the seeds, phases and period of the runs that they
+  follow only.
+- rst_n is the only reset that the new tests pull. The subchannel resets
+  are run by reset_ca and err_stop (sections 2 and 8) as they stand.
+- The idle of lp_idle is 4,100 words. The longer idles of run ``wrap``,
+  around 2^16 cycles, run on the 3.0 copy as they stand.
+
+9.3 Results
+-----------
+
+No result of the 3.0 bench is given here yet. The runs of the lock,
+design, bench and coverage checks on the 3.0 copy will be entered here when
+they are recorded. The mutant check of the 3.0 copy has not been run yet,
+and its draw and survivors will be entered with the reasons as in section
+8.5.

@@ -7,12 +7,13 @@
 Release sign-off records
 ==========================
 
-Each release of the block was signed off by a whole ``make signoff`` from a
+Each release of the block was signed off by a whole sign-off target from a
 clean clone with an empty build folder, and the figures of each release are
 given here with the run that made them. What each release changed, and
 why, is given in RTL change log, sections 2 to 6. The run-by-run records are
-in Whole sign-off runs, Release 1.1 functional ECO and Runs of the DDR5-7200
-speed grade (2.0), and the table of runs in Runs.
+in Whole sign-off runs, Release 1.1 functional ECO, Runs of the DDR5-7200
+speed grade (2.0) and Runs of the metal-only ECO (release 2.1), and the table
+of runs in Runs.
 
 1. Release 1.0 (runs ``final-4`` and ``release-1.0``)
 =====================================================
@@ -267,7 +268,140 @@ The same held in runs ``r20-1.1`` and ``r20-1.0`` from commit 99e0cbd, the
 first commit with the 2.0 variant (Runs of the DDR5-7200 speed grade (2.0),
 section 5).
 
-4. CI runs
+The release sign-offs of 2.1 were each followed in the same clone by ``make
+signoff-2.0`` (runs ``r21-2.0``, ``r22-2.0`` and ``r23-2.0``, the last two
+in 22 and 24 minutes). Each gave SIGNOFF PASS typhoon_cst_7200 with 30
+checks passed and record 18 of 18, the figures of run ``r20-2.0-rel`` and
+the 2.0 files equal to their manifest. Run ``r23-2.0`` at commit ec831cf is
+the deciding run of release 2.0 in the release table of the README.
+
+4. Release 2.1 (runs ``r21-rel``, ``r22-rel`` and ``r23-rel``)
+==============================================================
+
+Release 2.1 was made in metal only on the routed layout of release 2.0 from
+its spare cells, so every cell, fill included, stands as in 2.0 and a top
+takes 2.1 in place of 2.0 unchanged (integration notes, section 15). With
+CTRL.pred_err_stop at 0 it behaves as 2.0, which has the die, core, pins and
+pin order of release 1.0 and the function of release 1.1.
+
+4.1 Sign-off
+------------
+
+Run ``r21-rel`` was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 559f75d with an empty build folder, after run
+``r21-rec`` had written the typhoon_cst_7200-eco1 rows. It gave SIGNOFF PASS
+typhoon_cst_7200-eco1 with 30 checks passed (record included, antenna,
+rebuilt, levels and faults not applicable) in about 35 minutes. The 1.0 and
+2.0 layouts were rebuilt, the 2.0 files were equal to their manifest, every
+project script passed and nothing was on the pending list.
+
+Run ``r22-rel`` repeated it at commit 2961748 on a new machine, again from
+an empty build folder, with the same verdict and figures and the 2.1 files
+equal to their manifest. Run ``r23-rel`` did so once more at commit ec831cf.
+The sign-off figures of 2.1 in the README therefore hold for commits
+559f75d, 2961748 and ec831cf, which gave equal figures. The commits that
+followed ec831cf up to the start of release 3.0 changed documents only, and
+no release sign-off has been run on a later commit. The three runs were made
+with ``make signoff``, which is now ``make signoff-2.1`` (section 5).
+
+4.2 Releases 1.0 and 1.1 again
+------------------------------
+
+Releases 1.0 and 1.1 were first signed off at commits 6db3ae2 (runs
+``final-4`` and ``release-1.0``) and 421b64a (run ``final-5``), and again at
+commit 565cbd5 (runs ``r20b-1.0`` and ``r20b-1.1``). Files that their
+sign-offs read changed after 565cbd5 (``doc/interface.rst``, the
+specification that ``design.json`` names, ``runs/signoff.csv`` and the
+``Makefile``), so both were run again in a clean clone of commit e3bd4de
+with an empty build folder on a new machine. Run ``r21-1.1`` (``make
+signoff-1.1 THREADS=8``, 26 minutes) gave SIGNOFF PASS typhoon_cst-eco1, 30
+passed, and run ``r21-1.0`` (``make signoff-1.0 THREADS=8``, 24 minutes,
+after it) SIGNOFF PASS typhoon_cst, 29 passed. Each had record 18 of 18 and
+its files equal to the release manifest.
+
+From e3bd4de to ec831cf the Makefile gained only the include of the
+surplus-hold report, which no 1.0 or 1.1 target reads, so their sign-offs
+were not run again. The 1.0 files that run ``r23-rel`` built equal the 1.0
+manifest. The 1.1 files were not rebuilt at ec831cf, and neither release
+has been signed off since the Makefile changes of release 3.0.
+
+4.3 Layout picture
+------------------
+
+The picture of the 2.1 change, ``doc/typhoon_cst_7200_eco1.png``, is drawn
+by ``make SPEED=7200 spare-eco-picture`` from the final layout of run
+``r21-rel``. It shows the part of the 2.0 layout that the change touched:
+the 39 spare cells used (red, the flop blue), the eight rewired lane gates
+and the response register (green), the free spares (orange) and the wires
+of the 100 rerouted nets (purple). The whole 2.0 layout is
+``doc/typhoon_cst_7200.png``.
+
+4.4 Closed and open
+-------------------
+
+Every target of release 2.1 is met, and the pending list is empty. The
+record check passes against the rows that run ``r21-rec`` wrote. The review
+findings of the 2.1 plan (T1 to T4) and of release 2.0 as landed (8a to 8f)
+are closed with the run or test that covers each (Typhoon-CST plan review
+record, section 6).
+
+The following were left open or noticed and left alone in 2.1 (Runs of the
+metal-only ECO (release 2.1), Hold cells, core_clk skew and spare flops of
+2.0):
+
+* About 1,020 macro-input hold cells of 2.0 are surplus once routed
+  (84.36 um2, 0.049 mW at the sign-off's workload). They cannot be removed
+  in metal only and are open for the next implementation, with the causes
+  in the trace record. ``make SPEED=7200 surplus-hold`` lists them
+  (``runs/surplus_hold_2.0.txt``).
+* The core_clk skew of 41.3 ps comes from one macro clock net that the
+  router detoured over its array. The fix for the next implementation is
+  in the design plan, section 5.10.
+* The repair of the tree step swapped the 202 spare flops to RVT. 2.1 uses
+  them as they are, and the design plan, section 9.8, gives the fix.
+* The change reaches the masks of M1 to M7 and V1 to V6. Keeping its nets
+  on M2 to M5 to hold M6 and M7 was not tried.
+* The lanes lost 143 ps of setup at SS (flow parasitics) through the spare
+  copy of the shared enable gate, and keep +189 ps on the sign-off's.
+* The new flop is on no scan chain, so pred_err_stop is not reached by scan
+  test. Release 3.0 synthesizes it with the rest (finding 9c).
+* The Liberty views of 2.1 differ from 2.0's on a few port arcs. The worst
+  is the half reset release path to eng_pred_valid, 110 ps slower at SS,
+  because the change loads a weak inverter's net (integration notes,
+  section 15).
+* Mutants 2, 3, 6, 10 and 104 of the 2.1 copy survive, listed with their
+  reasons in the verification plan, sections 6.3 and 8.5. Mutant 104 (one
+  age step of the tFAW history) cannot be told from the design at the ports
+  after a reset, by the reasoning given there. The sign-off's proof of it
+  stops undecided, and no tool proof was run.
+* The worst hold is +3.1 ps, in scan_shift at FF, the same path as in 2.0.
+* A stage stamp covers ``tools/tools.mk`` and every ``flow/*.tcl``, so an
+  edit there redoes the whole flow of every release. The flow files of
+  release 3.0 are kept apart for this reason (finding 9b).
+* The port table of the integration notes, section 14, comes from the
+  router's search, which on 1.0 reads the engine ports 5 to 22 ps lower than
+  the sign-off's timer.
+* The macro clock gating check runs in ``make macro-check`` and in CI,
+  outside the sign-off bench, whose design rule refuses a bind
+  (verification plan, sections 3 and 5).
+
+5. Release 3.0 (in development)
+===============================
+
+Release 3.0 is the clock-gated implementation of the 2.1 function at
+1.111 ns in the outline of release 1.0. It builds with ``make RELEASE=3.0``
+in build/lp and is judged by signoff/typhoon_cst_lp.toml (typhoon_cst_lp).
+It is not signed off, and no sign-off run of it is recorded.
+
+``make signoff`` now signs off release 3.0. It builds the final DEF of 1.0,
+from which the [frozen] check of 3.0 starts, and then runs the 3.0
+sign-off. Until release 3.0 the same target signed off 2.1, and that target
+is now ``make signoff-2.1``. It builds the 1.0 and 2.0 layouts, checks the
+2.0 files against their manifest, makes and signs off the 2.1 layout and
+checks the 2.1 files against theirs. ``make signoff-2.0``, ``signoff-1.1``
+and ``signoff-1.0`` are unchanged.
+
+6. CI runs
 ==========
 
 The CI runs of ``.ci/run`` that were recorded are given below. Each ran in
@@ -293,4 +427,143 @@ Commit    Result                                           Time
 bf7d4cc   9 passed, 0 failed, on an otherwise idle         24 minutes, the 2.0
           machine                                          mutant check 21 of
                                                            them
+e3bd4de   11 passed, 0 failed (the ten steps of ``make     392 s, the 2.1
+          ci`` and the package step), on the machine       mutant check 387 s
+          before the present one                           of them
+2fb5600   11 passed, 0 failed, on the present machine      455 s, the 2.1
+                                                           mutant check 449 s
+                                                           of them
+ec831cf   11 passed, 0 failed, on the present machine      495 s, most of it
+                                                           the 2.1 mutant
+                                                           check
 ========= ================================================ ===================
+
+At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage
+and mutants checks of release 2.1 on its patched copy from its start.
+Beside them it ran synthesis and the flow of release 2.0 (SPEED=7200)
+through placement with its checks, then side by side the 2.0 sign-off's
+lock, design, bench, coverage, placement and goals checks on the placed
+DEF, equivalence of the placed netlist, the early sign-off on the placed
+DEF and the layout checks with their planted faults, the lock, design,
+bench and coverage checks of releases 1.0 and 1.1, and the macro clock
+gating check. The mutants of the released levels, whose source and bench
+can no longer change, ran in their whole sign-off (``make signoff-1.0``,
+``signoff-1.1``, ``signoff-2.0``) and not in CI.
+
+The 24 minutes of commit bf7d4cc were measured on an earlier machine, where
+the 2.0 mutant check alone took 21 minutes, so that time and the later ones
+are not comparable. On the present machine too, the mutants of one level
+set the time of CI. CI now runs the flow of release 3.0, and its time has
+not been measured yet.
+
+7. Make targets
+===============
+
+Each release has its own sign-off configuration, given below.
+
+======= ====================================== ========================
+Release Configuration                          Name
+======= ====================================== ========================
+3.0     signoff/typhoon_cst_lp.toml            typhoon_cst_lp
+2.1     signoff/typhoon_cst_7200_eco1.toml     typhoon_cst_7200-eco1
+2.0     signoff/typhoon_cst_7200.toml          typhoon_cst_7200
+1.1     signoff/typhoon_cst_eco1.toml          typhoon_cst-eco1
+1.0     signoff/typhoon_cst.toml               typhoon_cst
+======= ====================================== ========================
+
+The main targets are given below. ``make SPEED=7200 X`` runs target X for
+release 2.0 in build/7200, and ``make RELEASE=3.0 X`` for release 3.0 in
+build/lp.
+
+================================ ===================================================
+Command                          Does
+================================ ===================================================
+``make synth``                   synthesis into build/synth
+``make place``                   floorplan, scan insertion, placement and its checks
+``make cts``, ``make route``     clock trees, global and detailed routing
+``make eco``                     timing repair on the routed database, then fill
+``make gds``                     final database, DEF, netlist, SPEF and GDS in
+                                 build/final
+``make signoff``                 release 3.0: the 1.0 layout (the [frozen] start),
+                                 then with RELEASE=3.0 the whole ``signoff run``
+                                 of typhoon_cst_lp, landing points, pin order,
+                                 metrics with the scan skew, views, LEF pins
+                                 against 1.0, spare list, clock gate check and
+                                 report, and picture
+``make RELEASE=3.0 lp-source``   the 3.0 source copy in build/lp/src
+``make signoff-2.1``             release 2.1: the 1.0 and 2.0 layouts, the 2.0
+                                 manifest, the ECO in build/7200/eco1 (``make
+                                 SPEED=7200 spare-eco-gds``), the whole ``signoff
+                                 run`` of typhoon_cst_7200-eco1, layers changed,
+                                 paths of the change, picture, landing points, pin
+                                 order, metrics with the scan_clk spread, views,
+                                 LEF against 2.0, the spare list and the 2.1
+                                 manifest
+``make signoff-2.0``             release 2.0: the 1.0 layout (the [frozen] start),
+                                 the 2.0 layout and its manifest, the whole
+                                 ``signoff run`` of typhoon_cst_7200, landing
+                                 points, pin order, metrics, views, LEF pins
+                                 against 1.0, spare list and picture
+``make signoff-1.1``             release 1.1: the ECO on the 1.0 layout, the whole
+                                 ``signoff run`` of typhoon_cst-eco1 on
+                                 build/eco1/final, the paths of the change,
+                                 metrics, pin order and views, building what is
+                                 missing, and the release manifest
+``make signoff-1.0``             release 1.0: the release manifest, the whole
+                                 ``signoff run`` of typhoon_cst on build/final,
+                                 metrics, landing points, pin order and views
+``make SPEED=7200 families``     worst setup paths by family of a stage
+                                 (FAMILY_STAGE, default 3_place)
+``make eco-gds``                 the 1.1 layout in build/eco1/final, from the
+                                 patched copy (``eco-source``, ``eco-synth``), the
+                                 patch (``eco-patch``) and the ECO (``eco-layout``)
+``make bench-eco``               lock, design, bench, coverage and mutants of
+                                 release 1.1 on the patched copy
+``spare-eco-bench``              with SPEED=7200: lock, design, bench, coverage
+                                 and mutants of release 2.1 on its patched copy
+``spare-eco-views-compare``      with SPEED=7200: every Liberty table of the 2.1
+                                 views against 2.0's at each corner, after both
+                                 sign-offs (``-selftest`` on a cut view)
+``spare-eco-selftest``           with SPEED=7200: each check of the 2.1 ECO on a
+                                 bad input, which must fail
+``eco-paths``                    with SPEED=7200: the path report of the 2.1
+                                 change (``spare-eco-paths``); without SPEED, that
+                                 of 1.1
+``eco-picture``                  with SPEED=7200: the picture of the 2.1 change
+                                 (``spare-eco-picture``); without SPEED, that of 1.1
+``hold-trace``                   with SPEED=7200: the hold-repair cells of 1.0 and
+                                 2.0 by cause and by the step that inserted them
+``surplus-hold``                 with SPEED=7200: the macro-input hold cells of 2.0
+                                 that routing left surplus, with area and workload
+                                 power (``surplus-hold-selftest`` on bad inputs)
+``make macro-check``             the macro clock gating check on every bench run
+``make views``                   the hand-off views of 1.0 in build/views
+                                 (integration notes, section 1), ``make
+                                 views-arcs`` compares every Liberty arc with flat
+                                 timing
+``make pin-order``               the pin order from the final DEF against
+                                 ``doc/typhoon_cst_pins.txt``
+``make metrics``                 skew and insertion delay, utilization, hold
+                                 buffers by cause, Vt mix, chain balance, scan
+                                 shift through every chain, four-state reset runs
+``make metrics-selftest``        each metric on a bad input, which must fail
+                                 (``eco-patch-selftest`` and
+                                 ``eco-layout-selftest`` for the ECO)
+``make port-figures``            worst func slack through each port group at SS,
+                                 TT and FF on the views (integration notes,
+                                 sections 6.2 and 14), which
+                                 ``port-figures-selftest`` fails on constraints
+                                 without port budgets
+``make picture``                 the layout picture
+``make model``                   the protocol models (outside CI)
+================================ ===================================================
+
+A deciding run is made with ``SIGNOFF_FLAGS=--record``, which writes its
+figures to ``runs/signoff.csv``. The sign-off command refuses ``--record``
+together with ``--release``, so a release run follows a record run.
+
+``build/`` may be a link to a cache folder. Every stage is redone when the
+content of its inputs changes, and everything rebuilds from the committed
+files. The RTL in rtl/ is frozen at commit e030d79, and its one later
+change is entered in the RTL change log. Releases 1.1, 2.1 and 3.0 are
+built from patched copies of it.
