@@ -12,12 +12,13 @@ GATE_CASES    := tests/cases
 GATE_SELFTEST := $(GATE_DIR)/selftest
 
 # The report reads the final layout and the sign-off's workload activity
-# and power. The expected saving by unit comes from the power breakdown;
-# EXPECTED=none leaves that column out on purpose.
+# and power. The expected saving by unit is that of the 2.1 power breakdown
+# (make SPEED=7200 power-breakdown), and EXPECTED=none leaves that column out
+# on purpose.
 GATE_FINAL_DEF ?= $(FINAL_DEF)
 GATE_ACTIVITY  ?= $(SIGNOFF_DIR)/activity/activity.tcl
 GATE_POWER     ?= $(SIGNOFF_DIR)/power/instances.tsv
-EXPECTED       ?= $(BUILD)/power_breakdown/expected_saving.txt
+EXPECTED       ?= runs/power_2.1_expected_saving.txt
 GATE_REPORT    ?= $(BUILD)/views/$(TOP)_gates.txt
 
 gate_session = FLOW_HOME=$(FLOW_HOME) $(call metrics_session,$(1))

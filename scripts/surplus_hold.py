@@ -56,14 +56,14 @@ def read_lines(path):
 # Causes
 # ------------------------------------------------------------------------------
 
-def macro_cells(path):
+def macro_cells(path, none_allowed=False):
     """Macro-input cells by the hold script's own causes, and the standard-cell area."""
     try:
         causes = hold_trace.read_causes(path)
     except hold_trace.TraceError as error:
         raise SurplusError(str(error))
     cells = sorted(name for name, (kind, _) in causes.items() if kind == "macro")
-    if not cells:
+    if not cells and not none_allowed:
         raise SurplusError(f"{path}: the hold script gives no cell under macro inputs")
     areas = [float(match.group(1)) for match in map(CELL_AREA_LINE.match, read_lines(path)) if match]
     if len(areas) != 1:
@@ -287,9 +287,14 @@ def slack_text(value):
 
 
 def report(arguments):
-    cells, hold_total, cell_area = macro_cells(arguments.causes)
+    cells, hold_total, cell_area = macro_cells(arguments.causes, arguments.none_allowed)
     full = read_sessions(arguments.full, "full", cells)
     kept_sessions = read_sessions(arguments.kept, "kept", cells)
+    if not cells:
+        lines = [field("macro-input hold cells (the hold script's causes)", f"0 of {hold_total}"),
+                 field("surplus cells", 0),
+                 f"PASS {CHECK}: no hold cell under macro inputs, so none is surplus"]
+        return lines, [], 0
     if kept_sessions[0].reach != full[0].reach:
         raise SurplusError(f"{kept_sessions[0].path} reaches other endpoints than {full[0].path}")
     keep = keep_set(full)
@@ -416,11 +421,13 @@ def main():
     cells = commands.add_parser("cells", help="macro-input cells of the hold script's causes")
     cells.add_argument("causes")
     cells.add_argument("output")
+    cells.add_argument("--none-allowed", action="store_true", help="a layout without macro-input cells passes")
 
     keep = commands.add_parser("keep", help="cells on the branches of the endpoints missing without the cells")
     keep.add_argument("causes")
     keep.add_argument("output")
     keep.add_argument("--full", nargs=3, action="append", required=True, metavar=("CORNER", "MODE", "LOG"))
+    keep.add_argument("--none-allowed", action="store_true")
 
     table = commands.add_parser("report", help="surplus cells, their area and power")
     table.add_argument("causes")
@@ -430,6 +437,7 @@ def main():
     table.add_argument("--list", required=True, help="cell list to write")
     table.add_argument("--summary", required=True, help="summary to write")
     table.add_argument("--heading", default="", help="comment line that opens the list")
+    table.add_argument("--none-allowed", action="store_true")
     arguments = parser.parse_args()
 
     try:
@@ -437,11 +445,11 @@ def main():
             if getattr(arguments, name, None):
                 setattr(arguments, name, [session_entry(entry) for entry in getattr(arguments, name)])
         if arguments.command == "cells":
-            names, _, _ = macro_cells(arguments.causes)
-            write(arguments.output, names)
+            names, _, _ = macro_cells(arguments.causes, arguments.none_allowed)
+            write(arguments.output, names or ["# none"])
             print(f"{CHECK}: {len(names)} macro-input cells in {arguments.causes}")
         elif arguments.command == "keep":
-            names, _, _ = macro_cells(arguments.causes)
+            names, _, _ = macro_cells(arguments.causes, arguments.none_allowed)
             kept = keep_set(read_sessions(arguments.full, "full", names))
             write(arguments.output, kept or ["# none"])
             print(f"{CHECK}: {len(kept)} cells kept on the branches of the endpoints missing without them")

@@ -392,6 +392,26 @@ set_case_analysis 0 [get_ports scan_mode]
 # Gated and free registers
 source $::env(TYPHOON_LP)/gate_balance.tcl
 
+# Macro input hold
+# Placement estimates put the macro clocks later than routing does, and in
+# 2.0 about 1,020 hold cells at macro inputs sized here were surplus once
+# routed. Hold into the macros' data pins is left to the repair on the
+# routed database, which reads the mode's own constraints again. The
+# exception is written with this stage's constraints, so global routing
+# leaves those pins alone too.
+set macro_data_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
+  if {[lsearch -exact {rclk wclk clk} [get_property $pin lib_pin_name]] >= 0} {
+    continue
+  }
+  lappend macro_data_pins $pin
+}
+if {[llength $macro_data_pins] == 0} {
+  error "post_cts: no macro data pins found"
+}
+set_false_path -hold -to $macro_data_pins
+puts "post_cts: hold into [llength $macro_data_pins] macro data pins left to the routed repair"
+
 # Enable margin
 # With the tree built, each gate's lead is in the clock arrivals, so the
 # enables keep 15 ps on top of the clock uncertainty.

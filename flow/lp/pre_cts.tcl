@@ -8,8 +8,10 @@ source $::env(TYPHOON_FLOW)/pre_cts.tcl
 # Macro clock gates at their pins
 # Each macro clock gate goes to the legal site nearest its macro's clock
 # pin and is fixed there, so that the gate-to-pin net stays at the pin's
-# edge of the array and the router cannot take it over the macros.
-set gate_reach 10.0
+# edge of the array and the router cannot take it over the macros. The pin
+# channels between facing macros hold no rows, so the nearest site can lie
+# beyond the array's edge, about 45 um from an inner pin.
+set gate_reach 60.0
 set dbu [$block getDbUnitsPerMicron]
 set pin_places [dict create]
 foreach entry $::held_clock_pins {
