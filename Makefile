@@ -269,15 +269,19 @@ $(ROUTE_ODB): $(STAMPS)/route
 route: $(ROUTE_ODB)
 
 # Timing repair on the routed database: functional mode, shift mode, and
-# functional mode again (flow/eco.tcl says why), then fill.
+# functional mode again (flow/eco.tcl says why), then fill. A release may
+# add a stage after the last pass (ECO_AFTER), which then writes 6_1_fill.
+ECO_LAST_STAGE ?= 6_1_fill
+ECO_AFTER      ?=
 $(STAMPS)/eco: $(ROUTE_ODB) FORCE
 	$(call stamp,$(ROUTE_ODB) $(FLOW_INPUTS) $(SHIFT_SDC),$(FLOW_SETTINGS))
 
 $(ECO_ODB): $(STAMPS)/eco
-	@rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.* $(FLOW_RESULTS)/6_*
+	@rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.* $(FLOW_RESULTS)/5_6_* $(FLOW_RESULTS)/6_*
 	$(call flow_eco,5_route,5_4_eco_func,$(FUNC_SDC),ECO_WRITE_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
 	$(call flow_eco,5_4_eco_func,5_5_eco_shift,$(SHIFT_SDC),ECO_KEEP_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
-	$(call flow_eco,5_5_eco_shift,6_1_fill,$(FUNC_SDC),)
+	$(call flow_eco,5_5_eco_shift,$(ECO_LAST_STAGE),$(FUNC_SDC),)
+	$(ECO_AFTER)
 
 eco: $(ECO_ODB)
 
@@ -298,7 +302,7 @@ gds: $(FINAL_GDS)
 
 $(PICTURE): $(FINAL_DEF) $(FINAL_V) scripts/layout_picture.py scripts/unit_attribution.py
 	PYTHONDONTWRITEBYTECODE=1 $${PYTHON_EXE:-python3} scripts/layout_picture.py $(FINAL_DEF) $(FINAL_V) $@ \
-	  --platform $(FLOW_HOME)/platforms/asap7 \
+	  --platform $(FLOW_HOME)/platforms/asap7 $(PICTURE_OPTIONS) \
 	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 picture: $(PICTURE)

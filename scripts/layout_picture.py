@@ -51,6 +51,7 @@ STRAP_LAYERS = ("M7",)
 STRAP_COLOUR = 0xaab6c8
 OUTLINE_COLOUR = 0x202020
 BACKGROUND = "#ffffff"
+GATE_COLOUR = 0xffe100
 
 
 # ------------------------------------------------------------------------------
@@ -125,6 +126,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--oversampling", type=int, default=2)
+    parser.add_argument("--gates", action="store_true", help="mark the clock gates")
     arguments = parser.parse_args()
 
     try:
@@ -146,9 +148,12 @@ def main():
     macro_layer = layout.layer(101, 0)
     plate_layer = layout.layer(102, 0)
     text_layer = layout.layer(103, 0)
+    gate_layer = layout.layer(104, 0)
 
     # cells
     counts = {}
+    gates = 0
+    gate_mark = round(0.5 * units)
     for name, master_name, x, y in components:
         master = masters.get(master_name)
         if master is None or master.width is None:
@@ -169,6 +174,13 @@ def main():
             return 2
         top.shapes(layers[key]).insert(box)
         counts[key] = counts.get(key, 0) + 1
+        if arguments.gates and master_name.startswith("ICG"):
+            top.shapes(gate_layer).insert(box.enlarged(gate_mark, gate_mark))
+            gates += 1
+
+    if arguments.gates and gates == 0:
+        print(f"FAIL layout_picture: --gates given, but {arguments.layout} holds no clock gate")
+        return 2
 
     missing = set(result.unit) - {name for name, _, _, _ in components}
     if missing:
@@ -205,6 +217,8 @@ def main():
     # legend
     entries = [(layers[key], label) for key, label, _ in UNIT_STYLE if key != "spare" or counts.get(key)]
     entries += [(macro_layer, "Macros"), (strap_layer, "M7 supply straps")]
+    if arguments.gates:
+        entries.append((gate_layer, "Clock gates"))
     legend_x = die[2] + round(0.04 * die_width * units)
     step = (die[3] - die[1]) / len(entries)
     swatch = round(step * 0.55)
@@ -245,6 +259,8 @@ def main():
     add(macro_layer, OUTLINE_COLOUR, solid=False, width=2)
     add(plate_layer, 0xffffff)
     add(text_layer, OUTLINE_COLOUR)
+    if arguments.gates:
+        add(gate_layer, GATE_COLOUR)
     view.set_config("background-color", BACKGROUND)
     view.set_config("grid-visible", "false")
 
@@ -255,7 +271,8 @@ def main():
 
     placed = sum(value for key, value in counts.items() if key != "physical")
     print(f"layout_picture: {arguments.picture}, {arguments.width} x {height} px, {placed} cells by unit "
-          f"and {counts.get('physical', 0)} fill, tap and decap cells from {arguments.layout}")
+          f"and {counts.get('physical', 0)} fill, tap and decap cells from {arguments.layout}"
+          + (f", {gates} clock gates marked" if arguments.gates else ""))
     return 0
 
 

@@ -50,6 +50,7 @@ $(STAMPS)/synth: $(LP_DESIGN)
 .PHONY: lp-source
 
 include tools/lp.mk
+include tools/vt.mk
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -60,9 +61,15 @@ include tools/lp.mk
 SHIFT_SDC := constraints/scan_shift_flow.sdc
 
 LP_FLOW_FILES := flow/lp/config.mk $(sort $(wildcard flow/lp/*.tcl flow/speed/*.tcl)) \
-                 constraints/scan_shift.sdc constraints/scan_shift_flow.sdc scripts/metrics/skew.tcl tools/lp.mk
+                 constraints/scan_shift.sdc constraints/scan_shift_flow.sdc scripts/metrics/skew.tcl tools/lp.mk tools/vt.mk
 FLOW_INPUTS   += $(LP_FLOW_FILES)
 FLOW_SETTINGS += lp $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
+
+# After the last functional repair, cells on paths with margin move to a
+# higher Vt (flow/lp/vt_swap.tcl), keeping 25 ps of setup in the flow's
+# timing, which is 15 ps at sign-off with the usual 10 ps between them.
+ECO_LAST_STAGE := 5_6_eco_final
+ECO_AFTER       = $(call flow_vt_swap,5_6_eco_final,6_1_fill,$(FUNC_SDC),)
 
 # ------------------------------------------------------------------------------
 # Sign-off of release 3.0
@@ -114,3 +121,24 @@ lef-pins: $(VIEWS_LEF)
 
 .PHONY: signoff-lp spares-list lef-pins
 include scripts/gates.mk
+
+# ------------------------------------------------------------------------------
+# Equivalence of the 2.1 netlist with the 3.0 RTL
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist of release 2.1 against the patched RTL: every
+# register whose next-state function the power patch keeps is proved; only
+# the registers that the specification names as held while unused may stay
+# unproved (Typhoon-CST specification, section 11.2).
+LP_BASE_SYNTH_DIR ?= build/7200/eco1/synth
+
+equivalence-2.1: $(LP_DESIGN)
+	@test -s $(LP_BASE_SYNTH_DIR)/$(TOP).v || $(MAKE) --no-print-directory SPEED=7200 spare-eco-synth
+	@mkdir -p $(BUILD)/equivalence
+	@echo "equivalence of the 2.1 netlist with the 3.0 RTL, log in $(BUILD)/equivalence/base_2.1.log"
+	@$(call equivalence,$(LP_BASE_SYNTH_DIR)/$(TOP).v,$(BUILD)/equivalence/base_2.1,$(LP_BASE_SYNTH_DIR)/stages,$(RTL)) \
+	  || { tail -20 $(BUILD)/equivalence/base_2.1.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence/base_2.1.log
+
+.PHONY: equivalence-2.1
+PICTURE_OPTIONS := --gates
