@@ -1585,19 +1585,20 @@ every cycle. The 3.0 source therefore gives each large group of such
 registers the load enable that its function implies. The function at the
 ports is that of release 2.1, cycle for cycle, and every register keeps its
 name and width, so that the sign-off and the equivalence check pair the
-registers of both releases.
+registers of both releases. The only new registers are the reset copies
+(reset_seen_n) of section 11.1, one in each of five modules.
 
 11.1 Load enables
 -----------------
 
-A register with a synchronous reset in 2.1 keeps it as the first branch, so
-its reset reaches it in the cycle that it did in 2.1 whatever the enable.
-No gated group has a CTRL.clear or subchannel reset term in 2.1. An enable
-is built from decoded command registers, valid bits and timebase bits, so
-that it settles early in the cycle. The valid bits of the pipelines stay
-loaded in every cycle, and the CA capture and FIFO, the decoders, the
-timebase, the synchronizers and reset synchronizers, the clock divider, the
-lockup latches and the spare flops are left as in 2.1.
+An enable is built from decoded command registers, valid bits and timebase
+bits, so that it settles early in the cycle. A register with a synchronous
+reset in 2.1 keeps a reset as its first branch, from core_rst_n or from a
+registered copy of it, as given at the end of this section. No gated group
+has a CTRL.clear or subchannel reset term in 2.1. The valid bits of the
+pipelines stay loaded in every cycle, and the CA capture and FIFO, the
+decoders, the timebase, the synchronizers and reset synchronizers, the clock
+divider, the lockup latches and the spare flops are left as in 2.1.
 
 The groups with an enable and their class are given below. A
 register-equivalent group has the next-state function of 2.1, because it is
@@ -1631,13 +1632,72 @@ MRW queue entry     queue[e] of mr_image             Reset; a pop of entry e; ei
                                                      lane valid
 MRW active entry    active of mr_image               Reset; a pop; the macro write; either    Register-equivalent
                                                      MRW lane valid
+Event queue entry   queue[s][e] of idle_predictor    Reset; a push lands on entry e of        Register-equivalent
+                                                     subchannel s; a histogram result of s
+                                                     names entry e
+Rank counters       refreshes, rfms, epoch of one    Reset; a refresh or RFM to the rank      Register-equivalent
+                    rank
+Error counts        errors of one rank               Reset; own_errors or bank_errors of the  Register-equivalent
+                                                     rank not zero
+Activate times      history_time of one rank         Reset; act_accepted of the rank          Register-equivalent
 =================== ================================ ======================================== ===================
 
 The per-bank hit is taken from the command decode alone, without the open
 bits, so a bank may load when its value does not change. A query is taken on
 query_valid, which is a half_clk register, and half_first stands in for that
 term in the C4 enable, because synthesis does not gate on an enable from
-half_clk.
+half_clk. Every epoch step of the rank state is a refresh or an RFM, so the
+rank counters share one enable. The event queue's result term leaves out
+the test that the named event is still queued.
+
+core_rst_n and half_rst_n come from a ``reset_sync``, where scan_mode enters
+both the asynchronous clear and the output. Synthesis therefore keeps a
+multiplexer instead of a clock gate for any register whose enable or next
+state reaches either reset. A group that is to be gated takes its reset
+from reset_seen_n instead, a flop without reset in the same module that
+loads core_rst_n at every core_clk edge. No term of the enable or next
+state of such a group may read core_rst_n, because synthesis narrows the enable of
+each bit to the condition under which the bit can change, and a reset term
+anywhere in that logic comes back into the enable. The ``reset_sync`` is
+not changed, so scan-mode behaviour stays that of 2.1.
+
+core_rst_n is low at two or more rising core_clk edges after every
+assertion of rst_n, so reset_seen_n is low at the second edge and every such
+register is reset before the release. At the first edge after the release
+reset_seen_n is still low and loads the reset values once more. The 2.1 next
+state at that edge equals the reset value for every such group, because
+every command term is qualified by sweep_done, which is 0 during the sweep,
+the timebase restarts at 0 and so gives no age tick, and the lanes, arrival
+bits, histogram results, error sources, half_first and capture stages that
+load the other groups are all in their reset state. After that edge these
+registers load exactly as in 2.1. The one difference is that such a
+register takes the reset at the second edge of a core reset instead of the
+first, while the block is in reset and no port can observe it.
+
+The groups with the registered reset are listed below. Only registers that
+synthesis then gates take it. The other per-bank fields (bank_open,
+close_valid and the three ages) get enables of one or two bits each, too few
+for a gate, and keep core_rst_n, as do the valid, pointer and state bits of
+every unit. The engine port's configuration registers, which run on
+half_clk, keep half_rst_n too: half_clk stands still during the core reset,
+so a registered copy would let a register write that was pending at the
+reset reach them, and the gates would save about 0.04 mW.
+
+=================== ============================================= ===========================================
+Group               Registers                                     Loaded when
+=================== ============================================= ===========================================
+Per-bank close time close_time of each bank, both trackers        The per-bank enable and a close of the bank
+Tracker answer      answer_data of both trackers                  half_first with a query result or a held
+                                                                  answer
+MRW queue entry     queue[e] of both mode-register images         As in the table above
+MRW active entry    active of both mode-register images           As in the table above
+MR answer           answer_data of both mode-register images      half_first
+Event queue entry   queue[s][e] of idle_predictor                 As in the table above
+Rank counters       refreshes, rfms, epoch of rank_state          As in the table above
+Error counts        errors of rank_state                          As in the table above
+Activate times      history_time of rank_state                    As in the table above
+Rank answer         answer_data of rank_state                     half_first with capture_second
+=================== ============================================= ===========================================
 
 11.2 Registers held while unused
 --------------------------------
@@ -1655,18 +1715,23 @@ four-state simulation until their first load, and no control term or port
 reads them before it.
 
 The equivalence check of the synthesized 2.1 netlist against the 3.0 RTL
-must prove every register but those of the five held groups of the table in
-section 11.1. These registers alone may stay unproved, and their effect at
-the ports is covered by the testbench.
+must prove every register but those of the five held groups of the first
+table in section 11.1 and those of the groups with the registered reset.
+The next state of a register with the registered reset differs from that of
+2.1 whenever reset_seen_n and the reset that it copies differ, which only a
+sequential check can resolve. These registers alone may stay unproved, and
+their effect at the ports is covered by the testbench and the four-state
+reset test.
 
 11.3 Source
 -----------
 
 The 3.0 source is the 2.1 source with the power patch power/rtl.patch and
 the testbench patch power/tb.patch applied after the patches of release 2.1.
-The power patch changes only how registers are loaded, in bank_tracker.sv and
-mr_image.sv. The locked testbench and the testbench patches of 1.1 and 2.1
-are not edited.
+The power patch changes only how registers are loaded and reset, in
+bank_tracker.sv, mr_image.sv, idle_predictor.sv and rank_state.sv, and
+adds reset_seen_n to each of these modules. The locked
+testbench and the testbench patches of 1.1 and 2.1 are not edited.
 
 RTL freeze
 ==========

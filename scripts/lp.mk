@@ -142,3 +142,28 @@ equivalence-2.1: $(LP_DESIGN)
 
 .PHONY: equivalence-2.1
 PICTURE_OPTIONS := --gates
+
+# ------------------------------------------------------------------------------
+# Shift hold before detailed routing
+# ------------------------------------------------------------------------------
+
+# Flow against sign-off shift constraints on the globally routed database,
+# at the fast corner, for the run record (design review finding L2).
+SHIFT_HOLD_STAGE ?= 5_1_grt
+SHIFT_HOLD_DIR   := $(BUILD)/shift_hold
+
+shift-hold-compare:
+	@test -s $(FLOW_RESULTS)/$(SHIFT_HOLD_STAGE).odb || { echo "FAIL shift-hold: $(FLOW_RESULTS)/$(SHIFT_HOLD_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@$(call shift_hold,$(FLOW_RESULTS)/$(SHIFT_HOLD_STAGE).odb,constraints/scan_shift_flow.sdc,flow,$(SHIFT_HOLD_DIR)/flow.log)
+	@$(call shift_hold,$(FLOW_RESULTS)/$(SHIFT_HOLD_STAGE).odb,constraints/scan_shift.sdc,sign-off,$(SHIFT_HOLD_DIR)/signoff.log)
+
+shift-hold-compare-selftest:
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@if ( $(call shift_hold,$(SHIFT_HOLD_DIR)/absent.odb,constraints/scan_shift.sdc,absent,$(SHIFT_HOLD_DIR)/absent.log) ) > /dev/null 2>&1; then \
+	  echo "FAIL selftest: the shift hold comparison passed without its database"; exit 1; fi
+	@grep -q "^FAIL shift-hold: .*absent.odb cannot be read" $(SHIFT_HOLD_DIR)/absent.log \
+	  || { cat $(SHIFT_HOLD_DIR)/absent.log; echo "FAIL selftest: the comparison stopped for another reason"; exit 1; }
+	@echo "PASS selftest: the shift hold comparison refuses a missing database"
+
+.PHONY: shift-hold-compare shift-hold-compare-selftest
