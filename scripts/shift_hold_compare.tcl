@@ -39,6 +39,7 @@ estimate_parasitics -placement
 # Register clock pins with no clock
 set registers 0
 set unclocked 0
+set kinds [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
@@ -47,6 +48,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr registers
   if {[llength [get_property $pin clocks]] == 0} {
     incr unclocked
+    set name [get_full_name $cell]
+    set kind [expr {[regexp {^(spare|scan_lockup)_} $name -> prefix] ? $prefix : "other"}]
+    dict incr kinds $kind
   }
 }
 if {$registers == 0} {
@@ -61,4 +65,7 @@ set paths [find_timing_paths -path_delay min -group_path_count 1]
 set endpoint [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] endpoint]] : "none"}]
 puts [format "shift-hold: %-8s worst hold %7.1f ps at %s, %d of %d register clock pins unclocked" \
   $::env(SHIFT_LABEL) $worst $endpoint $unclocked $registers]
+foreach {kind count} $kinds {
+  puts [format "shift-hold: %-8s unclocked %-11s %d" $::env(SHIFT_LABEL) $kind $count]
+}
 puts "PASS shift-hold: $::env(SHIFT_LABEL)"
