@@ -51,6 +51,7 @@ $(STAMPS)/synth: $(LP_DESIGN)
 
 include tools/lp.mk
 include tools/vt.mk
+include tools/lp_reports.mk
 
 # ------------------------------------------------------------------------------
 # Layout
