@@ -1714,14 +1714,42 @@ payloads have no reset in 2.1 either. After a reset they are unknown in a
 four-state simulation until their first load, and no control term or port
 reads them before it.
 
-The equivalence check of the synthesized 2.1 netlist against the 3.0 RTL
-must prove every register but those of the five held groups of the first
-table in section 11.1 and those of the groups with the registered reset.
-The next state of a register with the registered reset differs from that of
-2.1 whenever reset_seen_n and the reset that it copies differ, which only a
-sequential check can resolve. These registers alone may stay unproved, and
-their effect at the ports is covered by the testbench and the four-state
-reset test.
+The package of the 3.0 source holds one constant, POWER_HOLD, which is 1 in
+the release. Every enable of a held group and every registered reset of
+section 11.1 reads it. With POWER_HOLD at 0 each held payload loads in every
+cycle, zero when its stage is empty, and every group with the registered
+reset takes its reset from core_rst_n, both as in 2.1. Synthesis folds the
+constant away, so it adds no logic to the 3.0 netlist.
+
+The register-equivalent enables are shown by two comparisons of the
+synthesized 2.1 netlist with scan_en held at 0, made by the target
+equivalence-2.1 of the Makefile with RELEASE=3.0. The required results are
+given below.
+
+================================== ===============================================
+RTL compared with the 2.1 netlist  Required result
+================================== ===============================================
+3.0 RTL with POWER_HOLD at 0       Equivalent
+3.0 RTL                            Not equivalent, and every register named as
+                                   differing is in one of the five held groups or
+                                   the groups with the registered reset
+================================== ===============================================
+
+At POWER_HOLD 0 the only enables that 2.1 does not have are those of the
+register-equivalent groups, the per-bank state included, so the first
+comparison proves all of them. The second shows that the constant takes
+effect. Any other verdict, a report that cannot be read or a differing
+register outside those groups fails the target. Its selftest must refuse a
+proof copy whose per-bank enable misses ACT commands, and the report of the
+second comparison when no group is allowed to differ.
+
+The equivalence checker stops at the first difference and reports only the
+points near it, so the second comparison names a few held registers and
+does not resolve the rest. The next state of a register with the registered
+reset differs from that of 2.1 whenever reset_seen_n and core_rst_n differ,
+which only a sequential check could resolve. The held and registered-reset
+groups are therefore not proved against 2.1, and their effect at the ports
+is covered by the testbench and the four-state reset test.
 
 11.3 Source
 -----------
@@ -1729,8 +1757,9 @@ reset test.
 The 3.0 source is the 2.1 source with the power patch power/rtl.patch and
 the testbench patch power/tb.patch applied after the patches of release 2.1.
 The power patch changes only how registers are loaded and reset, in
-bank_tracker.sv, mr_image.sv, idle_predictor.sv and rank_state.sv, and
-adds reset_seen_n to each of these modules. The locked
+bank_tracker.sv, mr_image.sv, idle_predictor.sv and rank_state.sv, adds
+reset_seen_n to each of these modules, and adds the constant POWER_HOLD to
+typhoon_pkg.sv (section 11.2). The locked
 testbench and the testbench patches of 1.1 and 2.1 are not edited.
 
 RTL freeze

@@ -1433,6 +1433,31 @@ the run ends with the state check of the workload run.
   are run by reset_ca and err_stop (sections 2 and 8) as they stand.
 - The idle of lp_idle is 4,100 words. The longer idles of run ``wrap``,
   around 2^16 cycles, run on the 3.0 copy as they stand.
+- Six mutants of the mutant check on the 3.0 copy cannot be told from the
+  design at the ports, so no case was added for them. Each was applied by
+  hand to a copy of build/lp/src outside the repository, and the design
+  and bench checks of the sign-off passed on every copy.
+- Mutants 2, 3 and 6 change logic that the power patch leaves as it was in
+  release 2.1, and section 6.3 gives the reasons (mutant 6 is called 5
+  there, as section 8.5 notes). The reason for mutant 3 was also proved
+  outside the repository on mr_image alone, with the macro's read data left
+  free and half_first alternating after reset. The pending MRW bytes that a
+  query read takes are then the same with and without the mutation in
+  every reachable state. The same proof fails, as it must, when half_first
+  is left free, so that query reads may follow each other, with the sweep
+  after reset shortened to four cycles to keep the trace short.
+- Mutants 26 and 31 widen a load enable of bank tracker A, and a register
+  loaded outside its own enable takes the value that it already holds.
+  write_hist_enable is read only together with write_valid, which is set at
+  the same edges as write_load. A bank with no command and no age tick in
+  its cycle computes its open bit, close_valid and three ages unchanged,
+  because an age steps only on its tick. Both mutants add register clock
+  edges and nothing else.
+- Mutant 10 holds the test enable of one bank-table write clock gate high.
+  The macro still writes only with its write enable, so the ports do not
+  change. The macro clock check of make macro-check catches this form of
+  mutant (section 6.3), but the sign-off bench cannot include it, because
+  the sign-off design rule fails a bench that holds a bind (section 5).
 
 9.3 Results
 -----------

@@ -127,21 +127,150 @@ include scripts/gates.mk
 # Equivalence of the 2.1 netlist with the 3.0 RTL
 # ------------------------------------------------------------------------------
 
-# The synthesized netlist of release 2.1 against the patched RTL: every
-# register whose next-state function the power patch keeps is proved; only
-# the registers that the specification names as held while unused may stay
-# unproved (Typhoon-CST specification, section 11.2).
+# The synthesized netlist of release 2.1 is compared twice (Typhoon-CST
+# specification, section 11.2). Against a copy of the 3.0 RTL with
+# POWER_HOLD at 0 it must be equivalent, which proves every
+# register-equivalent enable. Against the 3.0 RTL itself it must differ, and
+# only in registers held while unused or reset from reset_seen_n.
 LP_BASE_SYNTH_DIR ?= build/7200/eco1/synth
+LP_EQUIVALENCE    := $(BUILD)/equivalence
+LP_BASE_NETLIST    = $(LP_BASE_SYNTH_DIR)/$(TOP).v
+LP_BASE_REGISTERS  = $(LP_BASE_SYNTH_DIR)/registers.tsv
 
-equivalence-2.1: $(LP_DESIGN)
-	@test -s $(LP_BASE_SYNTH_DIR)/$(TOP).v || $(MAKE) --no-print-directory SPEED=7200 spare-eco-synth
-	@mkdir -p $(BUILD)/equivalence
-	@echo "equivalence of the 2.1 netlist with the 3.0 RTL, log in $(BUILD)/equivalence/base_2.1.log"
-	@$(call equivalence,$(LP_BASE_SYNTH_DIR)/$(TOP).v,$(BUILD)/equivalence/base_2.1,$(LP_BASE_SYNTH_DIR)/stages,$(RTL)) \
-	  || { tail -20 $(BUILD)/equivalence/base_2.1.log; exit 1; }
-	@tail -1 $(BUILD)/equivalence/base_2.1.log
+# Registers that the 3.0 RTL may load or reset otherwise than 2.1
+LP_HELD_REGISTERS := $(addprefix u_bank_tracker_?.,held data_access modify_access modify_bank modify_hist \
+                       modify_distance modify_distance_forward modify_forward modify_bin \
+                       write_word write_bank write_hist write_hist_enable last_word last_bank last_hist)
+LP_RESET_REGISTERS := u_bank_tracker_?.close_time u_bank_tracker_?.answer_data \
+                      u_mr_image_?.queue u_mr_image_?.active u_mr_image_?.answer_data u_idle_predictor.queue \
+                      $(addprefix u_rank_state.,refreshes rfms epoch errors history_time answer_data)
 
-.PHONY: equivalence-2.1
+# Copy of the 3.0 RTL with POWER_HOLD at 0: $(1) folder, $(2) further sed
+# script on bank_tracker.sv (for the selftest)
+lp_proof_copy = rm -rf $(1) && mkdir -p $(1) && cp -r $(LP_SRC)/rtl $(1)/ \
+  && sed -i "s/localparam bit POWER_HOLD = 1'b1;/localparam bit POWER_HOLD = 1'b0;/" $(1)/rtl/typhoon_pkg.sv \
+  && grep -q "localparam bit POWER_HOLD = 1'b0;" $(1)/rtl/typhoon_pkg.sv \
+  $(if $(2),&& cp $(1)/rtl/bank_tracker.sv $(1)/bank_tracker.orig && sed -i '$(2)' $(1)/rtl/bank_tracker.sv \
+    && ! cmp -s $(1)/bank_tracker.orig $(1)/rtl/bank_tracker.sv) \
+  || { echo "FAIL equivalence-2.1: the copy in $(1) cannot be made"; exit 1; }
+
+lp_proof_rtl = $(patsubst $(LP_SRC)/%,$(1)/%,$(RTL))
+
+# Verdict of one comparison: mode (proof or release), report, exit status,
+# then the register patterns that may differ in the release comparison
+define LP_EQUIVALENCE_JUDGE
+import fnmatch, json, re, sys
+
+mode, report_path, status, registers_path = sys.argv[1:5]
+allowed = sys.argv[5:]
+
+def fail(message):
+    print(f"FAIL equivalence-2.1: {message}")
+    sys.exit(1)
+
+try:
+    with open(report_path) as handle:
+        report = json.load(handle)
+    verdict = report["verdict"]
+    why = report.get("why", "")
+except (OSError, ValueError, KeyError, TypeError) as error:
+    fail(f"{report_path} cannot be read: {error}")
+
+if mode == "proof":
+    if status != "0" or verdict != "EQUIVALENT":
+        fail(f"the proof copy (POWER_HOLD 0) ends {verdict}, exit {status}: {why}")
+    print("PASS equivalence-2.1: 2.1 netlist against the 3.0 RTL with POWER_HOLD 0 is EQUIVALENT")
+    sys.exit(0)
+
+if status != "1" or verdict != "NOT-EQUIVALENT":
+    fail(f"the 3.0 RTL (POWER_HOLD 1) ends {verdict}, exit {status}, where a difference in held registers is expected: {why}")
+
+sources = {}
+try:
+    with open(registers_path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if not line.startswith("#") and len(fields) >= 3:
+                sources[fields[2]] = fields[0]
+except OSError as error:
+    fail(f"{registers_path} cannot be read: {error}")
+
+try:
+    first = report["comparison"]["differences"][0]["golden"]
+    failing = report["diagnosis"]["failing"]
+    found = report["diagnosis"]["failing_found"]
+    if not failing:
+        fail(f"{report_path} names no point that differs")
+    groups = set()
+    for point in failing:
+        instance = point["candidate"].rsplit(":", 1)[0]
+        if instance not in sources:
+            fail(f"{point['candidate']} differs and is not a register of the 2.1 netlist")
+        register = re.sub(r"(\[\d+\])+$$", "", sources[instance])
+        if not any(fnmatch.fnmatchcase(register, pattern) for pattern in allowed):
+            fail(f"{sources[instance]} differs, and it is neither held while unused nor reset from reset_seen_n")
+        groups.add(register)
+except (KeyError, IndexError, TypeError, AttributeError) as error:
+    fail(f"{report_path} cannot be parsed: {error!r}")
+
+print(f"PASS equivalence-2.1: 2.1 netlist against the 3.0 RTL is NOT-EQUIVALENT, first at {first};"
+      f" the {len(failing)} listed of {found} differing points are all in {', '.join(sorted(groups))}")
+endef
+export LP_EQUIVALENCE_JUDGE
+
+LP_DIFFERING_ALLOWED = $(foreach pattern,$(LP_HELD_REGISTERS) $(LP_RESET_REGISTERS),'$(pattern)')
+
+# $(1) report folder, $(2) mode, $(3) exit status of the comparison, $(4)
+# register patterns that may differ
+lp_judge = $(PYTHON) -c "$$LP_EQUIVALENCE_JUDGE" $(2) $(1)/report.json $(3) $(LP_BASE_REGISTERS) $(4)
+
+lp-base-netlist:
+	@test -s $(LP_BASE_NETLIST) || $(MAKE) --no-print-directory SPEED=7200 spare-eco-synth
+	@test -s $(LP_BASE_REGISTERS) || { echo "FAIL equivalence-2.1: $(LP_BASE_REGISTERS) is missing"; exit 1; }
+
+equivalence-2.1: $(LP_DESIGN) lp-base-netlist
+	@mkdir -p $(LP_EQUIVALENCE)
+	@$(call lp_proof_copy,$(LP_EQUIVALENCE)/proof_src,)
+	@echo "2.1 netlist against the 3.0 RTL with POWER_HOLD 0, log in $(LP_EQUIVALENCE)/base_2.1_proof.log"
+	@status=0; $(call equivalence,$(LP_BASE_NETLIST),$(LP_EQUIVALENCE)/base_2.1_proof,$(LP_BASE_SYNTH_DIR)/stages,$(call lp_proof_rtl,$(LP_EQUIVALENCE)/proof_src)) \
+	  || status=$$?; \
+	  $(call lp_judge,$(LP_EQUIVALENCE)/base_2.1_proof,proof,$$status) || { tail -5 $(LP_EQUIVALENCE)/base_2.1_proof.log; exit 1; }
+	@echo "2.1 netlist against the 3.0 RTL, log in $(LP_EQUIVALENCE)/base_2.1.log"
+	@status=0; $(call equivalence,$(LP_BASE_NETLIST),$(LP_EQUIVALENCE)/base_2.1,$(LP_BASE_SYNTH_DIR)/stages,$(RTL)) \
+	  || status=$$?; \
+	  $(call lp_judge,$(LP_EQUIVALENCE)/base_2.1,release,$$status,$(LP_DIFFERING_ALLOWED)) \
+	  || { tail -5 $(LP_EQUIVALENCE)/base_2.1.log; exit 1; }
+
+# A proof copy whose per-bank enable misses ACT commands must differ from
+# 2.1 and be refused. The checker names no register for that difference, so
+# the refusal of a register outside the allowed groups is shown on the
+# report of equivalence-2.1 with no group allowed. The age ticks make no bad
+# input: the activate tick implies the close tick, and a copy without the
+# close tick leaves the checker undecided.
+LP_SELFTEST_BREAK := s/(entry_closes_bank\[k\] | entry_act\[k\])/(entry_closes_bank[k])/
+
+equivalence-2.1-selftest: $(LP_DESIGN) lp-base-netlist
+	@test -s $(LP_EQUIVALENCE)/base_2.1/report.json \
+	  || { echo "FAIL selftest: $(LP_EQUIVALENCE)/base_2.1/report.json is missing; equivalence-2.1 comes first"; exit 1; }
+	@$(call lp_proof_copy,$(LP_EQUIVALENCE)/broken_src,$(LP_SELFTEST_BREAK))
+	@status=0; $(call equivalence,$(LP_BASE_NETLIST),$(LP_EQUIVALENCE)/broken,$(LP_BASE_SYNTH_DIR)/stages,$(call lp_proof_rtl,$(LP_EQUIVALENCE)/broken_src)) \
+	  || status=$$?; \
+	  if $(call lp_judge,$(LP_EQUIVALENCE)/broken,proof,$$status) > $(LP_EQUIVALENCE)/broken_proof.txt; then \
+	    echo "FAIL selftest: a proof copy whose per-bank enable misses ACT passed"; exit 1; fi; \
+	  grep -q "^FAIL equivalence-2.1: the proof copy (POWER_HOLD 0) ends NOT-EQUIVALENT, exit 1" $(LP_EQUIVALENCE)/broken_proof.txt \
+	    || { cat $(LP_EQUIVALENCE)/broken_proof.txt; echo "FAIL selftest: the proof copy was refused for another reason"; exit 1; }; \
+	  if $(call lp_judge,$(LP_EQUIVALENCE)/broken,release,$$status,$(LP_DIFFERING_ALLOWED)) > $(LP_EQUIVALENCE)/broken_release.txt; then \
+	    echo "FAIL selftest: a difference that names no held register passed"; exit 1; fi; \
+	  grep -q "^FAIL equivalence-2.1: .* names no point that differs" $(LP_EQUIVALENCE)/broken_release.txt \
+	    || { cat $(LP_EQUIVALENCE)/broken_release.txt; echo "FAIL selftest: the difference was refused for another reason"; exit 1; }
+	@if $(call lp_judge,$(LP_EQUIVALENCE)/base_2.1,release,1,) > $(LP_EQUIVALENCE)/none_allowed.txt; then \
+	  echo "FAIL selftest: differing registers passed with no group allowed"; exit 1; fi; \
+	  grep -q "^FAIL equivalence-2.1: .* differs, and it is neither held" $(LP_EQUIVALENCE)/none_allowed.txt \
+	    || { cat $(LP_EQUIVALENCE)/none_allowed.txt; echo "FAIL selftest: the registers were refused for another reason"; exit 1; }
+	@cat $(LP_EQUIVALENCE)/broken_proof.txt $(LP_EQUIVALENCE)/broken_release.txt $(LP_EQUIVALENCE)/none_allowed.txt
+	@echo "PASS selftest: equivalence-2.1 refuses a proof copy whose per-bank enable misses ACT, and a differing register outside the groups"
+
+.PHONY: lp-base-netlist equivalence-2.1 equivalence-2.1-selftest
 PICTURE_OPTIONS := --gates
 
 # ------------------------------------------------------------------------------
