@@ -109,7 +109,7 @@ power_breakdown = $(PYTHON) scripts/power_breakdown.py --power $(1) --report $(2
   --netlist $(POWER_BREAKDOWN_NETLIST) --def $(POWER_BREAKDOWN_DEF) --limits $(POWER_BREAKDOWN_LIMITS) \
   --platform $(FLOW_HOME)/platforms/asap7 --gate-lib $(POWER_BREAKDOWN_GATE_LIB) --gate-cell $(POWER_BREAKDOWN_GATE) \
   $(foreach clock,$(POWER_BREAKDOWN_CLOCKS),--clock $(clock)) --period-ns $(POWER_BREAKDOWN_PERIOD) \
-  --goal $(POWER_BREAKDOWN_GOAL)
+  --goal $(POWER_BREAKDOWN_GOAL) $(if $(filter 3.0,$(RELEASE)),--gated)
 
 power-breakdown: $(if $(POWER_BREAKDOWN_DUTY),,power-duty)
 	@for file in $(POWER_BREAKDOWN_POWER) $(POWER_BREAKDOWN_REPORT) $(POWER_BREAKDOWN_NETLIST) \
