@@ -38,7 +38,8 @@ export POST_CTS_TCL            = $(TYPHOON_LP)/post_cts.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
-# The scan_clk branches are judged in the flow's shift constraints, which
+# The macro clocks are balanced against their registers, then the scan_clk
+# branches are judged in the flow's shift constraints, which
 # leave the gates' test enables free.
-export POST_GLOBAL_ROUTE_TCL   = $(TYPHOON_LP)/scan_clk_balance.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TYPHOON_LP)/post_global_route.tcl
 export TYPHOON_SHIFT_FLOW_SDC  = $(realpath $(TYPHOON_FLOW)/../constraints/scan_shift_flow.sdc)
