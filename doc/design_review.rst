@@ -259,67 +259,69 @@ T4   The rerouted-net goal leaves out  Minor    Goal from new nets, nets that   
 ==================================
 
 The findings of the review of the release 3.0 plan (L1 to L6) and of
-release 2.1 as landed (9a to 9c) are given below with the fix as built. A
-cover given as pending names a run of release 3.0 that has not been made
-yet, and the finding stays open until that run is recorded. The
+release 2.1 as landed (9a to 9c) are given below with the fix as built. Each cover
+names the run of release 3.0 that shows it (Layout runs of release 3.0). The
 implementation is described in the Typhoon-CST design plan, section 11.
 
 ==== ================================= ======== ================================== ==================================
 No.  Failing case                      Severity Fix                                Cover
 ==== ================================= ======== ================================== ==================================
-L1   The power goal counts registers   Serious  The power patch (power/rtl.patch)  Equivalence of the 2.1 netlist
-     that the frozen RTL gives no load          gives each large group of such     against the 3.0 RTL, the bench of
-     enable. About half of the 16,411           registers the enable that its      the 3.0 copy and the gate report
-     registers of 2.1 are loaded in             function implies (design plan,     of the 3.0 layout, pending: run to
-     every cycle, and synthesis can             section 11.1), and the gate rule   be named
-     gate only registers loaded under           of tools/synth_lp.tcl gates groups
-     an enable                                  of 8 or more registers, never the
-                                                CA capture, decoders, timebase,
+L1   The power goal counts registers   Serious  The power patch (power/rtl.patch)  Run lp-r2: the 2.1 netlist is
+     that the frozen RTL gives no load          gives each large group of such     EQUIVALENT to the 3.0 RTL with
+     enable. About half of the 16,411           registers the enable that its      POWER_HOLD at 0 (make RELEASE=3.0
+     registers of 2.1 are loaded in             function implies (design plan,     equivalence-2.1), the bench of the
+     every cycle, and synthesis can             section 11.1), and the gate rule   3.0 copy passes, 9,632 bits are
+     gate only registers loaded under           of tools/synth_lp.tcl gates groups gated and the workload power is
+     an enable                                  of 8 or more registers, never the  56.78 mW (Layout runs of release
+                                                CA capture, decoders, timebase,    3.0, sections 2 and 7)
                                                 clock and reset unit or
                                                 synchronizers
-L2   The flow cannot time gated        Serious  The flow's shift sessions read     Shift hold and skew of the 3.0
-     registers in scan shift. With              constraints/scan_shift_flow.sdc,   layout in the flow and in the
-     scan_en held at 1 on its port,             which holds scan_en at 1 on the    sign-off, pending: run to be named
-     the router's timer passes no               scan flops' SE pins only and
-     clock edge through a gate, so              leaves the gates' test enables
-     hold repair, the scan_clk balance          free. The sign-off keeps
-     and the shift skew miss every              scan_shift.sdc
-     gated register
-L3   The enable screen at placement    Serious  flow/lp/pre_global_place.tcl gives Enable report after the tree and
-     times the gate's enable on an              the gate clock pins 95 ps of       the sign-off's timing of the 3.0
-     ideal clock, so it cannot see the          enable margin at placement, and    layout, pending: run to be named
-     gate's lead over its registers             flow/lp/enable_paths.tcl reads
-     after the tree (up to 80 ps)               every enable again with the tree
-                                                built. A group whose gate misses
+L2   The flow cannot time gated        Serious  The flow's shift sessions read     Run lp-r2: shift hold at FF before
+     registers in scan shift. With              constraints/scan_shift_flow.sdc,   detailed routing is -16.8 ps under
+     scan_en held at 1 on its port,             which holds scan_en at 1 on the    both files, since this router's
+     the router's timer passes no               scan flops' SE pins only and       timer passes the clock through a
+     clock edge through a gate, so              leaves the gates' test enables     gate with its test enable at 1;
+     hold repair, the scan_clk balance          free. The sign-off keeps           the sign-off's shift hold at FF is
+     and the shift skew miss every              scan_shift.sdc                     +4.6 ps (Layout runs of release
+     gated register                                                                3.0, section 5)
+L3   The enable screen at placement    Serious  flow/lp/pre_global_place.tcl gives Run lp-r2: 865 enables read after
+     times the gate's enable on an              the gate clock pins 95 ps of       the tree, none missing, worst
+     ideal clock, so it cannot see the          enable margin at placement, and    +37.0 ps with 15 ps of margin;
+     gate's lead over its registers             flow/lp/enable_paths.tcl reads     sign-off setup at SS +32.2 ps
+     after the tree (up to 80 ps)               every enable again with the tree   (Layout runs of release 3.0,
+                                                built. A group whose gate misses   section 4)
                                                 is taken out of gating by the next
                                                 synthesis
-L4   Gated registers sit one cell      Serious  flow/lp/gate_balance.tcl measures  Skew of the project's skew script
-     deeper than the free registers of          the gated and free register        on the sign-off's parasitics of
-     their clock, and balancing the             arrivals of core_clk and half_clk  3.0, pending: run to be named
-     two is left to the tree builder,           at SS after the tree and pads the
-     which does it only coarsely                early leaf nets until the spread
+L4   Gated registers sit one cell      Serious  flow/lp/gate_balance.tcl measures  Run lp-r2: gated and free core_clk
+     deeper than the free registers of          the gated and free register        means both 311.0 ps, spread 52.6
+     their clock, and balancing the             arrivals of core_clk and half_clk  ps after the tree; skew 47.8 ps at
+     two is left to the tree builder,           at SS after the tree and pads the  SS by the project's script on the
+     which does it only coarsely                early leaf nets until the spread   sign-off's parasitics
                                                 is within 60 ps
-L5   Synthesis gives one gate to each  Minor    flow/lp/gate_clones.tcl splits     Gate check of the 3.0 layout (load
-     enable wherever its registers              each gate of more than 24          and test enable of every gate),
-     stand, with no split by place, so          registers, or whose registers span pending: run to be named
-     one gate can drive registers               more than 24 um, by bisection of
-     across the block                           their places into copies of at
+L5   Synthesis gives one gate to each  Minor    flow/lp/gate_clones.tcl splits     Run lp-r2: 395 gates split into
+     enable wherever its registers              each gate of more than 24          830, 8 to 24 registers each; the
+     stand, with no split by place, so          registers, or whose registers span gate check of the placed DEF
+     one gate can drive registers               more than 24 um, by bisection of   passes its load and test-enable
+     across the block                           their places into copies of at     items
                                                 least 8 registers, each at its
                                                 registers' centre
-L6   Insertion fails on the plan's own Minor    The gate stands where a leaf       Insertion of the 3.0 layout at SS
-     numbers, because a gate placed in          buffer would, so a gated branch    by the project's skew script,
-     series with the tree adds a stage          has no more stages than a free     pending: run to be named
+L6   Insertion fails on the plan's own Minor    The gate stands where a leaf       Run lp-r2: core_clk insertion
+     numbers, because a gate placed in          buffer would, so a gated branch    308.4 ps at SS by the project's
+     series with the tree adds a stage          has no more stages than a free     skew script (limit 350 ps)
      to every gated branch                      one, judged by the insertion
                                                 figures of the skew script
 9a   The README is 19 KB long, and its Minor    This README: the block, one        Every figure and run name of the
      release section is a history of            targets table, the release table,  earlier README found in the README
      re-sign-offs                               CI and the tools. The histories    or the release records (checked by
                                                 moved to Release sign-off records  a script, not committed)
-9b   A stage stamp covers              Minor    The flow files of 3.0 live in      A 2.1 build left up to date after
-     ``tools/tools.mk`` and every               flow/lp, tools/lp.mk and           an edit of the 3.0 flow, pending:
-     ``flow/*.tcl``, so any flow edit           tools/synth_lp.tcl, which no stamp run to be named
-     redoes the flow of every release           of releases 1.0 to 2.1 reads
-9c   The pred_err_stop flop of 2.1 is  Minor    3.0 synthesizes pred_err_stop with Scan chains and the shift run on
-     on no scan chain, so scan test             the rest of the design, so it is a the 3.0 netlist, pending: run to
-     does not reach it                          scan flop on a chain               be named
+9b   A stage stamp covers              Minor    The flow files of 3.0 live in      Not run as a test. The stamps of
+     ``tools/tools.mk`` and every               flow/lp, tools/lp.mk and           1.0 to 2.1 list no file of
+     ``flow/*.tcl``, so any flow edit           tools/synth_lp.tcl, which no stamp flow/lp, tools/lp.mk, tools/vt.mk
+     redoes the flow of every release           of releases 1.0 to 2.1 reads       or tools/synth_lp.tcl, read from
+                                                                                   the Makefile and the make includes
+9c   The pred_err_stop flop of 2.1 is  Minor    3.0 synthesizes pred_err_stop with Run lp-r2:
+     on no scan chain, so scan test             the rest of the design, so it is a u_engine_port.pred_err_stop is a
+     does not reach it                          scan flop on a chain               scan flop on a chain (16 chains of
+                                                                                   1,023 or 1,024 flops), and the
+                                                                                   scan shift run covers every chain
 ==== ================================= ======== ================================== ==================================

@@ -1462,8 +1462,15 @@ the run ends with the state check of the workload run.
 9.3 Results
 -----------
 
-No result of the 3.0 bench is given here yet. The runs of the lock,
-design, bench and coverage checks on the 3.0 copy will be entered here when
-they are recorded. The mutant check of the 3.0 copy has not been run yet,
-and its draw and survivors will be entered with the reasons as in section
-8.5.
+The sign-off of run lp-r2 (Layout runs of release 3.0) passed the lock,
+design (14 items), bench (18 items, every run BENCH PASS with the three
+3.0 tests) and coverage checks on the 3.0 copy, with 4.00 slots a cycle and
+a query latency of 3 half_clk cycles. Its mutant check caught 24 of 30
+(80%, goal 85%) and 17 of 20 of the control draw (85%); 4 further mutants
+were proved equivalent by the sign-off. Section 9.2 analyses the survivors of run lp-r1. In
+lp-r2, survivors 2, 3, 6 and 10 are the same, 27 is lp-r1's 26, and 18
+forces the per-rank count load enable of rank_state on. Mutant 18 was not
+applied by hand; by the argument for 31, it adds clock edges at which a
+rank counter reloads the value that it holds, if its next state without a
+refresh or RFM is its own value, which was not checked. The item is listed in tb/pending
+under typhoon_cst_lp.

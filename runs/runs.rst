@@ -121,3 +121,17 @@ power-2.1-a     the workload power of 2.1 by unit and group, the      power_2.1.
                 enable duty of each register group and the saving of
                 each clock gate (``make SPEED=7200 power-breakdown``)
 =============== ===================================================== ======================
+
+The runs of release 3.0 below were made in the workspace; each layout was
+judged by the whole sign-off without --record.
+
+=============== ===================================================== ======================
+Run             What it decided                                       Record
+=============== ===================================================== ======================
+lp-r1           first 3.0 layout (7bd3881): 5,290 gated bits, setup   lp_3.0.rst
+                +47.1 ps, hold +1.5 ps, 62.67 mW; reset-bearing
+                groups were not gated
+lp-r2           registered resets of gated groups (e6c0d57): 9,632    lp_3.0.rst
+                gated bits, setup +32.2 ps, hold +4.6 ps, 56.78 mW;
+                mutants 80%
+=============== ===================================================== ======================

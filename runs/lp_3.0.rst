@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. lp_3.0.rst
+.. Layout runs of release 3.0, the clock-gated implementation
+.. ==========================================================================
+
+=====================================================
+Layout runs of release 3.0, the clock-gated grade
+=====================================================
+
+Release 3.0 implements the 2.1 function at 1.111 ns in the 1.0 outline, with
+register clock gates inferred by synthesis. Its power budget comes from run
+``power-2.1-a`` (Power breakdown and register enable duty of release 2.1).
+This record covers the runs that decided the gating, the flow's clock and
+shift steps and the power. Every run was made in the workspace with
+``make RELEASE=3.0 gds THREADS=8`` and ``signoff run
+signoff/typhoon_cst_lp.toml`` on its layout; the commit of each run's
+source is named.
+
+1. Runs
+=======
+
+The runs are listed below, with the sign-off's figures at SS (setup) and
+the worst hold of all corners and both modes.
+
+========= ========= ============ ======= ======= ======== ======== =========================
+Run       Commit    Gated bits   Setup   Hold    Power    Mutants  Verdict
+                    (gates)      (ps)    (ps)    (mW)
+========= ========= ============ ======= ======= ======== ======== =========================
+lp-r1     7bd3881   5,290 (76)   +47.1   +1.5    62.67    80%      FAIL: power, mutants,
+                                                                   record
+lp-r2     e6c0d57   9,632 (395)  +32.2   +4.6    56.78    80%      FAIL: mutants, record
+========= ========= ============ ======= ======= ======== ======== =========================
+
+2. Gating in synthesis
+======================
+
+Synthesis turns each register group's load enable into an ICGx1 LVT gate
+when at least 8 registers share it, with 95 ps of enable margin, and never
+on the CA capture and FIFO, the decoders, the timebase, the clock unit or
+the synchronizers (tools/synth_lp.tcl). The counts are from its SEQ-011
+line.
+
+======== ====================================================================
+Run      Synthesis
+======== ====================================================================
+lp-r1    76 gates for 5,290 bits; 455 bits in sets under 8; 253 bits with a
+         late or untimed enable
+lp-r2    395 gates for 9,632 bits; 535 bits in sets under 8; 253 late or
+         untimed
+======== ====================================================================
+
+In lp-r1 only groups without a reset were gated. Every enable that reached
+core_rst_n kept its multiplexer: core_rst_n comes from a reset synchronizer
+into which scan_mode enters twice (the asynchronous clear and the output),
+and scan_mode is held by case analysis and selects the clock muxes. Small
+test designs showed that any scan_mode term in the synchronizer stops the
+gate, and giving scan_mode or rst_n an input delay instead of their
+exceptions did not help. A copy without scan_mode in the synchronizer gated
+6,026 bits, still without the per-bank fields and the MRW queue. The fix of
+lp-r2 takes the reset of each group that is to be gated from a registered
+copy of core_rst_n (Typhoon-CST specification, section 11.1), which leaves
+scan-mode behaviour as in 2.1.
+
+Synthesis narrows each bit's enable to the condition under which it can
+change. The per-bank fields therefore get one gate a bank only for
+close_time (8 bits, closed by a command); bank_open, close_valid and the
+three ages get enables of 1 or 2 bits and stay ungated. The per-bank
+group's expected saving of 5.6 mW in run ``power-2.1-a``, which assumed
+one enable for all 16 bits of a bank, is not reached by this tool; writing
+the hold of each field in logic instead of ``?:`` gave the same narrowing
+in a test of the tracker alone.
+
+3. Placement and gate copies
+============================
+
+Each gate's clock pin gets 95 ps more setup uncertainty during placement
+(flow/lp/pre_global_place.tcl). After global placement,
+flow/lp/gate_clones.tcl splits a gate whose registers exceed 24 or span
+more than 24 um into copies of 8 to 24 registers by bisection of their
+places.
+
+======== ============================== ==========================================
+Run      Gates after the split           Placement, worst setup / hold (ps)
+======== ============================== ==========================================
+lp-r1    76 into 401 (325 copies)        +35.8 / +2.2, with the enable margin
+lp-r2    395 into 830 (435 copies)       +30.2 / +3.6, with the enable margin
+======== ============================== ==========================================
+
+4. After the tree
+=================
+
+flow/lp/gate_balance.tcl measures the register arrivals of each clock at
+the slow corner, gated and free apart, and pads early leaves until the
+spread is within 60 ps. flow/lp/enable_paths.tcl then reads every gate's
+enable with propagated clocks and 15 ps of margin.
+
+======== ============================================ ================= ==============================
+Run      core_clk registers, free / gated mean (ps)   Spread (ps)       Enables, worst slack (ps)
+======== ============================================ ================= ==============================
+lp-r1    12,824 at 305.7 / 2,938 at 308.7             276.0 to 322.8,   436, 0 missing, +159.8
+                                                      46.8, no pad
+lp-r2    9,970 at 311.0 / 5,798 at 311.0              280.7 to 333.3,   865, 0 missing, +37.0
+                                                      52.6, no pad
+======== ============================================ ================= ==============================
+
+Registers behind a buffer that the tree step put below a gate count as free
+here. No gate was removed for a late enable, so power/ungated.txt is empty.
+The macro clock gates were fixed at the legal site nearest their pins before
+the tree, at most 44.5 um away, because the pin channels hold no rows.
+
+5. Shift hold, flow and sign-off constraints
+============================================
+
+``make RELEASE=3.0 shift-hold-compare`` times shift hold at FF on the
+globally routed database of lp-r2 under both constraint files, with
+placement parasitics.
+
+=============================== =========================================== ===================
+Constraints                     Worst hold                                  Unclocked registers
+=============================== =========================================== ===================
+scan_shift_flow.sdc (flow)      -16.8 ps, u_ca_capture_b.capture_word[47]   198 spare flops
+scan_shift.sdc (sign-off)       -16.8 ps, u_ca_capture_b.capture_word[47]   198 spare flops
+=============================== =========================================== ===================
+
+The router's timer passed the clock through every gate in both cases, so
+the registers behind gates were timed under the sign-off's file too. The
+plan expected them to be unclocked there; this timer does not show that
+behaviour. The flow's shift repair after routing started at -53.1 ps and ended at
++6.2 ps in lp-r2; the sign-off's shift hold at FF on the routed layout of
+lp-r2 is +4.6 ps (+27.6 ps at SS, +16.9 ps at TT).
+
+6. Routing, repair and Vt recovery
+==================================
+
+The routed repair pads hold into the macros' data pins, which the tree step
+left to it, on extracted parasitics.
+
+======== ========================================== ===========================================
+Run      Routed repair (flow timing)                Vt recovery
+======== ========================================== ===========================================
+lp-r1    func hold +1.1 to +5.2 ps (32 nets);       not run
+         shift hold -42.7 to +5.2 ps (362 nets);
+         setup +30.4 ps
+lp-r2    func hold -7.9 to +5.6 ps (70 nets);       8,456 cells to a higher Vt, setup +31.3 to
+         shift hold -53.1 to +6.2 ps (331 nets);    +25.3 ps, leakage at SS 831 to 651 uW
+         setup +31.3 ps
+======== ========================================== ===========================================
+
+7. Power
+========
+
+The workload power of lp-r2 is 56.78 mW against 66.98 mW for 2.1 (run
+``r23-rel``) and the goal of 60.0 mW. The groups below are from ``make
+RELEASE=3.0 power-breakdown`` on each sign-off's per-instance power; a
+gated layout has no estimate of the clock-pin share, so register internal
+power is one row.
+
+======================================== ========= ========= ========
+Group, mW                                2.1       3.0       Change
+======================================== ========= ========= ========
+Registers, internal                      18.249    9.040     -9.209
+Registers, output switching              0.654     0.586     -0.068
+Clock buffers and inverters              8.025     6.541     -1.484
+Clock gates, macro gates included        0.071     0.639     +0.568
+Clock muxes                              0.013     0.013     0.000
+Combinational                            3.026     3.057     +0.031
+Hold cells                               0.183     0.136     -0.047
+Macros, Liberty energy                   6.799     6.795     -0.004
+Macros, configured power                 27.560    27.560    0.000
+Leakage                                  2.404     2.416     +0.012
+Total                                    66.985    56.784    -10.201
+======================================== ========= ========= ========
+
+The cut of 10.2 mW is larger than the 7 mW of the plan although the
+per-bank fields other than close_time stay ungated: the pipeline payloads,
+the predictor queue and the rank counters gate at duties of 0.2 to 10%, and
+the tree above the gates drives 865 gate clock pins in place of about 9,600
+register pins. lp-r1 drew 62.67 mW with 5,290 gated bits. The Vt recovery of
+lp-r2 cut leakage at SS by 180 uW, and leakage at TT, where the sign-off
+judges power, changed by +12 uW against 2.1, because the macros' 2.32 mW
+is nearly all of it. Standard-cell area is 13,176.5 um2 (2.0: 13,177) and
+hold cells are 1,103 (2.0: 1,783).
+
+8. Open
+=======
+
+* Mutants: 24 of 30 (80%) in lp-r1 and lp-r2 against 85%. The survivors
+  are shown not to reach the ports in the verification plan, section 9.2
+  (one of them by a property check that is not part of the project); the
+  row stays in tb/pending.
+* The macro lead of lp-r2 was 27.7 ps at SS against the project's 20 ps;
+  flow/lp/macro_balance.tcl pads it after global routing from commit
+  ab8dc8c on (27 pads, lead -5.3 to +10.5 ps on global-route estimates in
+  a workspace test of the lp-r2 database).
+* The per-bank fields but close_time stay ungated (section 2).
