@@ -12,7 +12,9 @@ B) of four CA slots per core cycle each, and keeps the state of every bank and
 logical rank behind it. It offers the near-memory engine a stream of predicted
 idle windows and answers its state queries. This document gives everything
 that is seen at the ports and in the registers. The testbench and the
-reference model are written from it.
+reference model are written from it. Release 3.0, the clock-gated
+implementation of the DDR5-7200 grade, has the ports, timing and registers
+of release 2.1 exactly, so nothing here changes for it.
 
 1. Ports
 ========
