@@ -853,3 +853,53 @@ INVx1 _101769_, whose net the change loads with spare gates (3.2 fF to
 15.5 fF, slew 240 ps at SS). It keeps 656.5 ps of slack against
 the output budget at SS, and is taken only as the block leaves reset. A top
 that times the block from its views should use the 2.1 views.
+
+16. Release 3.0
+===============
+
+Release 3.0 is a drop-in for release 2.1. It has the outline, pins, pin
+order and supply landing points of release 1.0 (held by the sign-off's
+frozen check against the final 1.0 DEF), the port budgets of the DDR5-7200
+grade and the function of 2.1 at the ports, cycle for cycle (Typhoon-CST
+ports and register map). The layout is new: register clock gates inferred
+by synthesis, split by place, with each gate's test enable on scan_en.
+
+16.1 What the top sees
+----------------------
+
+The figures below are those of run ``lp-r2`` (Layout runs of release 3.0).
+
+========================== ========================= =========================
+Item                       Release 2.1               Release 3.0
+========================== ========================= =========================
+Workload power             66.98 mW                  56.78 mW
+IR drop, each rail         1.00%                     1.00% (6.99 mV)
+core_clk insertion, SS     277 ps                    308.4 ps
+Skew, core_clk, SS         41.3 ps                   47.8 ps
+Scan chains                16 of 1,022 to 1,023      16 of 1,023 to 1,024
+pred_err_stop on a chain   no                        yes
+========================== ========================= =========================
+
+The IR drop is the sign-off's static drop at the 3.0 workload power with the
+supplies at the points of signoff/power_sources.toml, so a top grid that
+served 2.1 serves 3.0 with a tenth less current. In scan shift every gate
+passes its clock, because its test enable follows scan_en, so the shift
+program of 2.1 holds. The core_clk insertion is 31 ps longer than in 2.1,
+and a top that balances its clocks against the block should take the 3.0
+timing views (``make RELEASE=3.0 views``, each corner in a session of its
+own).
+
+16.2 Reset
+----------
+
+The registers that 3.0 gates take the block reset from a registered copy
+of core_rst_n, one core cycle after the other registers (Typhoon-CST design
+plan, section 11.1). core_rst_n is low at two or more core_clk edges after
+any assertion of rst_n, so every register is reset before the release. The
+reset requirements of the top are those of 2.1.
+
+16.3 Timing views
+-----------------
+
+The Liberty arcs of the 3.0 views were not compared with those of 2.1 in
+this release; the views of each are written by their own sign-off target.
