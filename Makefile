@@ -424,7 +424,8 @@ signoff-1.0:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# CI builds release 3.0, the level in development: its lock, design, bench,
+# The 3.0 source copy is made first, since the early step and synthesis
+# both read it. CI builds release 3.0, the level in development: its lock, design, bench,
 # coverage and mutant checks (started first, since they need no layout and
 # take the longest), synthesis and placement with the floorplan, scan and
 # gate checks, the early sign-off on the placed DEF and equivalence of the
@@ -477,6 +478,8 @@ ci_step = ( if $(MAKE) --no-print-directory $(1) > $(CI_DIR)/$(1).log 2>&1; then
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_RESULTS) $(CI_DIR)/*.result
+	@$(MAKE) --no-print-directory RELEASE=3.0 lp-source > $(CI_DIR)/lp-source.log 2>&1 \
+	  || { cat $(CI_DIR)/lp-source.log; echo "FAIL lp-source"; exit 1; }
 	@$(foreach step,$(CI_EARLY),$(call ci_step,$(step)) & ) \
 	for step in $(CI_SERIAL); do \
 	  echo "=== make $$step"; \
