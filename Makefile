@@ -450,8 +450,10 @@ lp-synth lp-place:
 lp-equivalence lp-early lp-ci-check lp-gate-check:
 	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) $(@:lp-%=%)
 
+# The power goal needs a routed layout, so the goals are judged by the
+# whole sign-off alone.
 lp-bench:
-	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement,goals bench
+	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement bench
 
 lp-design-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 lp-source
