@@ -867,27 +867,28 @@ by synthesis, split by place, with each gate's test enable on scan_en.
 16.1 What the top sees
 ----------------------
 
-The figures below are those of run ``lp-r2`` (Layout runs of release 3.0).
+The figures below are those of run ``r30-rec`` (Releases and sign-off
+runs, section 5), the deciding sign-off of the 3.0 layout.
 
 ========================== ========================= =========================
 Item                       Release 2.1               Release 3.0
 ========================== ========================= =========================
-Workload power             66.98 mW                  56.78 mW
+Workload power             66.98 mW                  56.82 mW
 IR drop, each rail         1.00%                     1.00% (6.99 mV)
-core_clk insertion, SS     277 ps                    308.4 ps
-Skew, core_clk, SS         41.3 ps                   47.8 ps
+core_clk insertion, SS     277 ps                    310.7 ps
+Skew, core_clk, SS         41.3 ps                   46.8 ps
 Scan chains                16 of 1,022 to 1,023      16 of 1,023 to 1,024
 pred_err_stop on a chain   no                        yes
 ========================== ========================= =========================
 
 The IR drop is the sign-off's static drop at the 3.0 workload power with the
 supplies at the points of signoff/power_sources.toml, so a top grid that
-served 2.1 serves 3.0 with a tenth less current. In scan shift every gate
-passes its clock, because its test enable follows scan_en, so the shift
-program of 2.1 holds. The core_clk insertion is 31 ps longer than in 2.1,
-and a top that balances its clocks against the block should take the 3.0
-timing views (``make RELEASE=3.0 views``, each corner in a session of its
-own).
+served 2.1 serves 3.0 with about a sixth less current. In scan shift every
+gate passes its clock, because its test enable follows scan_en, so the
+shift program of 2.1 holds. The core_clk insertion is 34 ps longer than in
+2.1, and a top that balances its clocks against the block should take the
+3.0 timing views (``make RELEASE=3.0 views``, each corner in a session of
+its own).
 
 16.2 Reset
 ----------
@@ -901,5 +902,44 @@ reset requirements of the top are those of 2.1.
 16.3 Timing views
 -----------------
 
-The Liberty arcs of the 3.0 views were not compared with those of 2.1 in
-this release; the views of each are written by their own sign-off target.
+``make RELEASE=3.0 views-compare-2.1`` compares every Liberty table of the
+3.0 views with the table of the same arc in the 2.1 views, at each corner,
+after both sign-offs have written their views (``make signoff``, ``make
+signoff-2.1``). It was run on the views of run ``r30-rec`` against those of
+run ``r30-2.1`` (Releases and sign-off runs, section 5). Each view has 1,939
+tables, all in both; at SS, 4 are within 1 ps and 1,373 of the 3.0 tables
+are on another index grid, so they are compared on the 2.1 grid by
+interpolation. The largest change of each group over its table points, at
+SS, is (``groups.txt`` of the target):
+
+====================== ============ ================ ==========================
+Ports                  Clock        Table            Largest change (ps)
+====================== ============ ================ ==========================
+ca_a_word, ca_a_valid  ca_clk_a     setup / hold     +71.5 / -66.6
+ca_b_word, ca_b_valid  ca_clk_b     setup / hold     +89.8 / -78.8
+ca_clk_a, ca_clk_b     own          minimum period   +124.0 / +41.1
+rst_n                  ca_clk_a     setup            +79.7
+eng_req_data           core_clk     setup / hold     -136.6 / -63.4
+eng_req_valid          core_clk     setup / hold     +44.9 / -94.2
+eng_rsp_ready          core_clk     setup / hold     -78.3 / +71.5
+eng_pred_ready         core_clk     setup / hold     +95.7 / -57.6
+eng_rsp_data           core_clk     clock to output  -107.5
+eng_rsp_valid          core_clk     clock to output  -100.8
+eng_pred_data          core_clk     clock to output  -95.6
+eng_pred_valid         core_clk     clock to output  -249.1
+eng_req_ready          core_clk     clock to output  -210.8
+half_clk_phase         core_clk     clock to output  +137.4
+scan_in                core_clk     setup / hold     -107.2 / +106.4
+scan_out               core_clk     clock to output  +332.8
+====================== ============ ================ ==========================
+
+The largest changes lie at the tables' corners (the largest load or input
+slew); the report of each corner in build/lp/views_compare lists every
+table. The outputs of the engine port leave earlier in 3.0, by up to
+249 ps at the largest load, so a top must take the 3.0 views for its hold
+checks at those ports; it loses no setup there. The CA inputs need up to
+90 ps more setup and up to 79 ps less hold at the table corners, and the
+CA clocks' minimum period at SS grows to 663.5 ps, well inside 1.111 ns;
+the port budgets of the specification hold in the sign-off of both
+releases. scan_in and scan_out are timed in shift only. The changes at TT
+and FF are smaller, and their reports list them.

@@ -297,3 +297,43 @@ shift-hold-compare-selftest:
 	@echo "PASS selftest: the shift hold comparison refuses a missing database"
 
 .PHONY: shift-hold-compare shift-hold-compare-selftest
+
+# ------------------------------------------------------------------------------
+# Liberty views of 3.0 against 2.1
+# ------------------------------------------------------------------------------
+
+# Every Liberty table of the 3.0 views against those of release 2.1, a
+# report a corner and a summary by port group, for the integration notes.
+# Both sets of views come from their own sign-off (make signoff, make
+# signoff-2.1), so this target only reads them.
+LP_BASE_VIEWS_DIR ?= build/7200/eco1/views
+LP_LIB_COMPARE    := $(BUILD)/views_compare
+
+views-compare-2.1:
+	@mkdir -p $(LP_LIB_COMPARE)
+	@status=0; for corner in SS TT FF; do \
+	  $(PYTHON) scripts/liberty_compare.py $(LP_BASE_VIEWS_DIR)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	    --list 100000 > $(LP_LIB_COMPARE)/$$corner.txt || { cat $(LP_LIB_COMPARE)/$$corner.txt; status=1; continue; }; \
+	  head -4 $(LP_LIB_COMPARE)/$$corner.txt; \
+	done; \
+	$(PYTHON) scripts/liberty_groups.py $(foreach corner,SS TT FF,$(LP_LIB_COMPARE)/$(corner).txt) \
+	  > $(LP_LIB_COMPARE)/groups.txt || status=1; \
+	cat $(LP_LIB_COMPARE)/groups.txt; exit $$status
+
+# The grouping must take the test pair's one table, and refuse a report
+# that lists fewer tables than it says differ.
+views-compare-2.1-selftest:
+	@mkdir -p $(LP_LIB_COMPARE)
+	@$(PYTHON) scripts/liberty_compare.py tests/cases/liberty_compare_base.lib tests/cases/liberty_compare_new.lib \
+	  --list 10 > $(LP_LIB_COMPARE)/selftest_pair.txt
+	@$(PYTHON) scripts/liberty_groups.py $(LP_LIB_COMPARE)/selftest_pair.txt | grep -q "^  data  *clk  *delay  *1  *+12.0$$" \
+	  || { echo "FAIL selftest: the grouping did not give the test pair's table"; exit 1; }
+	@head -5 $(LP_LIB_COMPARE)/selftest_pair.txt > $(LP_LIB_COMPARE)/selftest_cut.txt
+	@if $(PYTHON) scripts/liberty_groups.py $(LP_LIB_COMPARE)/selftest_cut.txt > $(LP_LIB_COMPARE)/selftest_cut.log; then \
+	  echo "FAIL selftest: the grouping passed a report without its table lines"; exit 1; fi
+	@grep -q "0 tables listed of 1 that differ" $(LP_LIB_COMPARE)/selftest_cut.log \
+	  || { cat $(LP_LIB_COMPARE)/selftest_cut.log; echo "FAIL selftest: the grouping stopped for another reason"; exit 1; }
+	@echo "PASS selftest: views-compare-2.1 groups the test pair and refuses a cut report"
+
+.PHONY: views-compare-2.1 views-compare-2.1-selftest
+
