@@ -94,7 +94,7 @@ endif
 .PHONY: all synth floorplan place bench design equivalence equivalence-synth early early-synth \
         cts route eco gds picture power-sources signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-run ci FORCE \
         manifest-1.0 manifest-1.1 manifest-selftest bench-1.0 bench-2.0 bench-2.1 lp-synth lp-place \
-        lp-equivalence lp-early lp-ci-check lp-gate-check lp-bench lp-design-bench
+        lp-equivalence lp-early lp-ci-check lp-gate-check lp-bench lp-design-bench lp-proofs
 
 all: place
 
@@ -428,13 +428,14 @@ signoff-1.0:
 # both read it. CI builds release 3.0, the level in development: its lock, design, bench,
 # coverage and mutant checks (started first, since they need no layout and
 # take the longest), synthesis and placement with the floorplan, scan and
-# gate checks, the early sign-off on the placed DEF and equivalence of the
-# placed netlist. The released levels keep their lock, design and bench
+# gate checks, the early sign-off on the placed DEF, equivalence of the
+# placed netlist and the project's proofs of the mutant check's survivors
+# (verification plan, section 9.2). The released levels keep their lock, design and bench
 # checks here; their flows and mutants run in their own sign-off targets
 # (make signoff-1.0, signoff-1.1, signoff-2.0, signoff-2.1).
 CI_EARLY    := lp-design-bench
 CI_SERIAL   := lp-synth lp-place
-CI_PARALLEL := lp-bench lp-equivalence lp-early lp-ci-check lp-gate-check \
+CI_PARALLEL := lp-bench lp-equivalence lp-early lp-ci-check lp-gate-check lp-proofs \
                bench-1.0 bench-eco bench-2.0 bench-2.1 macro-check
 CI_DIR      := $(BUILD)/ci
 CI_RESULTS  := $(CI_DIR)/results.txt
@@ -454,6 +455,11 @@ lp-equivalence lp-early lp-ci-check lp-gate-check:
 # whole sign-off alone.
 lp-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement bench
+
+# The project's proofs of the mutant check's survivors and the self-tests
+# of the 3.0 records' scripts
+lp-proofs:
+	@$(MAKE) --no-print-directory RELEASE=3.0 mutant-proofs mutant-proofs-selftest views-compare-2.1-selftest
 
 lp-design-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 lp-source

@@ -1433,44 +1433,79 @@ the run ends with the state check of the workload run.
   are run by reset_ca and err_stop (sections 2 and 8) as they stand.
 - The idle of lp_idle is 4,100 words. The longer idles of run ``wrap``,
   around 2^16 cycles, run on the 3.0 copy as they stand.
-- Six mutants of the mutant check on the 3.0 copy cannot be told from the
-  design at the ports, so no case was added for them. Each was applied by
-  hand to a copy of build/lp/src outside the repository, and the design
-  and bench checks of the sign-off passed on every copy.
-- Mutants 2, 3 and 6 change logic that the power patch leaves as it was in
-  release 2.1, and section 6.3 gives the reasons (mutant 6 is called 5
-  there, as section 8.5 notes). The reason for mutant 3 was also proved
-  outside the repository on mr_image alone, with the macro's read data left
-  free and half_first alternating after reset. The pending MRW bytes that a
-  query read takes are then the same with and without the mutation in
-  every reachable state. The same proof fails, as it must, when half_first
-  is left free, so that query reads may follow each other, with the sweep
-  after reset shortened to four cycles to keep the trace short.
-- Mutants 26 and 31 widen a load enable of bank tracker A, and a register
-  loaded outside its own enable takes the value that it already holds.
-  write_hist_enable is read only together with write_valid, which is set at
-  the same edges as write_load. A bank with no command and no age tick in
-  its cycle computes its open bit, close_valid and three ages unchanged,
-  because an age steps only on its tick. Both mutants add register clock
-  edges and nothing else.
-- Mutant 10 holds the test enable of one bank-table write clock gate high.
-  The macro still writes only with its write enable, so the ports do not
-  change. The macro clock check of make macro-check catches this form of
-  mutant (section 6.3), but the sign-off bench cannot include it, because
-  the sign-off design rule fails a bench that holds a bind (section 5).
+- The mutant check of the sign-off left seven survivors on the 3.0 copy in
+  the deciding run r30-rec (mutants 2, 3, 6, 10, 18, 27 and 33 of its
+  draw). None of them can be told from the design at the ports by the
+  analysis below, so no bench case was added for them. The sign-off
+  replaces a mutant that it proves harmless, but at this size each of its
+  proofs stops after 20 s of processor time, and a workspace run of the
+  mutant check with patience 9 in place of 3 gave the same limit (not
+  kept). ``make RELEASE=3.0 mutant-proofs`` stands in for that step. It
+  writes each survivor into a copy of the 3.0 source by a patch in
+  tests/cases/mutants/, reads the unit that holds it as it stands and with
+  the patch, and has ABC decide whether any input sequence, from a start of
+  zeros, makes an output of the unit differ. Macros are cut out: their
+  outputs become free inputs of the unit and their inputs outputs that are
+  compared. A unit with several clocks, a latch or a clock gate runs on one
+  global clock with its clocks as free inputs. A control case with a real
+  fault must be found to differ, and ``mutant-proofs-selftest`` shows that
+  a caught mutant claimed harmless, and a patch that does not fit the
+  source, fail the check.
+- Mutant 6 turns a read command into a write at the decoder. The proof runs
+  on the decoder with CMD_RD shown as CMD_WR at its outputs
+  (tests/cases/mutants/ca_decoder_env.sv) and finds no difference. That the
+  rest of the block cannot tell the two apart is taken from the source, not
+  proved: every reader of a command's kind compares it with another kind,
+  or with CMD_RD and CMD_WR together.
+- Mutants 10, 18, 27 and 33 widen a load enable or hold a clock gate open.
+  A register loaded outside its own enable takes the value that it already
+  holds, or (27) a value that is read only together with write_valid, which
+  is set at the same edges as write_load. The proof finds no difference at
+  the outputs of the bank table (10), rank_state (18) and the bank tracker
+  (27, 33). The macro clock check of make macro-check catches the form of
+  mutant 10 (section 6.3), but the sign-off bench cannot include it,
+  because the sign-off's design rule fails a bench that holds a bind
+  (section 5).
+- Mutant 3 changes the query overlay of the mode-register image in a state
+  in which the active MRW and a queue entry hold the same address at a
+  query read. The analysis of release 2.1 (section 6.3) shows that state
+  unreachable while half_first alternates. The proof runs on mr_image with
+  half_first made as the clock unit makes it and sweep_done never high
+  while the unit sweeps (tests/cases/mutants/mr_image_env.sv). See section
+  9.3 for its result.
+- Mutant 2 stops the asynchronous reset of the core-side synchronizer of a
+  CA FIFO's write pointer. With scan_mode held at 0 and the clocks free,
+  the proof finds a 20-step sequence in which a subchannel reset is low for
+  one step exactly at a core_clk edge; replayed in an event-driven simulator
+  from an unknown start (a workspace run, not kept), the same sequence
+  shows no difference. A reset pulse
+  shorter than a clock cycle at a clock edge breaks the recovery and
+  removal timing that the sign-off checks, and the bench makes none, so
+  the mutant stays an open survivor. With scan_mode free as well, the proof
+  finds a sequence in which scan_mode falls at a core_clk edge while the
+  reset is low.
 
 9.3 Results
 -----------
 
-The sign-off of run lp-r2 (Layout runs of release 3.0) passed the lock,
-design (14 items), bench (18 items, every run BENCH PASS with the three
-3.0 tests) and coverage checks on the 3.0 copy, with 4.00 slots a cycle and
-a query latency of 3 half_clk cycles. Its mutant check caught 24 of 30
-(80%, goal 85%) and 17 of 20 of the control draw (85%); 4 further mutants
-were proved equivalent by the sign-off. Section 9.2 analyses the survivors of run lp-r1. In
-lp-r2, survivors 2, 3, 6 and 10 are the same, 27 is lp-r1's 26, and 18
-forces the per-rank count load enable of rank_state on. Mutant 18 was not
-applied by hand; by the argument for 31, it adds clock edges at which a
-rank counter reloads the value that it holds, if its next state without a
-refresh or RFM is its own value, which was not checked. The item is listed in tb/pending
-under typhoon_cst_lp.
+The sign-off of run r30-rec (Release sign-off records, section 5), the
+deciding run of release 3.0, passed the lock, design, bench (every run
+BENCH PASS with the three 3.0 tests) and coverage checks on the 3.0 copy
+(99.2% of lines, 98.2% of branches), with 4.00 slots a cycle and a query
+latency of 3 half_clk cycles. Its mutant check caught 23 of 30 (76.7%,
+goal 26 of 30) and 17 of 20 of the control draw (85%); 6 further mutants
+were proved equivalent by the sign-off. Runs lp-r1 and lp-r2 had caught 24
+of 30 of the same draw.
+
+Run mproof-1 (Layout runs of release 3.0, section 8), ``make RELEASE=3.0
+mutant-proofs`` on the same source, proved survivors 6, 10, 18, 27 and 33
+unable to change the outputs of their units and found the control case to
+differ; ``mutant-proofs-selftest`` passed. Survivor 2 differs in its proof
+as section 9.2 says and is listed in tests/cases/mutants/open.toml, whose
+target fails while it stays there. Survivor 3: see below.
+
+The sign-off's figure stays 23 of 30: a mutant that the project proves
+harmless is not replaced in the sign-off's draw, so no figure for a draw
+with the proved mutants replaced exists. The item is listed in tb/pending
+under typhoon_cst_lp with a reason that starts with 'tool:', because the
+sign-off's own proofs stop before they decide at this size.

@@ -100,6 +100,7 @@ signoff-lp:
 	  $(MAKE) --no-print-directory gate-check GATE_CHECK_DEF=$(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory gate-report || status=1; \
 	  $(MAKE) --no-print-directory picture || status=1; \
+	  $(MAKE) --no-print-directory mutant-proofs || status=1; \
 	  exit $$status
 
 # Hand-off list of the spare cells: name, type, place and group
@@ -337,3 +338,42 @@ views-compare-2.1-selftest:
 
 .PHONY: views-compare-2.1 views-compare-2.1-selftest
 
+# ------------------------------------------------------------------------------
+# Proofs of the mutant check's survivors
+# ------------------------------------------------------------------------------
+
+# The sign-off's mutant check leaves a mutant that it cannot prove harmless
+# within its time as a survivor. Each survivor of the deciding run is written
+# into a copy of the 3.0 source by a patch in tests/cases/mutants/ and
+# compared with the design at the outputs of its unit, from a start of zeros
+# with every input free (verification plan, section 9.2). survivors.toml
+# lists the mutants that this proves and a control that must differ;
+# open.toml lists those that it does not, and fails while they stay open.
+MUTANT_PROOF_DIR   := $(BUILD)/mutant_proofs
+MUTANT_PROOF_JOBS  ?= $(THREADS)
+mutant_proof = $(PYTHON) scripts/mutant_proof.py --source $(LP_SRC)/rtl --cases tests/cases/mutants/$(1) \
+  --work $(MUTANT_PROOF_DIR)/$(basename $(1)) --jobs $(MUTANT_PROOF_JOBS) --timeout 1200
+
+mutant-proofs: $(LP_DESIGN)
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@$(call mutant_proof,survivors.toml) > $(MUTANT_PROOF_DIR)/survivors.log 2>&1; status=$$?; \
+	  cat $(MUTANT_PROOF_DIR)/survivors.log; exit $$status
+
+mutant-proofs-open: $(LP_DESIGN)
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@$(call mutant_proof,open.toml) > $(MUTANT_PROOF_DIR)/open.log 2>&1; status=$$?; \
+	  cat $(MUTANT_PROOF_DIR)/open.log; exit $$status
+
+# A real fault claimed harmless must fail, and so must a patch that does
+# not apply.
+mutant-proofs-selftest: $(LP_DESIGN)
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@if $(call mutant_proof,selftest.toml) > $(MUTANT_PROOF_DIR)/selftest.log 2>&1; then \
+	  cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: the mutant proof passed its bad cases"; exit 1; fi
+	@grep -q "^FAIL mutant 901 in rank_state: differs, expected equivalent" $(MUTANT_PROOF_DIR)/selftest.log \
+	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a real fault was not found"; exit 1; }
+	@grep -q "^FAIL mutant 902: selftest_stale.patch does not apply" $(MUTANT_PROOF_DIR)/selftest.log \
+	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a stale patch was not refused"; exit 1; }
+	@echo "PASS selftest: the mutant proof finds a real fault and refuses a stale patch"
+
+.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-selftest
