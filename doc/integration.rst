@@ -905,8 +905,9 @@ reset requirements of the top are those of 2.1.
 ``make RELEASE=3.0 views-compare-2.1`` compares every Liberty table of the
 3.0 views with the table of the same arc in the 2.1 views, at each corner,
 after both sign-offs have written their views (``make signoff``, ``make
-signoff-2.1``). It was run on the views of run ``r30-rec`` against those of
-run ``r30-2.1`` (Releases and sign-off runs, section 5). Each view has 1,939
+signoff-2.1``). Run ``r30-views`` ran it on the views of run ``r30-rec``
+against those of run ``r30-2.1`` (Release sign-off records, section 5),
+with VIEWS_DIR and LP_BASE_VIEWS_DIR set to those runs' view folders. Each view has 1,939
 tables, all in both; at SS, 4 are within 1 ps and 1,373 of the 3.0 tables
 are on another index grid, so they are compared on the 2.1 grid by
 interpolation. The largest change of each group over its table points, at

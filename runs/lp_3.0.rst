@@ -11,9 +11,11 @@ Release 3.0 implements the 2.1 function at 1.111 ns in the 1.0 outline, with
 register clock gates inferred by synthesis. Its power budget comes from run
 ``power-2.1-a`` (Power breakdown and register enable duty of release 2.1).
 This record covers the runs that decided the gating, the flow's clock and
-shift steps and the power. Every run was made in the workspace with
-``make RELEASE=3.0 gds THREADS=8`` and ``signoff run
-signoff/typhoon_cst_lp.toml`` on its layout; the commit of each run's
+shift steps and the power. Runs lp-r1 and lp-r2 were made in the
+workspace with ``make RELEASE=3.0 gds THREADS=8`` and ``signoff run
+signoff/typhoon_cst_lp.toml`` on the layout; run r30-rec was ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build
+folder (Release sign-off records, section 5). The commit of each run's
 source is named.
 
 1. Runs
@@ -29,7 +31,13 @@ Run       Commit    Gated bits   Setup   Hold    Power    Mutants  Verdict
 lp-r1     7bd3881   5,290 (76)   +47.1   +1.5    62.67    80%      FAIL: power, mutants,
                                                                    record
 lp-r2     e6c0d57   9,632 (395)  +32.2   +4.6    56.78    80%      FAIL: mutants, record
+r30-rec   ab8dc8c   9,632 (395)  +35.9   +0.4    56.82    76.7%    OPEN: mutants (pending)
 ========= ========= ============ ======= ======= ======== ======== =========================
+
+r30-rec differs from lp-r2 by the macro clock balance after global routing
+(section 6) and wrote the typhoon_cst_lp rows of runs/signoff.csv. Its worst
+hold, +0.4 ps, is at FF in both modes on a shift path; it is +27.6 ps at SS
+and +16.9 ps at TT.
 
 2. Gating in synthesis
 ======================
@@ -146,30 +154,42 @@ lp-r2    func hold -7.9 to +5.6 ps (70 nets);       8,456 cells to a higher Vt, 
          setup +31.3 ps
 ======== ========================================== ===========================================
 
+The macro lead of lp-r2, the macro clock pins' arrival before the mean
+core_clk register's, was 27.7 ps at SS against the project's 20 ps.
+flow/lp/macro_balance.tcl pads it after global routing from commit
+ab8dc8c on (27 pads; a lead of -5.3 to +10.5 ps on global-route estimates
+in a workspace test of the lp-r2 database). In r30-rec the lead is 13.4 ps.
+
 7. Power
 ========
 
 The workload power of lp-r2 is 56.78 mW against 66.98 mW for 2.1 (run
-``r23-rel``) and the goal of 60.0 mW. The groups below are from ``make
-RELEASE=3.0 power-breakdown`` on each sign-off's per-instance power; a
-gated layout has no estimate of the clock-pin share, so register internal
-power is one row.
+``r23-rel``) and the goal of 60.0 mW; that of r30-rec is 56.82 mW. The
+groups below are from ``make RELEASE=3.0 power-breakdown`` on each
+sign-off's per-instance power (run power-3.0-a for r30-rec, in its clone,
+reading its sign-off output); a gated layout has no estimate of the
+clock-pin share, so register internal power is one row.
 
-======================================== ========= ========= ========
-Group, mW                                2.1       3.0       Change
-======================================== ========= ========= ========
-Registers, internal                      18.249    9.040     -9.209
-Registers, output switching              0.654     0.586     -0.068
-Clock buffers and inverters              8.025     6.541     -1.484
-Clock gates, macro gates included        0.071     0.639     +0.568
-Clock muxes                              0.013     0.013     0.000
-Combinational                            3.026     3.057     +0.031
-Hold cells                               0.183     0.136     -0.047
-Macros, Liberty energy                   6.799     6.795     -0.004
-Macros, configured power                 27.560    27.560    0.000
-Leakage                                  2.404     2.416     +0.012
-Total                                    66.985    56.784    -10.201
-======================================== ========= ========= ========
+======================================== ========= ========= ========= ========
+Group, mW                                2.1       lp-r2     r30-rec   Change
+                                                                       (r30-rec)
+======================================== ========= ========= ========= ========
+Registers, internal                      18.249    9.040     9.040     -9.209
+Registers, output switching              0.654     0.586     0.587     -0.067
+Clock buffers and inverters              8.025     6.541     6.587     -1.438
+Clock gates, macro gates included        0.071     0.639     0.636     +0.565
+Clock muxes                              0.013     0.013     0.013     0.000
+Combinational                            3.026     3.057     3.053     +0.027
+Hold cells                               0.183     0.136     0.137     -0.046
+Macros, Liberty energy                   6.799     6.795     6.795     -0.004
+Macros, configured power                 27.560    27.560    27.560    0.000
+Leakage                                  2.404     2.416     2.416     +0.012
+Total                                    66.985    56.784    56.823    -10.162
+======================================== ========= ========= ========= ========
+
+By unit in r30-rec, each bank tracker draws 21.2 mW (16.0 mW of it its
+macros), the CA captures and decoders 1.1 to 1.6 mW each, the idle
+predictor 1.8 mW and the top-level clock tree 3.2 mW.
 
 The cut of 10.2 mW is larger than the 7 mW of the plan although the
 per-bank fields other than close_time stay ungated: the pipeline payloads,
@@ -181,15 +201,44 @@ judges power, changed by +12 uW against 2.1, because the macros' 2.32 mW
 is nearly all of it. Standard-cell area is 13,176.5 um2 (2.0: 13,177) and
 hold cells are 1,103 (2.0: 1,783).
 
-8. Open
+8. Mutant survivors
+===================
+
+The mutant check of r30-rec caught 23 of 30 mutants of its draw (goal 26)
+and 17 of 20 of the control draw, and proved 6 more harmless. Its seven
+survivors (2, 3, 6, 10, 18, 27, 33) were taken to run mproof-1, ``make
+RELEASE=3.0 mutant-proofs`` in the workspace on the source of commit
+ab8dc8c (the 3.0 copy is the same at the later commits), with 8 jobs:
+
+======= =================== ============================== =========== =======
+Mutant  Unit                Change                         Result      Time
+======= =================== ============================== =========== =======
+6       ca_decoder, RD      a read decoded as a write      equivalent  1 s
+        shown as WR
+10      sram_2p_64x64       write clock gate held open     equivalent  40 s
+18      rank_state          count load enable held on      equivalent  10 s
+27      bank_tracker        write_hist_enable loaded       equivalent  54 s
+                            every cycle
+33      bank_tracker        per-bank load enable widened   equivalent  55 s
+900     bank_tracker        control: open bits inverted    differs     39 s
+3       mr_image with its   query overlay of queue entry   see below
+        half_first          2
+2       ca_capture          read-side synchronizer reset   differs     11 s
+                            held off
+======= =================== ============================== =========== =======
+
+The times are each case's whole time, reading both copies included. The
+proofs, their limits and the analysis of 2 and 3 are in the verification
+plan, section 9.2. Mutant 2 differs only under a one-step subchannel reset
+pulse at a core_clk edge (tests/cases/mutants/open.toml).
+
+9. Open
 =======
 
-* Mutants: 24 of 30 (80%) in lp-r1 and lp-r2 against 85%. The survivors
-  are shown not to reach the ports in the verification plan, section 9.2
-  (one of them by a property check that is not part of the project); the
-  row stays in tb/pending.
-* The macro lead of lp-r2 was 27.7 ps at SS against the project's 20 ps;
-  flow/lp/macro_balance.tcl pads it after global routing from commit
-  ab8dc8c on (27 pads, lead -5.3 to +10.5 ps on global-route estimates in
-  a workspace test of the lp-r2 database).
+* Mutants: 23 of 30 (76.7%) in r30-rec, 24 of 30 (80%) in lp-r1 and lp-r2,
+  against 85%. The survivors are the sign-off's undecided proofs; five are
+  proved harmless by the project's stand-in (section 8) and mutant 2 stays
+  open. The row stays in tb/pending with a reason that starts with 'tool:'.
 * The per-bank fields but close_time stay ungated (section 2).
+* Hold at FF is +0.4 ps on a shift path in r30-rec: met, with little to
+  spare.

@@ -391,7 +391,7 @@ metal-only ECO (release 2.1), Hold cells, core_clk skew and spare flops of
 Release 3.0 is the clock-gated implementation of the 2.1 function at
 1.111 ns in the outline of release 1.0. It builds with ``make RELEASE=3.0``
 in build/lp and is judged by signoff/typhoon_cst_lp.toml (typhoon_cst_lp).
-It is not signed off, and no sign-off run of it is recorded.
+It is not signed off: its mutant check stays below its bar (section 5.1).
 
 ``make signoff`` now signs off release 3.0. It builds the final DEF of 1.0,
 from which the [frozen] check of 3.0 starts, and then runs the 3.0
@@ -400,6 +400,44 @@ is now ``make signoff-2.1``. It builds the 1.0 and 2.0 layouts, checks the
 2.0 files against their manifest, makes and signs off the 2.1 layout and
 checks the 2.1 files against theirs. ``make signoff-2.0``, ``signoff-1.1``
 and ``signoff-1.0`` are unchanged.
+
+5.1 Sign-off
+------------
+
+Run ``r30-rec`` was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a
+clean clone of commit ab8dc8c with an empty build folder. It built the 1.0
+layout (the [frozen] start) and the 3.0 layout, ran the sign-off and the
+project's scripts, and wrote the typhoon_cst_lp rows of runs/signoff.csv
+(committed in 04060fb). Verdict: SIGNOFF OPEN typhoon_cst_lp, 28 passed,
+open: mutants, which caught 23 of 30 (76.7%, bar 26) and 17 of 20 of the
+control draw. Every project script passed: metrics, skew through the gates,
+scan shift through every chain, four-state reset runs, pin order, views,
+LEF pins equal to 1.0's, spare list, gate check and gate report. Its
+figures are in the README and in Layout runs of release 3.0. No --release
+run was made, since a release run fails with an item open.
+
+Run ``power-3.0-a`` was ``make RELEASE=3.0 power-breakdown`` in the same
+clone, on the output of r30-rec: 56.82 mW reconciled with the 8 sign-off
+power figures (Layout runs of release 3.0, section 7).
+
+Run ``mproof-1`` was ``make RELEASE=3.0 mutant-proofs`` in the workspace on
+the 3.0 source of ab8dc8c: survivors 6, 10, 18, 27 and 33 proved harmless
+at their units' outputs, the control found to differ, survivors 2 and 3 not
+proved (Typhoon-CST verification plan, section 9.2).
+
+5.2 The released builds from the 3.0 commit
+-------------------------------------------
+
+From commit ab8dc8c, a second clean clone with an empty build folder rebuilt
+the layouts of 1.0, 1.1, 2.0 and 2.1, and each set of files equals its
+manifest (run ``r30-man``: runs/manifest_1.0.txt, manifest_1.1.txt,
+manifest_2.0.txt and manifest_2.1.txt all PASS). No file that the sign-offs
+of 1.0, 1.1, 2.0 and 2.1 read had changed since runs ``r21-1.0``,
+``r21-1.1``, ``r23-2.0`` and ``r23-rel``, judged by comparing the input list
+of each run's report with the files, so those sign-offs were not run again.
+``make signoff-2.1`` was run once in that clone (run ``r30-2.1``): SIGNOFF
+PASS typhoon_cst_7200-eco1, 30 passed, its files equal to
+runs/manifest_2.1.txt.
 
 6. CI runs
 ==========
@@ -436,6 +474,9 @@ e3bd4de   11 passed, 0 failed (the ten steps of ``make     392 s, the 2.1
 ec831cf   11 passed, 0 failed, on the present machine      495 s, most of it
                                                            the 2.1 mutant
                                                            check
+04060fb   14 passed, 0 failed, the first CI of the 3.0     990 s
+          flow, in a fresh clone with an empty HOME
+c1ff249   Passed, as the landing of that commit ran it     650 s
 ========= ================================================ ===================
 
 At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage
@@ -453,8 +494,8 @@ can no longer change, ran in their whole sign-off (``make signoff-1.0``,
 The 24 minutes of commit bf7d4cc were measured on an earlier machine, where
 the 2.0 mutant check alone took 21 minutes, so that time and the later ones
 are not comparable. On the present machine too, the mutants of one level
-set the time of CI. CI now runs the flow of release 3.0, and its time has
-not been measured yet.
+set the time of CI. From commit 04060fb on, CI runs the flow of release
+3.0 through placement and the 3.0 mutant check, which set its time.
 
 7. Make targets
 ===============
@@ -489,8 +530,15 @@ Command                          Does
                                  of typhoon_cst_lp, landing points, pin order,
                                  metrics with the scan skew, views, LEF pins
                                  against 1.0, spare list, clock gate check and
-                                 report, and picture
+                                 report, picture, and the survivor proofs
 ``make RELEASE=3.0 lp-source``   the 3.0 source copy in build/lp/src
+``mutant-proofs``                with RELEASE=3.0: the proofs of the mutant
+                                 check's survivors (``-selftest`` on bad cases;
+                                 ``mutant-proofs-open`` fails while a survivor
+                                 stays unproved)
+``views-compare-2.1``            with RELEASE=3.0: every Liberty table of the 3.0
+                                 views against 2.1's, and a summary by port
+                                 group (``-selftest`` on a cut report)
 ``make signoff-2.1``             release 2.1: the 1.0 and 2.0 layouts, the 2.0
                                  manifest, the ECO in build/7200/eco1 (``make
                                  SPEED=7200 spare-eco-gds``), the whole ``signoff

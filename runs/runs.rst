@@ -135,3 +135,24 @@ lp-r2           registered resets of gated groups (e6c0d57): 9,632    lp_3.0.rst
                 gated bits, setup +32.2 ps, hold +4.6 ps, 56.78 mW;
                 mutants 80%
 =============== ===================================================== ======================
+
+The runs below were made in clean clones with empty build folders, except
+mproof-1, which read the workspace's 3.0 source copy.
+
+=============== ===================================================== ======================
+Run             What it decided                                       Record
+=============== ===================================================== ======================
+r30-rec         the deciding sign-off of 3.0 (ab8dc8c, --record):     releases.rst
+                SIGNOFF OPEN, 28 passed, open: mutants 23 of 30;      (section 5.1),
+                56.82 mW, setup +35.9 ps, hold +0.4 ps                lp_3.0.rst
+power-3.0-a     the workload power of r30-rec by unit and group       lp_3.0.rst
+                (``make RELEASE=3.0 power-breakdown``)                (section 7)
+r30-man         the 1.0, 1.1, 2.0 and 2.1 files from ab8dc8c equal    releases.rst
+                their manifests                                       (section 5.2)
+r30-2.1         ``make signoff-2.1`` from ab8dc8c: SIGNOFF PASS       releases.rst
+                typhoon_cst_7200-eco1, 30 passed                      (section 5.2)
+mproof-1        the survivors of r30-rec's mutant check: 6, 10, 18,   lp_3.0.rst
+                27 and 33 proved harmless, 2 and 3 not                (section 8)
+r30-views       every Liberty table of the r30-rec views against      integration notes
+                those of r30-2.1 (``views-compare-2.1``)              (section 16.3)
+=============== ===================================================== ======================
