@@ -55,6 +55,7 @@ lp-r1    76 gates for 5,290 bits; 455 bits in sets under 8; 253 bits with a
          late or untimed enable
 lp-r2    395 gates for 9,632 bits; 535 bits in sets under 8; 253 late or
          untimed
+r30-rec  as lp-r2 (the same source and synthesis settings)
 ======== ====================================================================
 
 In lp-r1 only groups without a reset were gated. Every enable that reached
@@ -92,6 +93,7 @@ Run      Gates after the split           Placement, worst setup / hold (ps)
 ======== ============================== ==========================================
 lp-r1    76 into 401 (325 copies)        +35.8 / +2.2, with the enable margin
 lp-r2    395 into 830 (435 copies)       +30.2 / +3.6, with the enable margin
+r30-rec  395 into 830 (435 copies)       as lp-r2
 ======== ============================== ==========================================
 
 4. After the tree
@@ -108,6 +110,8 @@ Run      core_clk registers, free / gated mean (ps)   Spread (ps)       Enables,
 lp-r1    12,824 at 305.7 / 2,938 at 308.7             276.0 to 322.8,   436, 0 missing, +159.8
                                                       46.8, no pad
 lp-r2    9,970 at 311.0 / 5,798 at 311.0              280.7 to 333.3,   865, 0 missing, +37.0
+                                                      52.6, no pad
+r30-rec  9,970 at 311.0 / 5,798 at 311.0              280.7 to 333.3,   865, 0 missing, +37.0
                                                       52.6, no pad
 ======== ============================================ ================= ==============================
 
@@ -152,7 +156,15 @@ lp-r1    func hold +1.1 to +5.2 ps (32 nets);       not run
 lp-r2    func hold -7.9 to +5.6 ps (70 nets);       8,456 cells to a higher Vt, setup +31.3 to
          shift hold -53.1 to +6.2 ps (331 nets);    +25.3 ps, leakage at SS 831 to 651 uW
          setup +31.3 ps
+r30-rec  func hold -21.2 to +5.2 ps (262 nets);     5,966 cells to a higher Vt (1,219 SLVT to
+         shift hold -51.9 to +5.5 ps (331 nets);    LVT, 4,747 LVT to RVT), setup +24.1 to
+         setup +30.9 to +24.1 ps                    +24.3 ps, leakage at SS 833 to 646 uW
 ======== ========================================== ===========================================
+
+In r30-rec the macro balance after global routing moved the macro clock
+arrivals, so the routed func repair met 21 ps of hold into the macros'
+data pins where lp-r2 met 8 ps, and rewired 262 nets for it; the flow's
+setup fell from +30.9 to +24.1 ps, and the sign-off's is +35.9 ps.
 
 The macro lead of lp-r2, the macro clock pins' arrival before the mean
 core_clk register's, was 27.7 ps at SS against the project's 20 ps.
