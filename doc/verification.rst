@@ -1466,13 +1466,23 @@ the run ends with the state check of the workload run.
   mutant 10 (section 6.3), but the sign-off bench cannot include it,
   because the sign-off's design rule fails a bench that holds a bind
   (section 5).
-- Mutant 3 changes the query overlay of the mode-register image in a state
-  in which the active MRW and a queue entry hold the same address at a
-  query read. The analysis of release 2.1 (section 6.3) shows that state
-  unreachable while half_first alternates. The proof runs on mr_image with
-  half_first made as the clock unit makes it and sweep_done never high
-  while the unit sweeps (tests/cases/mutants/mr_image_env.sv). See section
-  9.3 for its result.
+- Mutant 3 changes the pending MRW bytes that a query read takes, where
+  queue entry 2 holds the query's address: byte lane 0 takes the entry's
+  value although the entry holds none for chip select 0. The answer masks
+  each chip select's bytes by its present bit, so the change shows only if
+  the active MRW or queue entry 0 or 1 also holds the address and gave
+  chip select 0 a value. The direct proof of the mutant on mr_image is left
+  undecided by both provers (dprove, and property-directed reachability
+  after 800 s). Instead ``mutant-proofs`` proves an invariant of mr_image
+  with half_first made as the clock unit makes it and sweep_done never high
+  while the unit sweeps (tests/cases/mutants/mr_image_env.sv and
+  mr_image_query_matches.sv): at every query read, at most one of the
+  active MRW and the eight queue entries holds the query's address. With
+  one match at most, the byte that the mutant changes is one that the
+  answer masks, so the mutant changes no answer; that last step is read
+  from the source, not proved. The self-test shows the invariant failing
+  on a copy whose lanes never merge into a queue entry. The analysis of
+  release 2.1 (section 6.3) gave the same reason.
 - Mutant 2 stops the asynchronous reset of the core-side synchronizer of a
   CA FIFO's write pointer. With scan_mode held at 0 and the clocks free,
   the proof finds a 20-step sequence in which a subchannel reset is low for
@@ -1497,12 +1507,13 @@ goal 26 of 30) and 17 of 20 of the control draw (85%); 6 further mutants
 were proved equivalent by the sign-off. Runs lp-r1 and lp-r2 had caught 24
 of 30 of the same draw.
 
-Run mproof-1 (Layout runs of release 3.0, section 8), ``make RELEASE=3.0
-mutant-proofs`` on the same source, proved survivors 6, 10, 18, 27 and 33
-unable to change the outputs of their units and found the control case to
-differ; ``mutant-proofs-selftest`` passed. Survivor 2 differs in its proof
-as section 9.2 says and is listed in tests/cases/mutants/open.toml, whose
-target fails while it stays there. Survivor 3: see below.
+Runs mproof-1 and mproof-2 (Layout runs of release 3.0, section 8), ``make
+RELEASE=3.0 mutant-proofs`` on the same source, proved survivors 6, 10, 18,
+27 and 33 unable to change the outputs of their units, found the control
+case to differ, and proved the invariant that covers survivor 3;
+``mutant-proofs-selftest`` passed. Survivor 2 differs in its proof as
+section 9.2 says and is listed in tests/cases/mutants/open.toml, whose
+target fails while it stays there.
 
 The sign-off's figure stays 23 of 30: a mutant that the project proves
 harmless is not replaced in the sign-off's draw, so no figure for a draw

@@ -218,9 +218,10 @@ hold cells are 1,103 (2.0: 1,783).
 
 The mutant check of r30-rec caught 23 of 30 mutants of its draw (goal 26)
 and 17 of 20 of the control draw, and proved 6 more harmless. Its seven
-survivors (2, 3, 6, 10, 18, 27, 33) were taken to run mproof-1, ``make
-RELEASE=3.0 mutant-proofs`` in the workspace on the source of commit
-ab8dc8c (the 3.0 copy is the same at the later commits), with 8 jobs:
+survivors (2, 3, 6, 10, 18, 27, 33) were taken to runs mproof-1 and
+mproof-2, ``make RELEASE=3.0 mutant-proofs`` in the workspace on the 3.0
+source copy (the same from commit ab8dc8c on), with 8 jobs. mproof-2 added
+the invariant that covers mutant 3:
 
 ======= =================== ============================== =========== =======
 Mutant  Unit                Change                         Result      Time
@@ -233,24 +234,27 @@ Mutant  Unit                Change                         Result      Time
                             every cycle
 33      bank_tracker        per-bank load enable widened   equivalent  55 s
 900     bank_tracker        control: open bits inverted    differs     39 s
-3       mr_image with its   query overlay of queue entry   see below
-        half_first          2
+3       mr_image with its   query overlay of queue entry   undecided   72 s,
+        half_first          2 (direct proof: dprove, then              800 s
+                            reachability, by hand)
+3       the same            invariant: one address match   holds       252 s
+                            at most at a query read
 2       ca_capture          read-side synchronizer reset   differs     11 s
                             held off
 ======= =================== ============================== =========== =======
 
-The times are each case's whole time, reading both copies included. The
-proofs, their limits and the analysis of 2 and 3 are in the verification
-plan, section 9.2. Mutant 2 differs only under a one-step subchannel reset
+The times are each case's whole time in mproof-1 (mproof-2 for the
+invariant), reading both copies included. The proofs, their limits and the
+analysis of 2 and 3 are in the verification plan, section 9.2. Mutant 2 differs only under a one-step subchannel reset
 pulse at a core_clk edge (tests/cases/mutants/open.toml).
 
 9. Open
 =======
 
 * Mutants: 23 of 30 (76.7%) in r30-rec, 24 of 30 (80%) in lp-r1 and lp-r2,
-  against 85%. The survivors are the sign-off's undecided proofs; five are
-  proved harmless by the project's stand-in (section 8) and mutant 2 stays
-  open. The row stays in tb/pending with a reason that starts with 'tool:'.
+  against 85%. The survivors are the sign-off's undecided proofs; six are
+  proved harmless by the project's stand-in (section 8), mutant 3 through
+  an invariant, and mutant 2 stays open. The row stays in tb/pending with a reason that starts with 'tool:'.
 * The per-bank fields but close_time stay ungated (section 2).
 * Hold at FF is +0.4 ps on a shift path in r30-rec: met, with little to
   spare.

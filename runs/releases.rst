@@ -420,10 +420,11 @@ Run ``power-3.0-a`` was ``make RELEASE=3.0 power-breakdown`` in the same
 clone, on the output of r30-rec: 56.82 mW reconciled with the 8 sign-off
 power figures (Layout runs of release 3.0, section 7).
 
-Run ``mproof-1`` was ``make RELEASE=3.0 mutant-proofs`` in the workspace on
-the 3.0 source of ab8dc8c: survivors 6, 10, 18, 27 and 33 proved harmless
-at their units' outputs, the control found to differ, survivors 2 and 3 not
-proved (Typhoon-CST verification plan, section 9.2).
+Runs ``mproof-1`` and ``mproof-2`` were ``make RELEASE=3.0 mutant-proofs``
+in the workspace on the 3.0 source of ab8dc8c. mproof-1 proved survivors
+6, 10, 18, 27 and 33 harmless at their units' outputs and found the control
+to differ; mproof-2 also proved the invariant that covers survivor 3.
+Survivor 2 is not proved (Typhoon-CST verification plan, section 9.2).
 
 5.2 The released builds from the 3.0 commit
 -------------------------------------------

@@ -137,7 +137,7 @@ lp-r2           registered resets of gated groups (e6c0d57): 9,632    lp_3.0.rst
 =============== ===================================================== ======================
 
 The runs below were made in clean clones with empty build folders, except
-mproof-1, which read the workspace's 3.0 source copy.
+mproof-1 and mproof-2, which read the workspace's 3.0 source copy.
 
 =============== ===================================================== ======================
 Run             What it decided                                       Record
@@ -153,6 +153,8 @@ r30-2.1         ``make signoff-2.1`` from ab8dc8c: SIGNOFF PASS       releases.r
                 typhoon_cst_7200-eco1, 30 passed                      (section 5.2)
 mproof-1        the survivors of r30-rec's mutant check: 6, 10, 18,   lp_3.0.rst
                 27 and 33 proved harmless, 2 and 3 not                (section 8)
+mproof-2        the same with the invariant that covers survivor 3:   lp_3.0.rst
+                6 of 7 proved harmless, 2 open                        (section 8)
 r30-views       every Liberty table of the r30-rec views against      integration notes
                 those of r30-2.1 (``views-compare-2.1``)              (section 16.3)
 =============== ===================================================== ======================

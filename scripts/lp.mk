@@ -346,9 +346,10 @@ views-compare-2.1-selftest:
 # within its time as a survivor. Each survivor of the deciding run is written
 # into a copy of the 3.0 source by a patch in tests/cases/mutants/ and
 # compared with the design at the outputs of its unit, from a start of zeros
-# with every input free (verification plan, section 9.2). survivors.toml
-# lists the mutants that this proves and a control that must differ;
-# open.toml lists those that it does not, and fails while they stay open.
+# with every input free, or covered by an invariant of the unit
+# (verification plan, section 9.2). survivors.toml lists the mutants that
+# this proves and a control that must differ; open.toml lists those that it
+# does not, and fails while they stay open.
 MUTANT_PROOF_DIR   := $(BUILD)/mutant_proofs
 MUTANT_PROOF_JOBS  ?= $(THREADS)
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --source $(LP_SRC)/rtl --cases tests/cases/mutants/$(1) \
@@ -365,7 +366,7 @@ mutant-proofs-open: $(LP_DESIGN)
 	  cat $(MUTANT_PROOF_DIR)/open.log; exit $$status
 
 # A real fault claimed harmless must fail, and so must a patch that does
-# not apply.
+# not apply and an invariant claimed of a copy that breaks it.
 mutant-proofs-selftest: $(LP_DESIGN)
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	@if $(call mutant_proof,selftest.toml) > $(MUTANT_PROOF_DIR)/selftest.log 2>&1; then \
@@ -374,6 +375,8 @@ mutant-proofs-selftest: $(LP_DESIGN)
 	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a real fault was not found"; exit 1; }
 	@grep -q "^FAIL mutant 902: selftest_stale.patch does not apply" $(MUTANT_PROOF_DIR)/selftest.log \
 	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a stale patch was not refused"; exit 1; }
-	@echo "PASS selftest: the mutant proof finds a real fault and refuses a stale patch"
+	@grep -q "^FAIL invariant 903 on mr_image_query_matches: fails, expected holds" $(MUTANT_PROOF_DIR)/selftest.log \
+	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a broken invariant was not found"; exit 1; }
+	@echo "PASS selftest: the mutant proof finds a real fault and a broken invariant, and refuses a stale patch"
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-proofs-selftest

@@ -23,6 +23,12 @@ copies form a miter whose registers start at zero, and ABC decides whether
 any input sequence makes an output differ: by dprove, or for a case with
 prover = "pdr" by property-directed reachability.
 
+A case of kind "invariant" reads the unit once (after its patch, if it has
+one) and proves that its one output, named by "output", never rises from
+a start of zeros, by property-directed reachability; it expects "holds" or
+"fails". A wrapper in the cases folder computes that output from the
+unit's registers.
+
 A case passes only when ABC's verdict is the one expected. A patch that does
 not apply, a tool that fails or is missing, a time-out or an answer that
 is neither verdict fails the case, and any failed case makes the exit
@@ -52,7 +58,7 @@ PROVERS = {
     # miter whose proof needs an invariant that induction does not find
     "pdr": "read_aiger miter.aig; print_stats; &get; &scorr; &put; print_stats; pdr -T {seconds}",
 }
-VERDICTS = ("equivalent", "differs")
+VERDICTS = {"miter": ("equivalent", "differs"), "invariant": ("holds", "fails")}
 
 
 def fail(message):
@@ -70,12 +76,18 @@ def read_cases(path):
         fail(f"{path}: no [[case]] entries")
     base = os.path.dirname(os.path.abspath(path))
     for case in cases:
-        for key in ("number", "top", "files", "patch", "expect", "change"):
+        case.setdefault("kind", "miter")
+        needed = ["number", "top", "files", "expect", "change"]
+        needed += ["patch"] if case["kind"] == "miter" else ["output"]
+        for key in needed:
             if key not in case:
                 fail(f"{path}: a case lacks '{key}'")
-        if case["expect"] not in VERDICTS:
-            fail(f"{path}: case {case['number']}: expect is one of {VERDICTS}")
-        case["patch"] = os.path.join(base, case["patch"])
+        if case["kind"] not in VERDICTS:
+            fail(f"{path}: case {case['number']}: kind is one of {sorted(VERDICTS)}")
+        if case["expect"] not in VERDICTS[case["kind"]]:
+            fail(f"{path}: case {case['number']}: expect is one of {VERDICTS[case['kind']]}")
+        if "patch" in case:
+            case["patch"] = os.path.join(base, case["patch"])
         case["extra"] = [os.path.join(base, name) for name in case.get("extra", [])]
         case["extra"] += [os.path.abspath(name) for name in case.get("models", [])]
         case.setdefault("parameters", {})
@@ -119,10 +131,18 @@ def variant_script(case, name, folder):
     if case["boxes"]:
         lines.append("expose -evert " + " ".join(f"t:{box}" for box in case["boxes"]))
         lines.append("select -assert-none " + " ".join(f"t:{box}" for box in case["boxes"]))
+    if case["kind"] == "invariant":
+        # the property's flag is the only output; macro inputs are not judged
+        lines.append(f"select -assert-count 1 {case['top']}/o:{case['output']}")
+        lines.append(f"delete -port {case['top']}/o:* {case['top']}/w:{case['output']} %d")
     lines += ["opt_clean", "memory -nomap", "memory_map", "opt -fast"]
     if case["one_clock"]:
         lines.append("clk2fflogic")
-    lines += [f"rename {case['top']} {name}", f"write_rtlil {name}.il"]
+    if case["kind"] == "invariant":
+        lines += ["techmap", "opt -fast", "dffunmap", "setundef -undriven -zero", "setundef -init -zero",
+                  "aigmap", "opt_clean -purge", "select -assert-count 1 o:*", "write_aiger -zinit property.aig"]
+    else:
+        lines += [f"rename {case['top']} {name}", f"write_rtlil {name}.il"]
     return "\n".join(lines) + "\n"
 
 
@@ -147,6 +167,8 @@ def prove(case, work, timeout):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     started = time.time()
+    if case["kind"] == "invariant":
+        return prove_invariant(case, folder, timeout, started)
     for name in ("gold", "mutant"):
         shutil.copytree(SOURCE, os.path.join(folder, name))
     patch = ["patch", "-p1", "--forward", "--batch", "-d", os.path.join(folder, "mutant"), "-i", case["patch"]]
@@ -194,6 +216,45 @@ def prove(case, work, timeout):
     if found[0] != case["expect"]:
         return f"FAIL {summary}"
     return f"PASS {summary}"
+
+
+def prove_invariant(case, folder, timeout, started):
+    """An invariant case: the unit's one output flags a state that must never
+    be reached from a start of zeros; a patch, if given, is applied first."""
+    number = case["number"]
+    shutil.copytree(SOURCE, os.path.join(folder, "design"))
+    if "patch" in case:
+        patch = ["patch", "-p1", "--forward", "--batch", "-d", os.path.join(folder, "design"), "-i", case["patch"]]
+        code, _ = run(patch + ["--dry-run"], os.path.join(folder, "patch_check.log"), 60, folder)
+        if code != 0:
+            return f"FAIL case {number}: {os.path.basename(case['patch'])} does not apply (patch_check.log)"
+        run(patch, os.path.join(folder, "patch.log"), 60, folder)
+    script = os.path.join(folder, "design.ys")
+    with open(script, "w") as out:
+        out.write(variant_script(case, "design", folder))
+    code, _ = run(["yosys", "-q", "-l", "design.log", "-s", script], os.devnull, timeout, folder)
+    if code != 0 or not os.path.getsize(os.path.join(folder, "property.aig")):
+        return f"FAIL case {number}: reading the unit failed (design.log)"
+    log = os.path.join(folder, "prove.log")
+    script = PROVERS["pdr"].format(seconds=max(timeout - 60, 60)).replace("miter.aig", "property.aig")
+    code, seconds = run(["yosys-abc", "-c", script], log, timeout, folder)
+    text = open(log).read()
+    if code is None:
+        return f"FAIL case {number}: no answer within {timeout} s (prove.log)"
+    if code != 0:
+        return f"FAIL case {number}: the prover exited {code} (prove.log)"
+    stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", text)
+    if not stats or int(stats.group(3)) == 0:
+        return f"FAIL case {number}: the property has no registers or no statistics (prove.log)"
+    holds = bool(PROVED.search(text))
+    fails = bool(re.search(r"was asserted in frame \d+", text))
+    if holds == fails:
+        return f"FAIL case {number}: no single verdict in prove.log"
+    found = "holds" if holds else "fails"
+    summary = (f"invariant {number} on {case['top']}: {found}, expected {case['expect']} "
+               f"({stats.group(3)} registers, {stats.group(4)} and-gates; {seconds:.0f} s to prove, "
+               f"{time.time() - started:.0f} s in all)")
+    return f"{'PASS' if found == case['expect'] else 'FAIL'} {summary}"
 
 
 def main():
