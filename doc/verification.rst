@@ -1336,13 +1336,14 @@ new load enables are added by the patch power/tb.patch. make RELEASE=3.0
 lp-source applies it after the RTL patches to the copy under build/lp/src,
 whose bench the sign-off of release 3.0 runs.
 
-9.1 Runs lp_reset, lp_idle and lp_load
---------------------------------------
+9.1 Runs lp_reset, lp_idle, lp_load and lp_banks
+------------------------------------------------
 
-The sign-off takes at most twelve runs, so the three tests follow other
+The sign-off takes at most twelve runs, so the four tests follow other
 runs, as in section 8.2: ``+test=wrap +then=lp_reset``, ``+test=reset_core
-+seed=3 +then=lp_idle`` and ``+test=phases +phase_a=0.9 +phase_b=0.0
-+wander_ns=0.3 +seed=2 +then=lp_load``. Each test checks every request
++seed=3 +then=lp_idle``, ``+test=phases +phase_a=0.9 +phase_b=0.0
++wander_ns=0.3 +seed=2 +then=lp_load`` and ``+test=starts +seed=5
++then=lp_banks``. Each test checks every request
 that it makes against the 5 half_clk cycles of the query latency. Requests
 sent in a batch are queued together, so that each is accepted at the first
 opportunity after the one before. Every line of a run that gives a result
@@ -1419,6 +1420,18 @@ bursts of 2,000 cycles (``+load_cycles`` sets the length), each followed by
 port rests. The slots per cycle must be at least 4 in every burst and every
 request must be answered within 5 half_clk cycles. PRED_DROP is checked and
 the run ends with the state check of the workload run.
+
+lp_banks follows starts and checks that each single command reaches its
+own banks' load enable, from each of the four slots of a word, since a
+bank's fields load only in a cycle whose commands reach it or in which an
+age ticks. For each slot k, with every command at slot k of a word of its
+own: after a PREab of each rank, ACTs open BA 0, 1 and 3 of every rank and
+bank group, and every bank of both subchannels is read; a PREsb of each
+rank and BA then closes them, and every bank is read again; then BA 2 of
+every rank and bank group is opened and closed by PREsb, and every bank is
+read once more. The run ends with the state check of the workload run. The
+test was added for survivor 99 of the control draw of run r30-rec (a PREsb
+term missing from one bank's load enable), which it catches (section 9.3).
 
 9.2 Limits
 ----------
@@ -1514,6 +1527,18 @@ case to differ, and proved the invariant that covers survivor 3;
 ``mutant-proofs-selftest`` passed. Survivor 2 differs in its proof as
 section 9.2 says and is listed in tests/cases/mutants/open.toml, whose
 target fails while it stays there.
+
+Run mut-3, ``signoff run signoff/typhoon_cst_lp.toml --only
+bench,mutants`` in the workspace with lp_banks added, passed the bench and
+caught 23 of 30 of the draw and 18 of 20 of the control draw (90%):
+survivor 99 is caught by lp_banks. Control survivors 95 and 111 remain.
+Mutant 95 widens one bank's ACT match (rank 1, bank group 6, BA 2 of
+subchannel B at slot 0), which the per-bank load enable of 3.0 masks
+except in a cycle in which an age ticks; a trial test with ACTs at slot 0
+across 34 such ticks (34,000 words, not kept) did not catch it either, and
+the reason was not found. Mutant 111 stops the ages of the tFAW history of
+rank_state; no test was written for it. Both stay listed misses, within
+the control bar.
 
 The sign-off's figure stays 23 of 30: a mutant that the project proves
 harmless is not replaced in the sign-off's draw, so no figure for a draw
