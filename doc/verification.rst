@@ -1331,7 +1331,7 @@ clock gates, and the power patch changes how the trackers and the
 mode-register images load their registers (Typhoon-CST design plan, section
 11). The ports must behave as in 2.1, cycle for cycle, so every run of
 sections 2, 7 and 8 applies unchanged. tb/, eco/tb.patch and
-eco/pred_err_stop/tb.patch stay as they are, and three tests aimed at the
+eco/pred_err_stop/tb.patch stay as they are, and four tests aimed at the
 new load enables are added by the patch power/tb.patch. make RELEASE=3.0
 lp-source applies it after the RTL patches to the copy under build/lp/src,
 whose bench the sign-off of release 3.0 runs.
@@ -1440,7 +1440,7 @@ term missing from one bank's load enable), which it catches (section 9.3).
   the gate report of the layout, not here, and the registers held while
   unused (design plan, section 11.2) are covered only by their effect at
   the ports.
-- The three tests run at the seeds, phases and period of the runs that they
+- The four tests run at the seeds, phases and period of the runs that they
   follow only.
 - rst_n is the only reset that the new tests pull. The subchannel resets
   are run by reset_ca and err_stop (sections 2 and 8) as they stand.
