@@ -32,6 +32,9 @@ lp-r1     7bd3881   5,290 (76)   +47.1   +1.5    62.67    80%      FAIL: power, 
                                                                    record
 lp-r2     e6c0d57   9,632 (395)  +32.2   +4.6    56.78    80%      FAIL: mutants, record
 r30-rec   ab8dc8c   9,632 (395)  +35.9   +0.4    56.82    76.7%    OPEN: mutants (pending)
+r30-re1   b0e098e   as r30-rec   +35.9   +0.4    56.82    76.7%    OPEN: mutants (tool row)
+r30-re2   a762405   as r30-rec   +35.9   +0.4    56.82    76.7%    OPEN: mutants (tool row);
+                                                                   control draw 90%
 ========= ========= ============ ======= ======= ======== ======== =========================
 
 r30-rec differs from lp-r2 by the macro clock balance after global routing

@@ -416,6 +416,17 @@ LEF pins equal to 1.0's, spare list, gate check and gate report. Its
 figures are in the README and in Layout runs of release 3.0. No --release
 run was made, since a release run fails with an item open.
 
+Runs ``r30-re1`` and ``r30-re2`` repeated ``make signoff THREADS=8``
+without flags in clean clones with empty build folders, at commit b0e098e
+(with the survivor proofs and the tool row in tb/pending) in 36 minutes,
+and at commit a762405 (with the bench test lp_banks) in 42 minutes. Both
+gave SIGNOFF OPEN typhoon_cst_lp, 29 passed (record 18 of 18 included),
+open: mutants, under the tool row, and every project script passed, the
+survivor proofs included (6 of 6 cases in r30-re1, 7 of 7 in r30-re2). Of
+the 105 figures of the sign-off's report, r30-re1 equals r30-rec in all but
+the RTL simulation time, and r30-re2 in all but that and the control
+mutants, 90% against 85%, which lp_banks raised.
+
 Run ``power-3.0-a`` was ``make RELEASE=3.0 power-breakdown`` in the same
 clone, on the output of r30-rec: 56.82 mW reconciled with the 8 sign-off
 power figures (Layout runs of release 3.0, section 7).
@@ -478,6 +489,8 @@ ec831cf   11 passed, 0 failed, on the present machine      495 s, most of it
 04060fb   14 passed, 0 failed, the first CI of the 3.0     990 s
           flow, in a fresh clone with an empty HOME
 c1ff249   Passed, as the landing of that commit ran it     650 s
+b0e098e   15 passed, 0 failed, with the survivor proofs,   712 s
+          in a fresh clone with an empty HOME
 ========= ================================================ ===================
 
 At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage

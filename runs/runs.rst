@@ -137,7 +137,7 @@ lp-r2           registered resets of gated groups (e6c0d57): 9,632    lp_3.0.rst
 =============== ===================================================== ======================
 
 The runs below were made in clean clones with empty build folders, except
-mproof-1 and mproof-2, which read the workspace's 3.0 source copy.
+mproof-1, mproof-2 and mut-3, which read the workspace's 3.0 source copy.
 
 =============== ===================================================== ======================
 Run             What it decided                                       Record
@@ -157,4 +157,10 @@ mproof-2        the same with the invariant that covers survivor 3:   lp_3.0.rst
                 6 of 7 proved harmless, 2 open                        (section 8)
 r30-views       every Liberty table of the r30-rec views against      integration notes
                 those of r30-2.1 (``views-compare-2.1``)              (section 16.3)
+r30-re1         ``make signoff`` at b0e098e: SIGNOFF OPEN under the   releases.rst
+                tool row, figures equal to r30-rec's                  (section 5.1)
+mut-3           bench and mutants with lp_banks (workspace): control  verification plan
+                draw 18 of 20                                         (section 9.3)
+r30-re2         ``make signoff`` at a762405: as r30-re1, control      releases.rst
+                mutants 90%                                           (section 5.1)
 =============== ===================================================== ======================
