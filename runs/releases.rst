@@ -491,6 +491,8 @@ ec831cf   11 passed, 0 failed, on the present machine      495 s, most of it
 c1ff249   Passed, as the landing of that commit ran it     650 s
 b0e098e   15 passed, 0 failed, with the survivor proofs,   712 s
           in a fresh clone with an empty HOME
+cc0dbd3   15 passed, 0 failed, with lp_banks, in a fresh   743 s
+          clone with an empty HOME
 ========= ================================================ ===================
 
 At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage
