@@ -1429,9 +1429,17 @@ own: after a PREab of each rank, ACTs open BA 0, 1 and 3 of every rank and
 bank group, and every bank of both subchannels is read; a PREsb of each
 rank and BA then closes them, and every bank is read again; then BA 2 of
 every rank and bank group is opened and closed by PREsb, and every bank is
-read once more. The run ends with the state check of the workload run. The
-test was added for survivor 99 of the control draw of run r30-rec (a PREsb
-term missing from one bank's load enable), which it catches (section 9.3).
+read once more. Then, for each of slots 0, 1 and 2, an ACT to every rank,
+bank group and BA of both subchannels ends in that slot and a REFsb to each
+other BA of its rank fills the rest of the word; a PREpb closes the bank in
+the next word, and every rank is read. Only the ACT's own bank is open, so
+no REFsb may count an error. The open bits pass from command to command
+within a cycle with no load enable, so an ACT whose match reaches another
+BA counts an error here even in a cycle in which no bank register loads.
+The run ends with the state check of the workload run. The test was added
+for survivors 99 and 95 of the control draw (a PREsb term missing from one
+bank's load enable, and a widened ACT match of one bank at slot 0), which
+it catches (section 9.3).
 
 9.2 Limits
 ----------
@@ -1496,17 +1504,58 @@ term missing from one bank's load enable), which it catches (section 9.3).
   from the source, not proved. The self-test shows the invariant failing
   on a copy whose lanes never merge into a queue entry. The analysis of
   release 2.1 (section 6.3) gave the same reason.
-- Mutant 2 stops the asynchronous reset of the core-side synchronizer of a
-  CA FIFO's write pointer. With scan_mode held at 0 and the clocks free,
-  the proof finds a 20-step sequence in which a subchannel reset is low for
-  one step exactly at a core_clk edge; replayed in an event-driven simulator
-  from an unknown start (a workspace run, not kept), the same sequence
-  shows no difference. A reset pulse
-  shorter than a clock cycle at a clock edge breaks the recovery and
-  removal timing that the sign-off checks, and the bench makes none, so
-  the mutant stays an open survivor. With scan_mode free as well, the proof
-  finds a sequence in which scan_mode falls at a core_clk edge while the
-  reset is low.
+- Mutant 2 stops the asynchronous reset of the core-side synchronizer of
+  the write pointer in subchannel B's CA FIFO. With scan_mode held at 0 and
+  the clocks free, the direct proof on ca_capture finds a 20-step sequence
+  in which a reset changes in the same step as a core_clk edge. That step
+  is an ordering that no circuit has: the edge comes first or the reset
+  does, and the free clocks reach both orders through the steps before and
+  after. The proof therefore holds each reset over every step in which
+  ca_clk or core_clk rises (tests/cases/mutants/ca_capture_env.sv). It then
+  finds a legal sequence, a one-step reset pulse (rst_n in the trace)
+  between two core_clk edges, after which the mutant's synchronizer still shows the old write
+  pointer while the read side is in reset. The reader's index then takes
+  another entry, and the difference reaches ``word`` two cycles later with
+  word_valid low. With the word compared only while word_valid is high,
+  the mutant changes no output of ca_capture. Six proofs on the design as
+  it stands carry this to the block's ports:
+
+  ====== =========================================================================
+  Case   Proved (outputs compared in full unless said)
+  ====== =========================================================================
+  2001   The decoder's commands and slot count do not change when the CA word
+         is held at all ones while word_valid is low, with every field of an
+         empty slot (kind CMD_NONE) cleared at the outputs
+  2002   Subchannel B's bank tracker gives the same outputs when every field of
+         an empty slot is cleared at its input; its events, answer and history
+         answer are compared only with their valid bits
+  2003   The same for subchannel B's mode-register image
+  2004   The same for the rank state unit, on both subchannels
+  2005   The idle predictor gives the same outputs when subchannel B's events
+         and history answers are cleared while their valid bits are low; the
+         prediction word is compared only while pred_valid is high
+  2006   The engine port gives the same outputs when subchannel B's bank answer
+         and the prediction word are cleared while their valid bits are low
+  ====== =========================================================================
+
+  These are every reader of subchannel B's word, commands and tracker
+  payloads in typhoon_cst.sv; that list is read from the source. Each proof
+  holds for every input sequence from a start of zeros, so the units agree
+  cycle by cycle around their loops. What is not covered: scan_mode is held
+  at 0 (with it free, the proof finds scan_mode falling at a core_clk edge
+  while the reset is low), the start is all zeros as in every case here,
+  and metastability of a reset synchronizer's first stage is not modelled.
+  The self-test shows a real fault found under the held resets (the read
+  side reset by the block reset only) and through a wrapper's parameter
+  (every command's row cleared).
+- Control survivor 111 holds one age of the tFAW history (entry 2 of
+  logical rank 3 of subchannel B, on an accepted ACT) for one window tick.
+  It is the age step of mutant 104 of section 8.5: a window error needs an
+  elapsed count below TFAW, at most 255, and an age lost once cannot turn a
+  gap of 256 to 1,023 cycles into one. ``mutant-proofs`` proves it harmless
+  at the outputs of the rank state unit by property-directed reachability,
+  with a control (entry 3 never ageing without an ACT) that differs only
+  after 1,026 steps, so the prover reaches beyond one window wrap.
 
 9.3 Results
 -----------

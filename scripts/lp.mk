@@ -348,8 +348,8 @@ views-compare-2.1-selftest:
 # compared with the design at the outputs of its unit, from a start of zeros
 # with every input free, or covered by an invariant of the unit
 # (verification plan, section 9.2). survivors.toml lists the mutants that
-# this proves and a control that must differ; open.toml lists those that it
-# does not, and fails while they stay open.
+# this proves, the unit proofs that carry mutant 2 to the block's outputs,
+# and controls that must differ.
 MUTANT_PROOF_DIR   := $(BUILD)/mutant_proofs
 MUTANT_PROOF_JOBS  ?= $(THREADS)
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --source $(LP_SRC)/rtl --cases tests/cases/mutants/$(1) \
@@ -360,13 +360,9 @@ mutant-proofs: $(LP_DESIGN)
 	@$(call mutant_proof,survivors.toml) > $(MUTANT_PROOF_DIR)/survivors.log 2>&1; status=$$?; \
 	  cat $(MUTANT_PROOF_DIR)/survivors.log; exit $$status
 
-mutant-proofs-open: $(LP_DESIGN)
-	@mkdir -p $(MUTANT_PROOF_DIR)
-	@$(call mutant_proof,open.toml) > $(MUTANT_PROOF_DIR)/open.log 2>&1; status=$$?; \
-	  cat $(MUTANT_PROOF_DIR)/open.log; exit $$status
-
-# A real fault claimed harmless must fail, and so must a patch that does
-# not apply and an invariant claimed of a copy that breaks it.
+# A real fault claimed harmless must fail, by a patch, by a parameter of a
+# wrapper and under resets held over clock edges, and so must a patch that
+# does not apply and an invariant claimed of a copy that breaks it.
 mutant-proofs-selftest: $(LP_DESIGN)
 	@mkdir -p $(MUTANT_PROOF_DIR)
 	@if $(call mutant_proof,selftest.toml) > $(MUTANT_PROOF_DIR)/selftest.log 2>&1; then \
@@ -377,6 +373,10 @@ mutant-proofs-selftest: $(LP_DESIGN)
 	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a stale patch was not refused"; exit 1; }
 	@grep -q "^FAIL invariant 903 on mr_image_query_matches: fails, expected holds" $(MUTANT_PROOF_DIR)/selftest.log \
 	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a broken invariant was not found"; exit 1; }
-	@echo "PASS selftest: the mutant proof finds a real fault and a broken invariant, and refuses a stale patch"
+	@grep -q "^FAIL mutant 904 in ca_capture_env: differs, expected equivalent" $(MUTANT_PROOF_DIR)/selftest.log \
+	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a real fault under held resets was not found"; exit 1; }
+	@grep -q "^FAIL mutant 905 in bank_tracker_view: differs, expected equivalent" $(MUTANT_PROOF_DIR)/selftest.log \
+	  || { cat $(MUTANT_PROOF_DIR)/selftest.log; echo "FAIL selftest: a real fault set by a parameter was not found"; exit 1; }
+	@echo "PASS selftest: the mutant proof finds real faults and a broken invariant, and refuses a stale patch"
 
-.PHONY: mutant-proofs mutant-proofs-open mutant-proofs-selftest
+.PHONY: mutant-proofs mutant-proofs-selftest

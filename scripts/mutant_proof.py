@@ -8,9 +8,13 @@ Usage: mutant_proof.py --source DIR --cases FILE --work DIR [--jobs N]
                        [--timeout S] [--only N,N]
 
 The cases file (TOML) lists, for each mutant, the patch that writes it into
-a copy of the RTL in --source, the unit whose outputs are compared, the
+a copy of the RTL in --source (or, instead of a patch, parameters of the
+top that the mutant copy takes, "mutant_parameters"), the unit whose
+outputs are compared, the
 files that the unit is read from (RTL names, "extra" files beside the cases
-file, "models" from the project's root), the top's parameters, inputs held
+file, "models" from the project's root, and "formal" files beside the cases
+file that use the global step and are read first by Yosys's Verilog reader
+with its formal option), the top's parameters, inputs held
 at a constant, the modules kept as black boxes, and the verdict expected
 ("equivalent" or "differs").
 
@@ -78,7 +82,10 @@ def read_cases(path):
     for case in cases:
         case.setdefault("kind", "miter")
         needed = ["number", "top", "files", "expect", "change"]
-        needed += ["patch"] if case["kind"] == "miter" else ["output"]
+        if case["kind"] == "invariant":
+            needed.append("output")
+        elif "mutant_parameters" not in case:
+            needed.append("patch")
         for key in needed:
             if key not in case:
                 fail(f"{path}: a case lacks '{key}'")
@@ -90,6 +97,7 @@ def read_cases(path):
             case["patch"] = os.path.join(base, case["patch"])
         case["extra"] = [os.path.join(base, name) for name in case.get("extra", [])]
         case["extra"] += [os.path.abspath(name) for name in case.get("models", [])]
+        case["formal"] = [os.path.join(base, name) for name in case.get("formal", [])]
         case.setdefault("parameters", {})
         case.setdefault("constants", {})
         case.setdefault("prover", "dprove")
@@ -97,6 +105,7 @@ def read_cases(path):
             fail(f"{path}: case {case['number']}: prover is one of {sorted(PROVERS)}")
         case.setdefault("boxes", [])
         case.setdefault("one_clock", False)
+        case["mutant_parameters"] = dict(case["parameters"], **case.get("mutant_parameters", {}))
     return cases
 
 
@@ -115,26 +124,30 @@ def run(command, log, timeout, cwd):
 
 def variant_script(case, name, folder):
     files = [os.path.join(folder, name, f) for f in case["files"]] + case["extra"]
+    top = case["top"]
+    parameters = case["mutant_parameters"] if name == "mutant" else case["parameters"]
     boxes = "".join(f" --blackboxed-module {box}" for box in case["boxes"])
-    boxes += "".join(f" -G {key}={value}" for key, value in sorted(case["parameters"].items()))
-    lines = [
-        f"read_slang {' '.join(files)} --top {case['top']}{boxes}",
-        f"hierarchy -check -top {case['top']}",
+    boxes += "".join(f" -G {key}={value}" for key, value in sorted(parameters.items()))
+    # modules on the global step are read first, by the Verilog reader
+    lines = [f"read_verilog -formal {name}" for name in case["formal"]]
+    lines += [
+        f"read_slang {' '.join(files)} --top {top}{boxes}",
+        f"hierarchy -check -top {top}",
         "proc",
         "flatten",
     ]
     # inputs held at a constant stop being ports of the unit
     for port, value in sorted(case["constants"].items()):
-        lines.append(f"select -assert-count 1 {case['top']}/w:{port}")
-        lines.append(f"delete -port {case['top']}/w:{port}")
+        lines.append(f"select -assert-count 1 {top}/w:{port}")
+        lines.append(f"delete -port {top}/w:{port}")
         lines.append(f"connect -set {port} {int(value)}")
     if case["boxes"]:
         lines.append("expose -evert " + " ".join(f"t:{box}" for box in case["boxes"]))
         lines.append("select -assert-none " + " ".join(f"t:{box}" for box in case["boxes"]))
     if case["kind"] == "invariant":
         # the property's flag is the only output; macro inputs are not judged
-        lines.append(f"select -assert-count 1 {case['top']}/o:{case['output']}")
-        lines.append(f"delete -port {case['top']}/o:* {case['top']}/w:{case['output']} %d")
+        lines.append(f"select -assert-count 1 {top}/o:{case['output']}")
+        lines.append(f"delete -port {top}/o:* {top}/w:{case['output']} %d")
     lines += ["opt_clean", "memory -nomap", "memory_map", "opt -fast"]
     if case["one_clock"]:
         lines.append("clk2fflogic")
@@ -142,7 +155,7 @@ def variant_script(case, name, folder):
         lines += ["techmap", "opt -fast", "dffunmap", "setundef -undriven -zero", "setundef -init -zero",
                   "aigmap", "opt_clean -purge", "select -assert-count 1 o:*", "write_aiger -zinit property.aig"]
     else:
-        lines += [f"rename {case['top']} {name}", f"write_rtlil {name}.il"]
+        lines += [f"rename {top} {name}", f"write_rtlil {name}.il"]
     return "\n".join(lines) + "\n"
 
 
@@ -171,6 +184,8 @@ def prove(case, work, timeout):
         return prove_invariant(case, folder, timeout, started)
     for name in ("gold", "mutant"):
         shutil.copytree(SOURCE, os.path.join(folder, name))
+    if "patch" not in case:
+        return prove_miter(case, folder, timeout, started)
     patch = ["patch", "-p1", "--forward", "--batch", "-d", os.path.join(folder, "mutant"), "-i", case["patch"]]
     code, _ = run(patch + ["--dry-run"], os.path.join(folder, "patch_check.log"), 60, folder)
     if code != 0:
@@ -178,6 +193,12 @@ def prove(case, work, timeout):
     code, _ = run(patch, os.path.join(folder, "patch.log"), 60, folder)
     if code != 0:
         return f"FAIL mutant {number}: patch failed"
+    return prove_miter(case, folder, timeout, started)
+
+
+def prove_miter(case, folder, timeout, started):
+    """Both copies are read, the miter is built and the prover decides it."""
+    number = case["number"]
     for name in ("gold", "mutant"):
         script = os.path.join(folder, f"{name}.ys")
         with open(script, "w") as out:
