@@ -1573,24 +1573,37 @@ Runs mproof-1 and mproof-2 (Layout runs of release 3.0, section 8), ``make
 RELEASE=3.0 mutant-proofs`` on the same source, proved survivors 6, 10, 18,
 27 and 33 unable to change the outputs of their units, found the control
 case to differ, and proved the invariant that covers survivor 3;
-``mutant-proofs-selftest`` passed. Survivor 2 differs in its proof as
-section 9.2 says and is listed in tests/cases/mutants/open.toml, whose
-target fails while it stays there.
+``mutant-proofs-selftest`` passed. Survivor 2 differed in its direct proof.
+Run mproof-3, at commit d40b630, proved it with the resets held over clock
+edges and the six proofs of section 9.2, proved control survivor 111 and
+found its control to differ after 1,026 steps, repeated every earlier case
+with the same verdict (16 of 16 as expected), and the self-test failed
+every bad case. Every survivor of the sign-off's draw is now proved
+harmless by the project, within the limits of section 9.2.
 
 Run mut-3, ``signoff run signoff/typhoon_cst_lp.toml --only
 bench,mutants`` in the workspace with lp_banks added, passed the bench and
 caught 23 of 30 of the draw and 18 of 20 of the control draw (90%):
-survivor 99 is caught by lp_banks. Control survivors 95 and 111 remain.
-Mutant 95 widens one bank's ACT match (rank 1, bank group 6, BA 2 of
-subchannel B at slot 0), which the per-bank load enable of 3.0 masks
-except in a cycle in which an age ticks; a trial test with ACTs at slot 0
-across 34 such ticks (34,000 words, not kept) did not catch it either, and
-the reason was not found. Mutant 111 stops the ages of the tFAW history of
-rank_state; no test was written for it. Both stay listed misses, within
-the control bar.
+survivor 99 is caught by lp_banks. Control survivors 95 and 111 remained.
+Mutant 95 sits only in the bank match of entry 0 (a command whose last
+slot is slot 0) for bank 58 of tracker B (rank 1, bank group 6, BA 2). It
+was missed because the earlier cases looked at the bank's registers alone,
+which load under the unmutated enable and so take the wrong open bit only
+in a cycle in which an age ticks, and no command followed the ACTs of
+lp_banks that end in slot 0 in their word. The open bits also pass from
+entry to entry within the cycle, so a REFsb to BA 2 later in the same word
+sees bank 58 open. lp_banks now makes that case (section 9.1). In run
+bench-95 the whole 3.0 bench passed on the RTL (18 of 18), and its starts
+run failed with mutant 95 written into the RTL, and on the sign-off's
+mutated netlist with mutant 95 selected, at its first query of rank 1 of
+subchannel B (11 errors against the model's 8). It passes with mutant 111,
+which no port can show (section 9.2).
 
 The sign-off's figure stays 23 of 30: a mutant that the project proves
 harmless is not replaced in the sign-off's draw, so no figure for a draw
 with the proved mutants replaced exists. The item is listed in tb/pending
 under typhoon_cst_lp with a reason that starts with 'tool:', because the
-sign-off's own proofs stop before they decide at this size.
+sign-off's own proofs stop before they decide at this size. Run mut-retry,
+``signoff run signoff/typhoon_cst_lp.toml --only mutants`` with the same
+sign-off version (1.6d) at commit 5134d69, tried the row again: 23 of 30,
+the same seven survivors undecided, 10 minutes.

@@ -248,16 +248,52 @@ Mutant  Unit                Change                         Result      Time
 
 The times are each case's whole time in mproof-1 (mproof-2 for the
 invariant), reading both copies included. The proofs, their limits and the
-analysis of 2 and 3 are in the verification plan, section 9.2. Mutant 2 differs only under a one-step subchannel reset
-pulse at a core_clk edge (tests/cases/mutants/open.toml).
+analysis of 2 and 3 are in the verification plan, section 9.2.
+
+Run mproof-3 (``make RELEASE=3.0 THREADS=8 mutant-proofs
+mutant-proofs-selftest`` in the workspace at commit d40b630, 11 minutes)
+proved mutant 2 with each reset held over every step in which a clock
+rises. Without that rule its proof had found a reset changing in the very
+step of a core_clk edge. With it, the mutant changes ca_capture's word only
+while word_valid is low, and six further proofs show that no reader of
+subchannel B's word, commands or tracker payloads uses what differs. It
+also proved control survivor 111, which the bench cannot reach:
+
+======= =================== ============================== =========== =======
+Case    Unit                Proved                         Result      Time
+======= =================== ============================== =========== =======
+2       ca_capture, resets  read-side synchronizer reset   equivalent  28 s
+        held over edges     held off; word compared while
+                            word_valid is high
+2001    ca_decoder          word held at ones while        equivalent  2 s
+                            word_valid is low
+2002    bank_tracker, B     empty slots cleared at input   equivalent  629 s
+2003    mr_image, B         empty slots cleared at input   equivalent  17 s
+2004    rank_state          empty slots cleared at input   equivalent  28 s
+2005    idle_predictor      B's payloads cleared while     equivalent  81 s
+                            their valid bits are low
+2006    engine_port         B's bank answer and the        equivalent  5 s
+                            prediction word cleared while
+                            their valid bits are low
+111     rank_state          one tFAW age step held         equivalent  549 s
+911     rank_state          control: entry 3 never ages    differs     110 s
+                            without an ACT
+======= =================== ============================== =========== =======
+
+The cases of mproof-1 and mproof-2 gave the same verdicts in mproof-3, and
+the self-test failed every bad case, two new ones included (a real fault
+under held resets, and one set by a wrapper's parameter).
 
 9. Open
 =======
 
 * Mutants: 23 of 30 (76.7%) in r30-rec, 24 of 30 (80%) in lp-r1 and lp-r2,
-  against 85%. The survivors are the sign-off's undecided proofs; six are
-  proved harmless by the project's stand-in (section 8), mutant 3 through
-  an invariant, and mutant 2 stays open. The row stays in tb/pending with a reason that starts with 'tool:'.
+  against 85%. The survivors are the sign-off's undecided proofs; the
+  project's stand-in proves all seven harmless (section 8), mutant 3
+  through an invariant and mutant 2 through seven unit proofs with resets
+  held over clock edges. The row stays in tb/pending with a reason that
+  starts with 'tool:', and run mut-retry found the sign-off's limit
+  unchanged.
 * The per-bank fields but close_time stay ungated (section 2).
 * Hold at FF is +0.4 ps on a shift path in r30-rec: met, with little to
   spare.

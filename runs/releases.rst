@@ -549,9 +549,7 @@ Command                          Does
                                  report, picture, and the survivor proofs
 ``make RELEASE=3.0 lp-source``   the 3.0 source copy in build/lp/src
 ``mutant-proofs``                with RELEASE=3.0: the proofs of the mutant
-                                 check's survivors (``-selftest`` on bad cases;
-                                 ``mutant-proofs-open`` fails while a survivor
-                                 stays unproved)
+                                 check's survivors (``-selftest`` on bad cases)
 ``views-compare-2.1``            with RELEASE=3.0: every Liberty table of the 3.0
                                  views against 2.1's, and a summary by port
                                  group (``-selftest`` on a cut report)

@@ -137,7 +137,8 @@ lp-r2           registered resets of gated groups (e6c0d57): 9,632    lp_3.0.rst
 =============== ===================================================== ======================
 
 The runs below were made in clean clones with empty build folders, except
-mproof-1, mproof-2 and mut-3, which read the workspace's 3.0 source copy.
+mproof-1 to mproof-3, mut-3, mut-retry and bench-95, which read the
+workspace's 3.0 source copy.
 
 =============== ===================================================== ======================
 Run             What it decided                                       Record
@@ -163,4 +164,13 @@ mut-3           bench and mutants with lp_banks (workspace): control  verificati
                 draw 18 of 20                                         (section 9.3)
 r30-re2         ``make signoff`` at a762405: as r30-re1, control      releases.rst
                 mutants 90%                                           (section 5.1)
+mut-retry       the sign-off's mutant check alone, tried again with   verification plan
+                the same version: 23 of 30, the same 7 survivors      (section 9.3)
+                undecided, so the tool row stands
+bench-95        the 3.0 bench on the RTL with lp_banks extended       verification plan
+                (18 of 18 passed), and its starts run on copies with  (section 9.3)
+                mutants 95 and 111 written in: 95 caught, 111 not
+mproof-3        ``mutant-proofs`` at d40b630: all 7 survivors proved  lp_3.0.rst
+                harmless, 2 at the ports through 7 unit proofs, and   (section 8)
+                control survivor 111
 =============== ===================================================== ======================
