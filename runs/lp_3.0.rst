@@ -35,6 +35,8 @@ r30-rec   ab8dc8c   9,632 (395)  +35.9   +0.4    56.82    76.7%    OPEN: mutants
 r30-re1   b0e098e   as r30-rec   +35.9   +0.4    56.82    76.7%    OPEN: mutants (tool row)
 r30-re2   a762405   as r30-rec   +35.9   +0.4    56.82    76.7%    OPEN: mutants (tool row);
                                                                    control draw 90%
+r30-re3   d40b630   as r30-rec   +35.9   +0.4    56.82    76.7%    OPEN: mutants (tool row);
+                                                                   control draw 95%
 ========= ========= ============ ======= ======= ======== ======== =========================
 
 r30-rec differs from lp-r2 by the macro clock balance after global routing

@@ -427,6 +427,26 @@ the 105 figures of the sign-off's report, r30-re1 equals r30-rec in all but
 the RTL simulation time, and r30-re2 in all but that and the control
 mutants, 90% against 85%, which lp_banks raised.
 
+Run ``r30-re3`` repeated it at commit d40b630 (lp_banks extended, the
+proofs of every survivor) in 48 minutes: SIGNOFF OPEN typhoon_cst_lp, 29
+passed, open: mutants under the tool row, every project script passed, the
+survivor proofs 16 of 16 cases as expected. Its figures equal r30-re2's
+but the control mutants, 95% (19 of 20; survivor 111, which section 9.2 of
+the verification plan proves harmless), and the RTL simulation time.
+The last lines of its sign-off log, cut to the verdicts (paths shortened):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1574 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (4 others proved
+           equivalent) [open: tool: the mutant check leaves 7 survivors ...]
+           note: survivor 111 (control): rank_state.sv:268: '!tick' stuck at 1
+           in '(age == 2'd3) || !tick', in the logic of u_rank_state.history_age
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN typhoon_cst_lp (not signed off): 29 passed; open: mutants;
+   not applicable: antenna, rebuilt, levels, faults
+
 Run ``power-3.0-a`` was ``make RELEASE=3.0 power-breakdown`` in the same
 clone, on the output of r30-rec: 56.82 mW reconciled with the 8 sign-off
 power figures (Layout runs of release 3.0, section 7).
@@ -435,7 +455,10 @@ Runs ``mproof-1`` and ``mproof-2`` were ``make RELEASE=3.0 mutant-proofs``
 in the workspace on the 3.0 source of ab8dc8c. mproof-1 proved survivors
 6, 10, 18, 27 and 33 harmless at their units' outputs and found the control
 to differ; mproof-2 also proved the invariant that covers survivor 3.
-Survivor 2 is not proved (Typhoon-CST verification plan, section 9.2).
+Survivor 2 was not proved there. Run ``mproof-3``, the same target at
+commit d40b630, proved it at the block's ports through seven unit proofs
+with resets held over clock edges, and control survivor 111 as well
+(Typhoon-CST verification plan, section 9.2).
 
 5.2 The released builds from the 3.0 commit
 -------------------------------------------

@@ -173,4 +173,6 @@ bench-95        the 3.0 bench on the RTL with lp_banks extended       verificati
 mproof-3        ``mutant-proofs`` at d40b630: all 7 survivors proved  lp_3.0.rst
                 harmless, 2 at the ports through 7 unit proofs, and   (section 8)
                 control survivor 111
+r30-re3         ``make signoff`` at d40b630: as r30-re2, control      releases.rst
+                mutants 95%                                           (section 5.1)
 =============== ===================================================== ======================
