@@ -474,6 +474,26 @@ of each run's report with the files, so those sign-offs were not run again.
 PASS typhoon_cst_7200-eco1, 30 passed, its files equal to
 runs/manifest_2.1.txt.
 
+After ab8dc8c, doc/interface.rst (the specification named in the 1.x
+design files) gained a sentence on 3.0 and the Makefile gained 3.0 and CI
+targets, so the comparison above no longer held for the 1.x sign-offs.
+Runs ``r31-1.0``, ``r31-1.1``, ``r31-2.0`` and ``r31-2.1`` signed off every
+released level again at commit 4bef6ae, one after another in one clean
+clone with an empty build folder (``make signoff-1.0``, ``signoff-1.1``,
+``signoff-2.0`` and ``signoff-2.1`` with THREADS=8):
+
+========= ===================================== ========= ======== =========
+Run       Verdict                               Record    Manifest Time
+========= ===================================== ========= ======== =========
+r31-1.0   SIGNOFF PASS typhoon_cst, 29 passed   18 of 18  PASS     26 min
+r31-1.1   SIGNOFF PASS typhoon_cst-eco1, 30     18 of 18  PASS     24 min
+          passed
+r31-2.0   SIGNOFF PASS typhoon_cst_7200, 30     18 of 18  PASS     27 min
+          passed
+r31-2.1   SIGNOFF PASS typhoon_cst_7200-eco1,   18 of 18  PASS     29 min
+          30 passed
+========= ===================================== ========= ======== =========
+
 6. CI runs
 ==========
 

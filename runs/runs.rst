@@ -175,4 +175,7 @@ mproof-3        ``mutant-proofs`` at d40b630: all 7 survivors proved  lp_3.0.rst
                 control survivor 111
 r30-re3         ``make signoff`` at d40b630: as r30-re2, control      releases.rst
                 mutants 95%                                           (section 5.1)
+r31-1.0 to      ``make signoff-1.0`` to ``signoff-2.1`` at 4bef6ae:   releases.rst
+r31-2.1         SIGNOFF PASS for every released level, files equal    (section 5.2)
+                to their manifests
 =============== ===================================================== ======================
