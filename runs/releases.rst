@@ -536,6 +536,9 @@ b0e098e   15 passed, 0 failed, with the survivor proofs,   712 s
           in a fresh clone with an empty HOME
 cc0dbd3   15 passed, 0 failed, with lp_banks, in a fresh   743 s
           clone with an empty HOME
+3561352   15 passed, 0 failed, with lp_banks extended and  914 s
+          the proofs of every survivor (lp-proofs 16 of 16
+          cases), in a fresh clone with an empty HOME
 ========= ================================================ ===================
 
 At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage
