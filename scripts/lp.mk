@@ -17,7 +17,8 @@ LP_PERIOD_NS  := 1.111
 LP_SRC        := $(BUILD)/src
 LP_DESIGN     := $(LP_SRC)/design.json
 LP_PATCHES    := $(sort $(wildcard eco/*.patch)) eco/pred_err_stop/rtl.patch eco/pred_err_stop/tb.patch \
-                 $(wildcard power/rtl.patch) $(wildcard power/tb.patch)
+                 $(wildcard power/rtl.patch) $(wildcard power/tb.patch) \
+                 repair/rtl.patch $(wildcard repair/tb.patch)
 LP_ORIGINALS   = $(sort $(wildcard rtl/*.sv tb/*.sv macros/*.sv)) design.json
 
 SIGNOFF := signoff/$(TOP)_lp.toml
