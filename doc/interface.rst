@@ -83,9 +83,12 @@ A slot in which exactly one chip select is low starts a command on that chip
 select (cs). A slot with both chip selects low is ignored. A command is one
 slot long when CA0 and CA1 are both high, and two slots long otherwise. The
 slot after the start of a two-slot command is its second half, whatever its
-chip selects are. A start in slot 3 takes slot 0 of the next word as its second
-half. If that next word has valid low, or its subchannel is reset or leaves
-synchronization in between, the command is dropped.
+chip selects are. An ACT, MRW or WRP whose second half has its own chip select
+low is ignored, as the DRAMs ignore it. RD, WR and MRR are taken whatever
+their second half's chip selects are, because the DRAMs use them there for the
+termination of other ranks. A start in slot 3 takes slot 0 of the next word as
+its second half. If that next word has valid low, or its subchannel is reset
+or leaves synchronization in between, the command is dropped.
 
 2.3 Decode table
 ----------------
@@ -94,18 +97,18 @@ The first slot of a command is decoded as below (H is 1, L is 0, x is either).
 F is the first slot and S the second. BA is F.CA[7:6], BG is F.CA[10:8] and CID
 is F.CA[12:11] wherever they apply. CA13 (CID2) is not used.
 
-======== ===== ===== ===== ===== ===== ====== ===== ===================================
+======== ===== ===== ===== ===== ===== ====== ===== ===============================================
 Command  CA0   CA1   CA2   CA3   CA4   CA10   Slots Fields
-======== ===== ===== ===== ===== ===== ====== ===== ===================================
+======== ===== ===== ===== ===== ===== ====== ===== ===============================================
 ACT      L     L     x     x     x     x      2     row = {S.CA[13:0], F.CA[5:2]}
 (none)   L     H     x     x     x     x      2     reserved, ignored
-WRP      H     L     L     H     H     x      2     column command, auto-precharge S.CA10
+WRP      H     L     L     H     H     x      2     column command, auto-precharge when S.CA10 is L
 (none)   H     L     L     L     x     x      2     reserved, ignored
 (none)   H     L     L     H     L     x      2     reserved, ignored
 MRW      H     L     H     L     L     x      2     MR address F.CA[12:5], value S.CA[7:0]
 MRR      H     L     H     L     H     x      2     ignored
-WR       H     L     H     H     L     x      2     column command, auto-precharge S.CA10
-RD       H     L     H     H     H     x      2     column command, auto-precharge S.CA10
+WR       H     L     H     H     L     x      2     column command, auto-precharge when S.CA10 is L
+RD       H     L     H     H     H     x      2     column command, auto-precharge when S.CA10 is L
 PREpb    H     H     L     H     H     x      1     one bank
 PREab    H     H     L     H     L     L      1     every bank of the rank
 PREsb    H     H     L     H     L     H      1     bank BA of every bank group
@@ -114,7 +117,7 @@ REFsb    H     H     L     L     H     H      1     same-bank refresh of BA
 RFMab    H     H     L     L     L     L      1     all-bank RFM
 RFMsb    H     H     L     L     L     H      1     same-bank RFM of BA
 (other)  H     H     H     x     x     x      1     SRE, PDE, MPC, NOP and the like, ignored
-======== ===== ===== ===== ===== ===== ====== ===== ===================================
+======== ===== ===== ===== ===== ===== ====== ===== ===============================================
 
 Note that the table is the decoder's own. Integration must hold it against the
 command truth table of the DRAMs in use.
@@ -233,7 +236,7 @@ others         None
 A column command finds its bank open only when the bank was open at the start
 of the cycle and no earlier command of the cycle closed it. A column command in
 the same cycle as the ACT to its bank (which breaks tRCD) therefore counts as an
-error.
+error and, with auto-precharge, leaves the bank open.
 
 Closing a bank sets close_time = TIME[11:4], close_age = 0 and
 close_valid = 1. Every closing by PREpb or by auto-precharge raises a bank

@@ -585,6 +585,16 @@ at its old value would be taken by the reader when it leaves reset. The
 FIFO then restarts once the CA clock runs again. These six flops a FIFO
 have no scan twin and are not on a chain.
 
+A ``reset_sync`` output falls the moment its reset input falls. In release
+3.0 each side of a FIFO therefore registers it once, and its synchronously
+reset flops (the captured valid bit and the writer's run flag on the CA side,
+the read pointer, the read checks, the word and its valid bit on the core
+side) and the FIFO_ERR increment take that copy. The reader's pointer
+synchronizer is cleared from the same copy, held inactive in scan mode. A
+subchannel reset then reaches every one of these flops at one clock edge, and
+no word is decoded or counted partly reset while the subchannel's state is
+kept. Releases 1.0 to 2.1 take the ``reset_sync`` outputs directly.
+
 5.7 Sweep and handshake outputs
 -------------------------------
 

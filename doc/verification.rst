@@ -284,14 +284,15 @@ reset_ca
   and the other CA clock stop low for 25 ns, at a core edge that is not a
   half_clk edge, and a 10 ns pulse is driven onto the reset pin while the
   subchannel's own CA clock runs on. ACTs are sent in the words before the
-  pulse, in it, and around the restart of core_clk. The FIFO reader leaves
-  reset at the second core edge after the restart, because a reset_sync
-  releases after two flops, and both FIFO pointers stay at 0 until both
+  pulse, in it, and around the restart of core_clk. The FIFO reader's
+  reset_sync releases at the second core edge after the restart, because it
+  releases after two flops, and the reader's flops take the release one edge
+  later from its registered copy. Both FIFO pointers stay at 0 until both
   sides have seen the release (Typhoon-CST design plan, sections 1 and 5.6).
-  No ACT captured before that edge may be taken. Both subchannels must be in
-  sync afterwards with both FIFO_ERR counts unchanged, and the words from
-  the first one taken on must count at the times of their own words. Case M1
-  follows on both subchannels.
+  No ACT captured before the second edge may be taken. Both subchannels must
+  be in sync afterwards with both FIFO_ERR counts unchanged, and the words
+  from the first one taken on must count at the times of their own words.
+  Case M1 follows on both subchannels.
 
   The run ends with a reset of each subchannel while its CA clock is stopped
   and core_clk runs. The CA clock stops low after the edge that captures the
@@ -575,10 +576,11 @@ Subchannel reset with its CA clock      The reset acts without CA edges. The
 stopped                                 FIFO stays out of sync until the
                                         clock runs again and then restarts,
                                         with FIFO_ERR unchanged
-Words captured before the FIFO reader   Never taken. The reader leaves reset
-leaves reset                            at the second core edge after the
-                                        later of the release and the restart
-                                        of core_clk
+Words captured before the FIFO reader   Never taken. The reader's reset_sync
+leaves reset                            releases at the second core edge after
+                                        the later of the release and the
+                                        restart of core_clk, and the reader's
+                                        flops one edge later
 ======================================= ======================================
 
 5. Limits

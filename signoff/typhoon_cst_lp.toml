@@ -86,7 +86,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 scheme = "reset"
 from   = ["rst_n", "ca_a_rst_n", "ca_b_rst_n"]
 modes  = ["func"]
-reason = "block and subchannel resets, asserted asynchronously and released through a reset_sync in each domain"
+reason = "block and subchannel resets, asserted asynchronously and released through a reset_sync in each domain; in each CA FIFO the flops cleared synchronously, and the reader's pointer synchronizer, take a registered copy of the reset_sync output, so a subchannel reset reaches all of them at one clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
