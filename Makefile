@@ -71,6 +71,7 @@ ci-check: $(PLACE_DEF)
 -include scripts/hold_trace.mk
 -include scripts/surplus_hold.mk
 -include scripts/power_breakdown.mk
+-include scripts/reset_assertion.mk
 
 # A check whose file is missing fails rather than passing empty.
 ifeq ($(wildcard formal/formal.mk),)
@@ -456,10 +457,11 @@ lp-equivalence lp-early lp-ci-check lp-gate-check:
 lp-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement bench
 
-# The project's proofs of the mutant check's survivors and the self-tests
-# of the 3.0 records' scripts
+# The project's proofs of the mutant check's survivors, the reset assertion
+# check of the CA FIFOs and the self-tests of the 3.0 records' scripts
 lp-proofs:
-	@$(MAKE) --no-print-directory RELEASE=3.0 mutant-proofs mutant-proofs-selftest views-compare-2.1-selftest
+	@$(MAKE) --no-print-directory RELEASE=3.0 mutant-proofs mutant-proofs-selftest views-compare-2.1-selftest \
+	  reset-assertion reset-assertion-selftest
 
 lp-design-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 lp-source

@@ -100,6 +100,7 @@ signoff-lp:
 	  $(MAKE) --no-print-directory spares-list || status=1; \
 	  $(MAKE) --no-print-directory gate-check GATE_CHECK_DEF=$(FINAL_DEF) || status=1; \
 	  $(MAKE) --no-print-directory gate-report || status=1; \
+	  $(MAKE) --no-print-directory reset-assertion || status=1; \
 	  $(MAKE) --no-print-directory picture || status=1; \
 	  $(MAKE) --no-print-directory mutant-proofs || status=1; \
 	  exit $$status
