@@ -204,3 +204,43 @@ typhoon_cst_7200-eco1, 30 passed), after run ``r21-rec`` wrote its rows of
 runs/signoff.csv. Its runs are recorded in Runs of the metal-only ECO
 (release 2.1). From release 2.1 on, ``make signoff`` builds 2.1 and ``make
 signoff-2.0`` builds 2.0.
+
+7. Repair of release 3.0
+========================
+
+Release 3.0 takes the source of release 2.1 with the power patches of
+power/ and the repair patch repair/rtl.patch on top, applied to a copy by
+``make RELEASE=3.0 lp-source``. The repair mends six faults that releases
+1.0 to 2.1 share. Those releases are not repaired, and their bench checks
+fail on the locked testbench (tb/pending). Each fault, the test that shows
+it and the unit that carries the mend are given below. The tests are in
+repair/tb.patch (Typhoon-CST verification plan, section 10).
+
+=============================== ============================== ================
+Fault                           Failing test                   Unit
+=============================== ============================== ================
+Auto-precharge decoded at       repair_precharge, and 10 of    ca_decoder
+S.CA10 = H, where JESD79-5      the 18 runs on the locked
+gives L                         testbench
+ACT, MRW and WRP applied with   repair_select, and the locked  ca_decoder
+their own chip select low in    testbench
+the second half
+MRW engine retires one MRW to a repair_mrw (MRW_DROP 32 of     mr_image
+new word in three cycles        120 at one MRW every two
+                                cycles)
+A RD, WR or WRP with            repair_trackers                bank_tracker,
+auto-precharge in the cycle of                                 rank_state
+the ACT to its closed bank
+closes it
+A REFab with open banks and a   repair_trackers                rank_state
+fifth ACT inside TFAW in its
+cycle count one error
+A subchannel reset asserted     make RELEASE=3.0               ca_capture
+asynchronously into the CA      reset-assertion (91 bits of
+FIFOs' synchronously reset      10 flops before, none after)
+flops
+=============================== ============================== ================
+
+The closing set of commands is one definition in typhoon_pkg, which both
+trackers read. The layout of the repaired source and its sign-off are in
+Layout runs of release 3.0, section 10.

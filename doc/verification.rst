@@ -614,9 +614,11 @@ The points below are not checked by the runs.
   simulation has no delays, so this shows an asynchronous clear, not its
   timing.
 - The count of a register write that meets a count in the same cycle.
-- The exact service rate of the MRW queue, of the column-time queue and of
-  the prediction output, which the specification leaves free. Only the
-  bounds and the bookkeeping stated there are checked.
+- The exact service rate of the column-time queue and of the prediction
+  output, which the specification leaves free. Only the bounds and the
+  bookkeeping stated there are checked. The MRW queue is checked at its
+  stated rate from release 3.0 on: 120 MRWs to different words, one every
+  two core cycles, with none dropped (run repair_mrw, section 10.1).
 - A two-slot command whose second half is cut by a subchannel reset.
 - Two ACTs of one cycle on one bank-table macro at LOGICAL_RANKS of 4, which
   no tracked ranks can make (section 2.4).
@@ -1609,3 +1611,84 @@ sign-off's own proofs stop before they decide at this size. Run mut-retry,
 ``signoff run signoff/typhoon_cst_lp.toml --only mutants`` with the same
 sign-off version (1.6d) at commit 5134d69, tried the row again: 23 of 30,
 the same seven survivors undecided, 10 minutes.
+
+10. Repair of release 3.0
+=========================
+
+The locked testbench now encodes auto-precharge at second-cycle CA10 = L,
+keeps the own chip select of the second half of every ACT, MRW and WRP
+high, and finds a column command's bank open only when it was open at the
+start of the core cycle and not closed since. On the unrepaired 3.0 source
+10 of the 18 runs fail on it. The repair (repair/rtl.patch, RTL change log,
+section 7) mends five faults, and the patch repair/tb.patch adds a directed
+test for each to the 3.0 bench, which fails on the source without the
+repair. The reset of the CA FIFOs, the sixth change, cannot be seen in a
+simulation without delays, so the structural check ``make RELEASE=3.0
+reset-assertion`` stands for it (Layout runs of release 3.0, section 10).
+
+10.1 Runs repair_precharge, repair_mrw, repair_trackers and repair_select
+--------------------------------------------------------------------------
+
+The tests follow other runs, as in section 9.1: ``+test=predict +seed=6
++then=repair_precharge``, ``+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8
++then=repair_mrw``, ``+test=refresh +then=repair_trackers`` and
+``+test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15
++then=repair_select``. Each reads the state that it changes first and
+checks its own expected values on top of it, beside the reference model.
+
+============================ ==================================================
+Test                         Cases and expected results
+============================ ==================================================
+repair_precharge             On both subchannels, an ACT to lrank 0, BG 1 and
+                             BA 1 to 3, then seven words later a RD, WR or WRP
+                             to the same bank. With CA10 = H the bank stays
+                             open with its row, act_time and col_time. With
+                             CA10 = L it closes and raises one bank prediction
+                             at the column command's TIME
+repair_mrw                   120 MRWs on A to MR addresses 0 to 119, one in
+                             slot 0 of every second word, with nothing else
+                             on the block. MRW_DROP_A stays 0 and every MR
+                             word holds its new value
+repair_trackers              An ACT to lrank 1, BG 3, BA 2 (row 0x2A5A5) and a
+                             RD in the same core cycle, in slots 0 to 3 and
+                             from slot 3 into the next word, with CA10 = H and
+                             L: errors + 1, the bank open with its row. Then
+                             TFAW = 12, four ACTs to banks 8 to 11 of lrank 0
+                             on B two words apart, and ten words after the
+                             first a REFab and an ACT to bank 8 in one word:
+                             errors + 2, the bank open with the new row
+repair_select                On both subchannels, an ACT, an MRW and a WRP with
+                             auto-precharge whose second half has its own chip
+                             select low, from slot 1 and from slot 3 into the
+                             next word with both chip selects low: no bank,
+                             MR word or rank changes. A RD and a WR sent the
+                             same way still set col_time
+============================ ==================================================
+
+10.2 Limits
+-----------
+
+- On the source with no part of the repair, the CA10 = L cases of
+  repair_trackers pass, because the decoder's inverted level reads them as
+  plain RDs. The CA10 = H cases fail there. With only the tracker's part
+  of the repair taken out, the CA10 = L cases fail.
+- col_time of a column command in the cycle of its ACT is undefined below
+  tRCD (ports and register map, section 3.3) and is not checked by
+  repair_trackers. The reference model still compares it.
+- repair_precharge expects a prediction length of 64 from the one
+  histogram sample that it sets up, which holds only while lrank 0, BG 1
+  has no other sample, as on the predict run.
+- MRR with its second-half chip select low is not checked, because MRR
+  has no effect that the ports show.
+- The registered reset copies of the CA FIFOs are not seen by any run.
+
+10.3 Results
+------------
+
+With one part of the repair taken out at a time, in the workspace, only
+the test of that fault failed: the decoder's CA10 level failed
+repair_precharge alone, its chip-select drop repair_select alone, the MRW
+engine repair_mrw alone, the bank tracker the CA10 = L cases of
+repair_trackers and the rank state unit its REFab case. For the last four,
+no earlier run fails. With the whole repair all 18 runs pass.
+
