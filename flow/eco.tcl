@@ -17,6 +17,7 @@ set sdc [setting ECO_SDC $::env(TYPHOON_SDC_FILE)]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
 set hold_options [setting ECO_HOLD_OPTIONS ""]
 set setup_margin [setting ECO_SETUP_MARGIN 0]
+set port_margin [setting ECO_PORT_HOLD_MARGIN ""]
 
 # Design
 # The database is read without the flow's constraints, so that one mode's
@@ -94,6 +95,20 @@ if {[setting ECO_KEEP_CRITICAL ""] ne ""} {
     [dict size $critical] critical there"
 }
 
+# Hold from the input ports alone
+# The sign-off times the input ports against a register that it picks near
+# the mean clock arrival on its own parasitics. In scan_shift that pick and
+# the extraction left port paths 9.9 ps below the flow's view, so a pass with
+# ECO_PORT_HOLD_MARGIN set repairs only the paths from the ports, to that
+# margin. The false paths from the registers steer the repair only.
+if {$port_margin ne ""} {
+  set_false_path -hold -from [all_registers]
+  set hold_margin $port_margin
+  incr steered
+  puts [format "eco: paths from the input ports alone, hold margin %s ps, worst %.2f ps" \
+    $hold_margin [slack min]]
+}
+
 # A steered session's constraints hold its false paths, so the mode's own
 # file is copied in their place.
 proc write_constraints {output steered} {
@@ -123,11 +138,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+set slews_before [sta::max_slew_violation_count]
 if {[slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {[slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
+}
+
+# The hold repair does not judge slew, and a small hold buffer in front of
+# a macro's data pin missed the slew limit at sign-off. Slew violations that
+# the repair added are mended, and hold is repaired again for what that
+# takes back.
+set slews [sta::max_slew_violation_count]
+puts "eco: $slews pins over their maximum slew, $slews_before before the repair"
+if {$slews > $slews_before} {
+  report_check_types -max_slew -violators
+  repair_design -verbose
+  if {[slack min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
+  }
+  puts "eco: [sta::max_slew_violation_count] pins over their maximum slew after repair_design"
 }
 detailed_placement
 

@@ -67,11 +67,16 @@ LP_FLOW_FILES := flow/lp/config.mk $(sort $(wildcard flow/lp/*.tcl flow/speed/*.
 FLOW_INPUTS   += $(LP_FLOW_FILES)
 FLOW_SETTINGS += lp $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
 
-# After the last functional repair, cells on paths with margin move to a
-# higher Vt (flow/lp/vt_swap.tcl), keeping 25 ps of setup in the flow's
-# timing, which is 15 ps at sign-off with the usual 10 ps between them.
+# After the last functional repair, the shift-mode paths from the input
+# ports are held to 15 ps in the flow's timing (flow/eco.tcl says why), and
+# then cells on paths with margin move to a higher Vt (flow/lp/vt_swap.tcl),
+# keeping 25 ps of setup in the flow's timing, which is 15 ps at sign-off
+# with the usual 10 ps between them.
+LP_PORT_HOLD_MARGIN := 15
+FLOW_SETTINGS       += port-hold-$(LP_PORT_HOLD_MARGIN)
 ECO_LAST_STAGE := 5_6_eco_final
-ECO_AFTER       = $(call flow_vt_swap,5_6_eco_final,6_1_fill,$(FUNC_SDC),)
+ECO_AFTER       = $(call flow_eco,5_6_eco_final,5_7_eco_ports,$(SHIFT_SDC),ECO_PORT_HOLD_MARGIN=$(LP_PORT_HOLD_MARGIN)); \
+                  $(call flow_vt_swap,5_7_eco_ports,6_1_fill,$(FUNC_SDC),)
 
 # ------------------------------------------------------------------------------
 # Sign-off of release 3.0

@@ -74,9 +74,14 @@ foreach corner $env(CORNERS) {
 }
 
 # A database that already misses a target is held to its own figure, so
-# that the stage never makes it worse.
+# that the stage never makes it worse. A higher flavour drives less, so the
+# pins over their maximum slew may not grow in number either: an RVT hold
+# buffer in front of a macro's data pin passed both slacks and missed the
+# slew limit at sign-off.
 set setup_limit [expr {min($setup_target, [setup_slack])}]
 set hold_limit  [expr {min($hold_target, [hold_slack])}]
+set slew_limit  [sta::max_slew_violation_count]
+puts "vt_swap: $slew_limit pins over their maximum slew before the swaps"
 if {$setup_limit < $setup_target || $hold_limit < $hold_target} {
   puts [format "vt_swap: input misses a target, limits are setup %.2f ps and hold %.2f ps" \
     $setup_limit $hold_limit]
@@ -277,12 +282,13 @@ proc try_batch {batch} {
   }
   set setup [setup_slack]
   set hold [hold_slack]
-  if {$setup >= $::setup_limit && $hold >= $::hold_limit} {
+  set slews [sta::max_slew_violation_count]
+  if {$setup >= $::setup_limit && $hold >= $::hold_limit && $slews <= $::slew_limit} {
     return 1
   }
   if {[llength $batch] <= $::smallest} {
-    puts [format "batch of %d from %s at %.1f ps fails, setup %.2f ps, hold %.2f ps" \
-      [llength $batch] [[lindex $batch 0 0] getName] [lindex $batch 0 2] $setup $hold]
+    puts [format "batch of %d from %s at %.1f ps fails, setup %.2f ps, hold %.2f ps, %d slews over" \
+      [llength $batch] [[lindex $batch 0 0] getName] [lindex $batch 0 2] $setup $hold $slews]
   }
   foreach pair $undo {
     lassign $pair inst master
@@ -384,6 +390,12 @@ report_checks -path_delay min -group_path_count 5 -format end
 if {[setup_slack] < $setup_limit || [hold_slack] < $hold_limit} {
   error [format "vt_swap: after extraction setup %.2f ps and hold %.2f ps miss the limits %.2f and %.2f ps" \
     [setup_slack] [hold_slack] $setup_limit $hold_limit]
+}
+set slews [sta::max_slew_violation_count]
+puts "vt_swap: $slews pins over their maximum slew after the swaps"
+if {$slews > $slew_limit} {
+  report_check_types -max_slew -violators
+  error "vt_swap: after extraction $slews pins are over their maximum slew, $slew_limit before"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
