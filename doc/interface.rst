@@ -209,8 +209,8 @@ refused (first row) changes nothing but the error count.
 ============== =================================================================
 Command        Effect
 ============== =================================================================
-ACT, refused   When an ACT to the same rank took effect in the same or the
-               previous core cycle, errors + 1 and nothing else
+ACT, refused   When an accepted ACT to the same rank took effect in the same
+               or the previous core cycle, errors + 1 and nothing else
 ACT            errors + 1 when the bank is open, or when it is the fifth ACT to
                the rank within TFAW cycles (times of this and the fourth
                latest accepted ACT differ by less than TFAW). An ACT that
@@ -267,10 +267,12 @@ and when its subchannel leaves synchronization. It is set by the first PREab or
 REFab to the rank that takes effect after the sweep (section 8), since all
 banks of the rank are then closed. Bank queries return it, and predictions are
 made only for known ranks. The PREab or REFab that makes a rank known raises
-its own rank prediction event. Known covers the open bits and rows. While a
-rank is unknown its error count can include legal commands (a RD to a bank
-that was opened before a reset, say), and after a reset its RAA counts start
-at zero and can lie below the DRAMs' own counts until they reach zero.
+its own rank prediction event. Events of commands in the core cycle of the
+PREab or REFab that makes a rank known are made. Known covers the open bits and
+rows. While a rank is unknown its error count can include legal commands (a RD
+to a bank that was opened before a reset, say), and after a reset its RAA
+counts start at zero and can lie below the DRAMs' own counts until they reach
+zero.
 
 3.6 Idle-gap histogram
 ----------------------
@@ -304,8 +306,8 @@ stay 0.
 
 Every accepted request gets exactly one response, in request order. One
 request is handled at a time, so eng_req_ready is low from the acceptance of a
-request until its response has been taken. eng_req_ready is also low during
-any reset and until the sweep ends.
+request until its response has been taken. eng_req_ready is also low while
+rst_n is low and until the sweep ends.
 
 4.1 Request format
 ------------------
@@ -408,6 +410,8 @@ Bits      Field
 [31:0]    Time of the closing command
 ========= =============================================================
 
+Bits not named are 0.
+
 Predictions of one subchannel leave in event order. The order between the two
 subchannels is free.
 
@@ -433,8 +437,8 @@ Two commands to one bank or rank in one Applied in bus order (section 2.5)
 cycle
 Two ACTs of one cycle to two ranks of   Both applied; the second waits one cycle in a
 one bank-table macro                    holding register, with no visible effect
-Two ACTs to one rank less than two      The later one is refused and counted
-cycles apart
+An ACT less than two cycles after an    The later one is refused and counted
+accepted ACT to its rank
 Column command and ACT write to one     The column time is queued (four entries per
 macro in one cycle                      subchannel) and written later. A later ACT to
                                         the bank sees it. With the queue full the new
@@ -472,20 +476,21 @@ first PREab or REFab after the sweep.
 
 ca_a_rst_n (or ca_b_rst_n) resets that subchannel's capture FIFO on both of
 its sides. Words that arrive while it is low are lost, and so can up to six
-words captured just before it falls and the first word after it rises. A
-two-slot command that was waiting for its second half is dropped. The subchannel's ranks become
-unknown. Its bank, rank and MR state is kept, and its commands take effect
-again from the first whole word after the FIFO restarts. The other subchannel
-and the engine ports are not affected.
+words captured just before it falls and the first four words after it rises.
+A two-slot command that was waiting for its second half is dropped. The
+subchannel's ranks become unknown. Its bank, rank and MR state is kept, its
+queued prediction events are kept, and its commands take effect again from
+the first whole word after the FIFO restarts. The other subchannel and the
+engine ports are not affected.
 
 8.3 Synchronization
 -------------------
 
-The FIFO restarts once both of its sides have left reset, and STATUS then
-shows the subchannel in sync. If the FIFO later overflows or underflows, the
-subchannel leaves sync and FIFO_ERR counts the event. Out of sync, its words
-are not decoded and its ranks are unknown, until the next reset of the
-subchannel or of the block.
+The FIFO restarts once both of its sides have left reset, and STATUS then shows
+the subchannel in sync. If the FIFO later overflows or underflows, the
+subchannel leaves sync and FIFO_ERR counts each loss of sync once. Out of sync,
+its words are not decoded and its ranks are unknown, until the next reset of
+the subchannel or of the block.
 
 9. Registers
 ============
@@ -511,7 +516,7 @@ Address Name           Type Reset   Contents
 0x07    ERR_RANKS      RW1C 0       Error flag of each logical rank, bit
                                     8s + r for rank r of subchannel s
                                     (A = 0). From release 1.1 (section 9.1)
-0x08    FIFO_ERR_A     RO   0       FIFO overflows and underflows, A
+0x08    FIFO_ERR_A     RO   0       Losses of sync, A
 0x09    FIFO_ERR_B     RO   0       The same, B
 0x0A    COL_DROP_A     RO   0       Dropped column times, A
 0x0B    COL_DROP_B     RO   0       The same, B
@@ -529,8 +534,10 @@ Address Name           Type Reset   Contents
 
 SLOTS counts four for every word with valid high that its decoder takes while
 in sync, and is a 32-bit counter that wraps. A read of SLOTS_x_LO or TIME_LO
-holds the upper half, which the next read of the _HI register returns. Writes
-to read-only registers change nothing and return the value.
+holds the upper half, which the next read of the _HI register returns. A _HI
+read returns the half held at the latest read of its _LO register, 0 after
+rst_n. Writes to read-only registers change nothing and return the value.
+Bits that a register does not name read 0, and writes to them are ignored.
 
 9.1 ERR_RANKS (from release 1.1)
 --------------------------------

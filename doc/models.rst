@@ -258,9 +258,10 @@ D8  3.3, 5.2                  Column commands and precharges are assumed to keep
                               tRCD and tRAS of at least four core cycles after an
                               ACT to their bank. Otherwise that bank's col_time
                               and next prediction are not defined
-D9  5.1, 5.2                  A bank prediction uses the histogram as it stood at
-                              its event. A dropped event's pending histogram read
-                              is discarded
+D9  5.1, 5.2                  A bank prediction uses the histogram as the
+                              predictor reads it, after the event and no later
+                              than the bank's next ACT, or at that ACT. A dropped
+                              event's pending histogram read is discarded
 D10 7                         An ACT write never carries col_time. A queued
                               column time is written after any ACT of its bank
 === ========================= ===================================================

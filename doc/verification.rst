@@ -542,9 +542,10 @@ ACT that is both to an open bank and    One protocol error. The runs avoid
 a fifth ACT inside TFAW                 this case
 Effect of CTRL.clear                    The counters at 0x08 to 0x13. TIME
                                         and the rank counts stay
-Words between the release of a          May be lost. A command in the first
-subchannel reset and the FIFO restart   word after the release counts once or
-                                        not at all
+Words between the release of a          The first four words after the
+subchannel reset and the FIFO restart   release may be lost (ports and
+                                        register map, section 8.2). A command
+                                        in them counts once or not at all
 Words captured just before a            May be lost, never replayed
 subchannel reset
 Ages                                    An age is the number of multiples of
@@ -564,11 +565,14 @@ four cycles after its ACT               generator never does it. The model
                                         keeps exact expectations for the
                                         directed scripts that do, and they
                                         have held
-Number of words lost after the release  Not bounded. The words from the first
-of a subchannel reset                   one taken on must all be taken. The
-                                        design takes the fifth word after the
-                                        release at each of four phases and
-                                        after each reset pulse (reset_ca)
+Number of words lost after the release  At most the first four (ports and
+of a subchannel reset                   register map, section 8.2). The runs
+                                        print the first word taken and do not
+                                        check that bound. The words from the
+                                        first one taken on must all be taken.
+                                        The design takes the fifth word after
+                                        the release at each of four phases
+                                        and after each reset pulse (reset_ca)
 STATUS while a subchannel is in reset   The subchannel reads out of sync
 FIFO_ERR over a subchannel reset        Unchanged, since a reset is neither an
                                         overflow nor an underflow
@@ -622,9 +626,10 @@ The points below are not checked by the runs.
 - A two-slot command whose second half is cut by a subchannel reset.
 - Two ACTs of one cycle on one bank-table macro at LOGICAL_RANKS of 4, which
   no tracked ranks can make (section 2.4).
-- The restart latency of a subchannel. The port specification gives no
-  bound, so the word after the release at which decoding starts again is
-  printed and not checked.
+- The restart latency of a subchannel. The ports and register map allow
+  the first four words after the release to be lost (section 8.2). The word
+  at which decoding starts again is printed and not checked against that
+  bound.
 - The gating of the macro clocks by access in the sign-off runs. The check
   is bound to the macro models, and the sign-off design rule fails a bench
   that holds a bind (run ``tb5/bench1``), so it runs in ``make macro-check``
