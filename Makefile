@@ -433,7 +433,8 @@ signoff-1.0:
 # placed netlist and the project's proofs of the mutant check's survivors
 # (verification plan, section 9.2). The released levels keep their lock, design and bench
 # checks here; their flows and mutants run in their own sign-off targets
-# (make signoff-1.0, signoff-1.1, signoff-2.0, signoff-2.1).
+# (make signoff-1.0, signoff-1.1, signoff-2.0, signoff-2.1). No step judges
+# a goal (lp-bench says why).
 CI_EARLY    := lp-design-bench
 CI_SERIAL   := lp-synth lp-place
 CI_PARALLEL := lp-bench lp-equivalence lp-early lp-ci-check lp-gate-check lp-proofs \
@@ -452,8 +453,11 @@ lp-synth lp-place:
 lp-equivalence lp-early lp-ci-check lp-gate-check:
 	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) $(@:lp-%=%)
 
-# The power goal needs a routed layout, so the goals are judged by the
-# whole sign-off alone.
+# CI judges no goal. The goals check judges every goal of the limits in one
+# run, and the power at the workload needs a routed layout, so the bench's
+# throughput and query latency, the outline and the power are judged only by
+# the whole sign-off (make signoff). This step runs the bench and placement
+# checks, and the bench prints its figures.
 lp-bench:
 	@$(MAKE) --no-print-directory RELEASE=3.0 $(CI_KEEP_PLACE) CI_SIGNOFF_CHECKS=bench,placement bench
 
