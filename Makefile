@@ -271,16 +271,18 @@ route: $(ROUTE_ODB)
 
 # Timing repair on the routed database: functional mode, shift mode, and
 # functional mode again (flow/eco.tcl says why), then fill. A release may
-# add a stage after the last pass (ECO_AFTER), which then writes 6_1_fill.
+# add a stage after the last pass (ECO_AFTER), which then writes 6_1_fill,
+# and settings of the shift pass (ECO_SHIFT_SETTINGS).
 ECO_LAST_STAGE ?= 6_1_fill
 ECO_AFTER      ?=
+ECO_SHIFT_SETTINGS ?=
 $(STAMPS)/eco: $(ROUTE_ODB) FORCE
 	$(call stamp,$(ROUTE_ODB) $(FLOW_INPUTS) $(SHIFT_SDC),$(FLOW_SETTINGS))
 
 $(ECO_ODB): $(STAMPS)/eco
 	@rm -f $(FLOW_RESULTS)/5_4_eco_func.* $(FLOW_RESULTS)/5_5_eco_shift.* $(FLOW_RESULTS)/5_6_* $(FLOW_RESULTS)/6_*
 	$(call flow_eco,5_route,5_4_eco_func,$(FUNC_SDC),ECO_WRITE_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
-	$(call flow_eco,5_4_eco_func,5_5_eco_shift,$(SHIFT_SDC),ECO_KEEP_CRITICAL=$(FLOW_RESULTS)/func_critical.txt)
+	$(call flow_eco,5_4_eco_func,5_5_eco_shift,$(SHIFT_SDC),ECO_KEEP_CRITICAL=$(FLOW_RESULTS)/func_critical.txt $(ECO_SHIFT_SETTINGS))
 	$(call flow_eco,5_5_eco_shift,$(ECO_LAST_STAGE),$(FUNC_SDC),)
 	$(ECO_AFTER)
 

@@ -74,6 +74,13 @@ FLOW_SETTINGS += lp $(TYPHOON_SPEED) $(TYPHOON_PERIOD_PS)
 # with the usual 10 ps between them.
 LP_PORT_HOLD_MARGIN := 15
 FLOW_SETTINGS       += port-hold-$(LP_PORT_HOLD_MARGIN)
+
+# The shift pass holds every path to 10 ps in the flow's timing. With 5 ps,
+# run r32 missed shift hold at FF by 0.02 ps at sign-off on the write
+# pointer synchronizer of FIFO A (flow +5.2 ps), and r30-rec had +0.4 ps.
+LP_SHIFT_HOLD_MARGIN := 10
+FLOW_SETTINGS        += shift-hold-$(LP_SHIFT_HOLD_MARGIN)
+ECO_SHIFT_SETTINGS   := ECO_HOLD_MARGIN=$(LP_SHIFT_HOLD_MARGIN)
 ECO_LAST_STAGE := 5_6_eco_final
 ECO_AFTER       = $(call flow_eco,5_6_eco_final,5_7_eco_ports,$(SHIFT_SDC),ECO_PORT_HOLD_MARGIN=$(LP_PORT_HOLD_MARGIN)); \
                   $(call flow_vt_swap,5_7_eco_ports,6_1_fill,$(FUNC_SDC),)
