@@ -362,8 +362,8 @@ views-compare-2.1-selftest:
 # compared with the design at the outputs of its unit, from a start of zeros
 # with every input free, or covered by an invariant of the unit
 # (verification plan, section 9.2). survivors.toml lists the mutants that
-# this proves, the unit proofs that carry mutant 2 to the block's outputs,
-# and controls that must differ.
+# this proves, the unit proofs that carry control mutant 100 to the
+# block's outputs, and controls that must differ.
 MUTANT_PROOF_DIR   := $(BUILD)/mutant_proofs
 MUTANT_PROOF_JOBS  ?= $(THREADS)
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --source $(LP_SRC)/rtl --cases tests/cases/mutants/$(1) \

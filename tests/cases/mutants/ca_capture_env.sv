@@ -10,8 +10,8 @@
 // step after. This wrapper holds each reset at its value of the step before
 // in every step in which ca_clk or core_clk rises.
 //
-// The CA word is shown at all ones while word_valid is low, as the decoder
-// reads it (ca_decoder_view.sv).
+// The CA word is shown at all ones while word_valid is low, so it is
+// compared only while word_valid is high.
 
 module ca_capture_env (
   input  logic        ca_clk,
