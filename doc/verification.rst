@@ -1631,14 +1631,16 @@ repair. The reset of the CA FIFOs, the sixth change, cannot be seen in a
 simulation without delays, so the structural check ``make RELEASE=3.0
 reset-assertion`` stands for it (Layout runs of release 3.0, section 10).
 
-10.1 Runs repair_precharge, repair_mrw, repair_trackers and repair_select
---------------------------------------------------------------------------
+10.1 Runs repair_precharge, repair_mrw, repair_trackers, repair_select and repair_reset
+---------------------------------------------------------------------------------------
 
 The tests follow other runs, as in section 9.1: ``+test=predict +seed=6
 +then=repair_precharge``, ``+test=scan +phase_a=0.3 +phase_b=0.8 +seed=8
-+then=repair_mrw``, ``+test=refresh +then=repair_trackers`` and
++then=repair_mrw``, ``+test=refresh +then=repair_trackers``,
 ``+test=workload +phase_a=0.1 +phase_b=0.5 +wander_ns=0.15
-+then=repair_select``. Each reads the state that it changes first and
++then=repair_select`` and ``+test=reset_ca +phase_a=0.3 +phase_b=0.7
++seed=4 +then=repair_reset``. The last two cases were added for survivors
+of the repaired source's mutant draw (section 10.3). Each reads the state that it changes first and
 checks its own expected values on top of it, beside the reference model.
 
 ============================ ==================================================
@@ -1661,13 +1663,23 @@ repair_trackers              An ACT to lrank 1, BG 3, BA 2 (row 0x2A5A5) and a
                              TFAW = 12, four ACTs to banks 8 to 11 of lrank 0
                              on B two words apart, and ten words after the
                              first a REFab and an ACT to bank 8 in one word:
-                             errors + 2, the bank open with the new row
+                             errors + 2, the bank open with the new row. Then
+                             four ACTs to lrank 3 of each subchannel and a
+                             fifth 1,028 cycles after the first, across the
+                             wrap of TIME[9:0]: no error
 repair_select                On both subchannels, an ACT, an MRW and a WRP with
                              auto-precharge whose second half has its own chip
                              select low, from slot 1 and from slot 3 into the
                              next word with both chip selects low: no bank,
                              MR word or rank changes. A RD and a WR sent the
                              same way still set col_time
+repair_reset                 Each subchannel is reset in a core_clk pause of
+                             25 ns (A) and 25.5 ns (B), as in reset_ca. No
+                             ACT captured after the pulse starts and up to the
+                             third core edge after the restart, when the
+                             reader's flops leave reset, may be taken. Both
+                             subchannels end in sync with FIFO_ERR unchanged,
+                             and every word taken carries its own TIME
 ============================ ==================================================
 
 10.2 Limits
@@ -1685,7 +1697,9 @@ repair_select                On both subchannels, an ACT, an MRW and a WRP with
   has no other sample, as on the predict run.
 - MRR with its second-half chip select low is not checked, because MRR
   has no effect that the ports show.
-- The registered reset copies of the CA FIFOs are not seen by any run.
+- The registered reset copies of the CA FIFOs are not seen by any run
+  without delays. Their one visible effect, the reader leaving reset one
+  core edge later, is judged by repair_reset.
 
 10.3 Results
 ------------
@@ -1697,3 +1711,44 @@ engine repair_mrw alone, the bank tracker the CA10 = L cases of
 repair_trackers and the rank state unit its REFab case. For the last four,
 no earlier run fails. With the whole repair all 18 runs pass.
 
+Mutant 13 of the repaired source's draw (run r32), the first stage of FIFO
+A's reader-release synchronizer inverted, starts the writer before the
+reader in a core_clk pause. The locked bench judges the words from the
+second core edge after the restart, and the reader's flops now leave reset
+at the third, so it survived there. repair_reset fails on it
+(``+signoff_mutant=13``: an ACT captured at 25,872.6 ns taken, before the
+third edge at 25,873.4 ns), at each of ten pause lengths from 25.0 to
+26.0 ns, and passes on the design at all of them. The other survivors
+change nothing at the ports. Survivors 2, 10, 19 and 29 and control 109
+are mutants 3, 10, 18, 27 and 111 of section 9.2 under new numbers, and
+11 and control 100 are new, for the reasons below.
+
+- Mutant 2 needs a query read to see the active MRW and a queue entry
+  with one address together. That happens only for the one cycle after a
+  forwarded pop whose write a query read put off, and query reads are
+  never in consecutive cycles, because half_first toggles every core
+  cycle. ``mutant-proofs`` proves the invariant that covers it.
+- Mutant 11 releases u_block_reset one core edge early. That reset clears
+  only FIFO_ERR, and in that edge the reader's registered reset still
+  holds fifo_error at 0. ``mutant-proofs`` proves it at ca_capture's
+  outputs with scan_mode at 0.
+- Control mutant 100 leaves decoder B's slot-3 carry out of the block
+  reset. The carry is recomputed every cycle from word_taken, which the
+  reader's reset clears at the second core edge of the block reset, while
+  the core reset is still low. ``mutant-proofs`` proves it on the decoder
+  with the fields of empty slots cleared, and that B's bank tracker, MR
+  image and the rank state unit read nothing of an empty slot but its
+  kind.
+- Control mutant 109 holds back one age step of one ACT history entry
+  (rank 3 of subchannel B, entry 2, at an accepted ACT when TIME[7:0] is
+  255). An entry one tick behind changes the window check only after 513
+  cycles, beyond any TFAW, so the fifth-ACT case of repair_trackers, which
+  goes through that step, passes with it. ``mutant-proofs`` proves it
+  harmless at the rank state unit's outputs.
+
+In a clone of the workspace at the tests' commit (run mut-4, ``signoff run
+signoff/typhoon_cst_lp.toml --only bench,mutants -j 4``, 17 minutes) the
+bench passed 18 of 18 and the mutant check caught 25 of 30 (83.3%, bar 26)
+and 18 of 20 of the control draw. The figure of the deciding run is in
+Layout runs of release 3.0, section 10. The item stays in tb/pending under
+the 'tool:' reason of section 9.3.
