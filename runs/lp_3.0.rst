@@ -286,8 +286,11 @@ The cases of mproof-1 and mproof-2 gave the same verdicts in mproof-3, and
 the self-test failed every bad case, two new ones included (a real fault
 under held resets, and one set by a wrapper's parameter).
 
-9. Open
-=======
+9. Open at run r30-rec
+======================
+
+The items below were open on the unrepaired layout. Those of the repaired
+layout are in section 10.5.
 
 * Mutants: 23 of 30 (76.7%) in r30-rec, 24 of 30 (80%) in lp-r1 and lp-r2,
   against 85%. The survivors are the sign-off's undecided proofs; the
@@ -299,3 +302,131 @@ under held resets, and one set by a wrapper's parameter).
 * The per-bank fields but close_time stay ungated (section 2).
 * Hold at FF is +0.4 ps on a shift path in r30-rec: met, with little to
   spare.
+
+10. Repaired source (runs r32-so1, r32 and r33-rec)
+===================================================
+
+The repair of six faults (RTL change log, section 7) changed the decoder,
+both trackers, the MR image and the CA capture, so release 3.0 was laid out
+again from synthesis with the same flow, not changed by an ECO on the
+routed database of r30-rec. Run r32-so1 was ``make RELEASE=3.0 gds`` and
+``make signoff`` in the workspace at commit f1b496e; r32 and r33-rec were
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in clean clones with
+empty build folders, at commits b6d5b8a and 5937bdf. r33-rec is the
+deciding run. Its first attempt was stopped by the machine's memory limit
+during the sign-off's design check, while another sign-off ran beside it,
+and the sign-off was then run again alone in the same clone on the same
+layout.
+
+10.1 Runs
+---------
+
+The runs are listed below, with the sign-off's figures at SS (setup) and
+the worst hold of all corners and both modes.
+
+========= ========= ======= ======= ======== ======== ==================================
+Run       Commit    Setup   Hold    Power    Mutants  Verdict
+                    (ps)    (ps)    (mW)
+========= ========= ======= ======= ======== ======== ==================================
+r32-so1   f1b496e   +34.0   -4.6    56.93    80%      FAIL: slack, electrical, record;
+                                                      open: mutants
+r32       b6d5b8a   +35.4   -0.02   56.67    80%      FAIL: slack; open: mutants
+r33-rec   5937bdf   +35.4   +4.8    56.68    83.3%    OPEN: mutants (tool row)
+========= ========= ======= ======= ======== ======== ==================================
+
+r32-so1 missed hold in scan_shift at FF by 4.6 ps on 5 paths from input
+ports (eng_req_data[29] to u_engine_port.request_opcode_held[0] the worst),
+which the flow's timing had at +4.1 ps with the sign-off's constraints and
++5.2 ps with its own. The sign-off times the ports against a register that
+it picks near the mean scan_clk arrival on its own parasitics, 5.4 ps
+earlier than the flow's pick here. It also missed the slew limit at SS on
+hold13802, an HB1xp67 that the functional hold repair had put in front of
+a macro's data pin (329.8 ps against 320). The fixes were a repair pass
+that holds only the shift-mode port paths, to 15 ps, and a slew mend with
+repair_design in every repair pass that adds a slew violation (flow/eco.tcl,
+scripts/lp.mk). The Vt recovery also puts back a batch that adds one.
+
+r32 then passed the electrical check and the port paths, and missed shift
+hold at FF by 0.02 ps on the first stage of FIFO A's write pointer
+synchronizer, a path that the shift pass had left at +5.2 ps in the flow's
+timing. With r30-rec's +0.4 ps, this put the gap between the two timings
+of shift hold at about 5 ps, and the shift pass now repairs to 10 ps
+(scripts/lp.mk).
+
+10.2 Repair on the routed database
+----------------------------------
+
+The passes of r33-rec in the flow's timing are given below (run log, lines
+starting with eco: and vt_swap:).
+
+=================== ============ ======== ======== =================================
+Pass                Constraints  Hold     Setup    Repair
+                                 (ps)     (ps)
+=================== ============ ======== ======== =================================
+Functional          func         +5.2     +35.3    176 nets; the slew violation it
+                                                   made mended by repair_design
+Shift, 10 ps        scan_shift   +10.2    +4,679.9 452 nets (324 at 5 ps in r32)
+Functional again    func         +10.2    +35.3    nothing to repair
+Ports, 15 ps        scan_shift   +15.6    +4,679.9 38 nets
+Vt recovery         func         +10.2    +25.1    no pin over its slew limit
+=================== ============ ======== ======== =================================
+
+The hold buffers are 1,029 cells and 0.60% of the standard-cell area
+(1,199 and 0.72% in r30-rec), by cause 384 at the CA inputs, 126 at macro
+inputs, 70 between core_clk and half_clk, 66 in scan shift and 383 others.
+SLVT is 4.5% of the cells, LVT 10.1% and RVT 85.4%.
+
+10.3 Reset assertion of the CA FIFOs
+------------------------------------
+
+``make RELEASE=3.0 reset-assertion`` lists the flops that a reset_sync
+output reaches through logic alone as their data, synchronous reset or
+enable, leaving out the registered copies and the flops reset
+asynchronously. The lists before and after the repair are given below, for
+each instance of ca_capture (the self-test's bad input is the capture
+before the repair).
+
+========================== ===== ========= ============= ===========
+Flop                       Bits  Clock     Before        After
+========================== ===== ========= ============= ===========
+word                       64    core_clk  u_read_reset  none
+word_valid, in_sync        2     core_clk  u_read_reset  none
+read_pointer               3     core_clk  u_read_reset  none
+read_running, sync_lost    2     core_clk  u_read_reset  none
+read_taken                 2     core_clk  u_read_reset  none
+fifo_errors (through       16    core_clk  u_read_reset  none
+fifo_error)
+capture_valid,             2     ca_clk    u_write_reset none
+write_running
+========================== ===== ========= ============= ===========
+
+Before the repair it found 10 flops and 91 bits, and after it none, in
+r33-rec. fifo_errors is also reset by u_block_reset (rst_n alone), which
+the check leaves out, because a block reset clears every flop that reads
+the capture. The check reads the structure only, and models neither delays
+nor metastability.
+
+10.4 Sign-off of r33-rec
+------------------------
+
+The sign-off of r33-rec passed 28 checks with mutants open under the tool
+row: SIGNOFF OPEN typhoon_cst_lp. The record check was not applicable,
+because the run wrote the typhoon_cst_lp rows of runs/signoff.csv. Every
+project script passed: metrics (skew, utilization, hold buffers, Vt mix,
+chains, scan shift through every chain, four-state reset on the RTL and
+the netlist, gates), the scan_clk spread, pin order, views, LEF pins equal
+to 1.0's, spare list, gate check, reset assertion and the survivor proofs,
+13 of 13 cases as expected. The mutant check caught 25 of 30 of its draw
+and 18 of 20 of the control draw, and its survivors are those of run r32
+less 13, which repair_reset catches (verification plan, section 10.3).
+
+10.5 Open
+---------
+
+* Mutants: 25 of 30 (83.3%) against 85%, under the tool row. The
+  project's stand-in proves the five survivors harmless.
+* Hold at FF is +4.8 ps in both modes, up from +0.4 ps in r30-rec.
+* The per-bank fields but close_time stay ungated (section 2).
+* The Liberty views of the repaired layout were not compared with those of
+  release 2.1 (``views-compare-2.1`` was not run).
+

@@ -391,7 +391,8 @@ metal-only ECO (release 2.1), Hold cells, core_clk skew and spare flops of
 Release 3.0 is the clock-gated implementation of the 2.1 function at
 1.111 ns in the outline of release 1.0. It builds with ``make RELEASE=3.0``
 in build/lp and is judged by signoff/typhoon_cst_lp.toml (typhoon_cst_lp).
-It is not signed off: its mutant check stays below its bar (section 5.1).
+It is not signed off: its mutant check stays below its bar (sections 5.1
+and 5.3).
 
 ``make signoff`` now signs off release 3.0. It builds the final DEF of 1.0,
 from which the [frozen] check of 3.0 starts, and then runs the 3.0
@@ -493,6 +494,46 @@ r31-2.0   SIGNOFF PASS typhoon_cst_7200, 30     18 of 18  PASS     27 min
 r31-2.1   SIGNOFF PASS typhoon_cst_7200-eco1,   18 of 18  PASS     29 min
           30 passed
 ========= ===================================== ========= ======== =========
+
+5.3 Sign-off of the repaired source
+-----------------------------------
+
+Release 3.0 carries the repair of six faults that releases 1.0 to 2.1
+share (RTL change log, section 7), and its layout was made again from the
+repaired source (Layout runs of release 3.0, section 10). Run ``r33-rec``
+was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 5937bdf with an empty build folder. Its first sign-off was stopped
+by the machine's memory limit while another sign-off ran beside it, and
+the target was run again alone in the same clone, which kept the layout
+and ran the sign-off and the project's scripts, in 47 minutes. Verdict:
+SIGNOFF OPEN typhoon_cst_lp, 28 passed, open: mutants, which caught 25 of
+30 (83.3%, bar 26) and 18 of 20 of the control draw, under the tool row.
+Every project script passed, the survivor proofs (13 of 13 cases) and the
+CA FIFO reset check included. It wrote the typhoon_cst_lp rows of
+runs/signoff.csv. The last lines of its sign-off log, cut to the verdicts
+(paths shortened):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 309 s
+   PASS  power        5 of 5 items passed, 906 s
+   OPEN  mutants      1 of 2 items passed, 1205 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved
+           equivalent) [open: tool: the mutant check leaves 5 survivors ...]
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN typhoon_cst_lp (not signed off): 28 passed; open: mutants;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+Runs ``rel32-1.0``, ``rel32-1.1`` and ``rel32-2.0`` were ``make
+signoff-1.0``, ``signoff-1.1`` and ``signoff-2.0`` in one clean clone of
+commit 42ef1f4, after the lock was copied again. Each release's files
+equal its manifest. Each sign-off failed its coverage, mutants, gatesim,
+power, ir, goals and record checks, with bench open under its row, because
+9 of the 18 bench runs, the workload among them, fail on the current
+locked testbench: SIGNOFF FAIL typhoon_cst (21 passed), typhoon_cst-eco1
+and typhoon_cst_7200 (22 passed each). Those checks now have rows of their
+own in tb/pending. ``make signoff-2.1`` was stopped in that clone, to leave
+the machine to r33-rec, and was not run again.
 
 6. CI runs
 ==========

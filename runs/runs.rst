@@ -178,4 +178,15 @@ r30-re3         ``make signoff`` at d40b630: as r30-re2, control      releases.r
 r31-1.0 to      ``make signoff-1.0`` to ``signoff-2.1`` at 4bef6ae:   releases.rst
 r31-2.1         SIGNOFF PASS for every released level, files equal    (section 5.2)
                 to their manifests
+r32-so1         3.0 with the repair, workspace: hold -4.6 ps at FF    lp_3.0.rst
+                on shift port paths and one slew miss, mutants 80%    (section 10)
+r32             ``make signoff`` at b6d5b8a: shift hold -0.02 ps at   lp_3.0.rst
+                FF, mutants 24 of 30 of a new draw                    (section 10)
+mut-4           bench and mutants with repair_reset (clone of the     verification plan
+                workspace): 25 of 30, control 18 of 20                (section 10.3)
+rel32-1.0 to    ``make signoff-1.0`` to ``signoff-2.0`` at 42ef1f4:   releases.rst
+rel32-2.0       files equal to their manifests; bench and the checks  (section 5.3)
+                that need the workload run fail on the new lock
+r33-rec         ``make signoff`` at 5937bdf: SIGNOFF OPEN             releases.rst
+                typhoon_cst_lp, 28 passed, open: mutants (25 of 30)   (section 5.3)
 =============== ===================================================== ======================

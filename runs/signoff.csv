@@ -65,17 +65,17 @@ typhoon_cst_7200-eco1,timed_endpoints,69408
 typhoon_cst_7200-eco1,wire_length_um,700525
 typhoon_cst_lp,bench_query_latency,3
 typhoon_cst_lp,bench_slots_per_cycle,4
-typhoon_cst_lp,cell_area_um2,13184.6
+typhoon_cst_lp,cell_area_um2,13446.6
 typhoon_cst_lp,core_area_um2,33532.9
 typhoon_cst_lp,die_area_um2,33942.9
 typhoon_cst_lp,die_aspect,1.50032
-typhoon_cst_lp,excepted_endpoints,328
+typhoon_cst_lp,excepted_endpoints,320
 typhoon_cst_lp,exceptions,15
-typhoon_cst_lp,hold_slack_ns,0.000358
+typhoon_cst_lp,hold_slack_ns,0.004757
 typhoon_cst_lp,max_delays_ns,1.111
 typhoon_cst_lp,period_ns,1.111
-typhoon_cst_lp,power_mw,56.823
-typhoon_cst_lp,setup_slack_ns,0.035859
-typhoon_cst_lp,synth_cells,79082
-typhoon_cst_lp,timed_endpoints,71030
-typhoon_cst_lp,wire_length_um,774177
+typhoon_cst_lp,power_mw,56.6793
+typhoon_cst_lp,setup_slack_ns,0.035401
+typhoon_cst_lp,synth_cells,81427
+typhoon_cst_lp,timed_endpoints,71100
+typhoon_cst_lp,wire_length_um,787239
