@@ -505,7 +505,7 @@ was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
 commit 5937bdf with an empty build folder. Its first sign-off was stopped
 by the machine's memory limit while another sign-off ran beside it, and
 the target was run again alone in the same clone, which kept the layout
-and ran the sign-off and the project's scripts, in 47 minutes. Verdict:
+and ran the sign-off and the project's scripts, in 37 minutes. Verdict:
 SIGNOFF OPEN typhoon_cst_lp, 28 passed, open: mutants, which caught 25 of
 30 (83.3%, bar 26) and 18 of 20 of the control draw, under the tool row.
 Every project script passed, the survivor proofs (13 of 13 cases) and the
