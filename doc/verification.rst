@@ -486,7 +486,11 @@ time and place of the first macro clock edge that it judges, ``BENCH FAIL``
 for each of the first ten edges without access, and at the end of a failing
 run the number of such edges. A run in which it saw no edge fails.
 
-The check is run with ``make macro-check`` (scripts/macro_check.mk). The
+The check is run with ``make macro-check`` (scripts/macro_check.mk), and
+in CI with ``make lp-macro-check`` on the 3.0 copy under build/lp/src,
+because the source of releases 1.0 to 2.1 fails the current locked
+testbench (section 10). In the workspace at commit 52f66bb all twelve runs
+passed on the 3.0 copy, and the self-test's mutant failed. The
 target builds the bench with the check in the simulator and makes every run
 of design.json with its plusargs, since each run reaches the macros in its
 own pattern and the twelve take about a minute together. A run passes when

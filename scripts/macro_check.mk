@@ -18,14 +18,17 @@ endif
 # Inputs
 # ------------------------------------------------------------------------------
 
-# MACRO_CHECK_RTL may point at a copy of rtl/, such as a mutant.
+# MACRO_CHECK_SRC is the folder of the source, testbench and design.json,
+# such as the 3.0 copy under build/lp/src, and MACRO_CHECK_RTL may point at
+# a copy of its rtl/, such as a mutant.
 MACRO_CHECK_DIR     ?= $(BUILD)/macro_check
-MACRO_CHECK_RTL     ?= rtl
+MACRO_CHECK_SRC     ?= .
+MACRO_CHECK_RTL     ?= $(MACRO_CHECK_SRC)/rtl
 MACRO_CHECK_SOURCES  = $(MACRO_CHECK_RTL)/typhoon_pkg.sv \
                        $(filter-out %/typhoon_pkg.sv,$(sort $(wildcard $(MACRO_CHECK_RTL)/*.sv)))
 MACRO_CHECK_MODELS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-MACRO_CHECK_BENCH   := macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv \
-                       tb/typhoon_ref_pkg.sv tb/typhoon_cst_if.sv tb/typhoon_cst_tb.sv tb/typhoon_macro_check.sv
+MACRO_CHECK_BENCH    = $(addprefix $(MACRO_CHECK_SRC)/,macros/fakeregfile_64x64.sv macros/fakeram_256x64.sv \
+                       tb/typhoon_ref_pkg.sv tb/typhoon_cst_if.sv tb/typhoon_cst_tb.sv tb/typhoon_macro_check.sv)
 
 # Every run of design.json, each with the plusargs given there
 MACRO_CHECK_TESTS   ?= workload phases latency reset_core reset_ca drift starts predict wrap refresh mrw scan
@@ -53,8 +56,8 @@ macro-check:
 	@$(PYTHON) -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
 	  chosen = [run for test in sys.argv[2:] for run in runs if run.split()[0] == "+test=" + test]; \
 	  print("\n".join(chosen)); sys.exit(0 if len(chosen) == len(sys.argv) - 2 else 1)' \
-	  design.json $(MACRO_CHECK_TESTS) > $(MACRO_CHECK_DIR)/runs.txt \
-	  || { echo "FAIL macro-check: not every run of '$(MACRO_CHECK_TESTS)' is in design.json once"; exit 2; }
+	  $(MACRO_CHECK_SRC)/design.json $(MACRO_CHECK_TESTS) > $(MACRO_CHECK_DIR)/runs.txt \
+	  || { echo "FAIL macro-check: not every run of '$(MACRO_CHECK_TESTS)' is in $(MACRO_CHECK_SRC)/design.json once"; exit 2; }
 
 	@while read -r plusargs; do \
 	  name=$${plusargs%% *}; name=$${name#+test=}; log=$(MACRO_CHECK_DIR)/$$name.log; \
@@ -87,7 +90,7 @@ macro-check-selftest:
 	@cp -r $(MACRO_CHECK_RTL) $(MACRO_CHECK_MUTANT)/rtl
 	@patch -s -p1 -d $(MACRO_CHECK_MUTANT) < tests/cases/macro_gate_test_enable.patch
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) macro-check \
-	    MACRO_CHECK_RTL=$(MACRO_CHECK_MUTANT)/rtl MACRO_CHECK_DIR=$(MACRO_CHECK_MUTANT)/runs MACRO_CHECK_TESTS=latency \
+	    MACRO_CHECK_SRC=$(MACRO_CHECK_SRC) MACRO_CHECK_RTL=$(MACRO_CHECK_MUTANT)/rtl MACRO_CHECK_DIR=$(MACRO_CHECK_MUTANT)/runs MACRO_CHECK_TESTS=latency \
 	    > $(MACRO_CHECK_MUTANT)/macro_check.log 2>&1; then \
 	  cat $(MACRO_CHECK_MUTANT)/macro_check.log; echo "FAIL selftest: macro-check passed on the mutant"; exit 1; fi
 	@cat $(MACRO_CHECK_MUTANT)/macro_check.log
