@@ -580,6 +580,13 @@ cc0dbd3   15 passed, 0 failed, with lp_banks, in a fresh   743 s
 3561352   15 passed, 0 failed, with lp_banks extended and  914 s
           the proofs of every survivor (lp-proofs 16 of 16
           cases), in a fresh clone with an empty HOME
+52f66bb   13 of 15 steps passed: bench-2.1 stopped on a    not kept
+          malformed tb/pending row, and the macro clock
+          check ran on the 1.0 source, which fails the
+          current lock (both fixed in 6977090)
+6977090   15 passed, 0 failed, the repaired 3.0 source,    1,120 s
+          its survivor proofs and the released levels'
+          bench checks open under their rows
 ========= ================================================ ===================
 
 At commits e3bd4de to ec831cf, CI ran the lock, design, bench, coverage
